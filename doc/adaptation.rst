@@ -1,0 +1,105 @@
+The engine (``dpd_adapt_engine``) owns the two snapshot macros and has phase B of every table macro. It runs
+one command at a time. ``STATUS.BUSY`` is high from the command slot until the command ends, and during the
+table initialization after reset.
+
+Commands and their slot
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``COMMAND`` completes its AXI handshake at a ``ctrl_clk`` edge h. The core side registers the
+command at edge h+1, and the command takes effect at the first slot boundary at or after edge h+2. That slot is
+the command slot, c0 for a capture, a0 for an adaptation and ca for an abort. A ``ctrl_clk`` edge is also a
+``core_clk`` edge, so the command slot follows from h alone.
+
+Capture
+~~~~~~~
+
+* The reference snapshot takes ref[j] = x(c0 + j), j = 0 to 255, the combined samples loaded into E0 during
+  slots c0 to c0+255.
+* The feedback FIFO runs all the time and its words are dropped while no capture runs. The feedback snapshot
+  takes fb[j], the j-th word popped at or after the end of cycle 2 c0. Words are sign-extended to 16 bits.
+* The capture succeeds when both snapshots hold 256 words. ``SNAPSHOT_VALID`` is then set and the
+  ``CAPTURE_DONE`` event is raised, or, in automatic mode, the engine waits for slot c0 + 1024 and starts an
+  adaptation there (a0 = c0 + 1024). Automatic mode starts at a fixed slot, so the table writes stay predictable
+  although the feedback words cross an asynchronous boundary.
+* The capture fails with ``TIMEOUT`` if both snapshots are not full at the start of slot c0 + 1024, and with
+  ``FB_RESET`` if the feedback reset is seen in the core domain at any cycle from 2 c0 to the end of the
+  capture. A failed capture clears ``SNAPSHOT_VALID``.
+
+Feedback crossing
+~~~~~~~~~~~~~~~~~
+
+``dpd_fb_capture`` registers ``fb_i`` and ``fb_q`` at each ``fb_clk`` edge. At the next ``fb_clk`` edge the
+registered word is written into an eight-word FIFO and the Gray write pointer advances. The pointer passes
+through three ``core_clk`` registers (a two-stage synchronizer and one more stage). Let k1 be the first
+``core_clk`` edge after the write. The pointer is in the third register from edge k1+2, and the word is popped at
+edge k1+3. The core side pops at most one word a cycle.
+
+The feedback reset is synchronized into the core domain by two registers and clears the read side
+synchronously. The pointer takes one stage more, so the clear always arrives no later than a write pointer that
+the reset has returned to zero, and no stale word is popped. The core reset is synchronized into the
+``fb_clk`` domain in the same way, so both pointers are held at zero while either reset is asserted.
+
+Correlation
+~~~~~~~~~~~
+
+The correlation uses sign bits only, after the binary correlator with a peak threshold in the thesis on
+bit-slice microprocessors for digital correlation (section 2.5). Let b(v) be the sign bit of v and
+a(u, v) = +1 when the two bits are equal and -1 otherwise.
+
+* The feedback is first turned by the quadrant q of the loop-gain correction C: q = 0 if
+  \|C_I\| >= \|C_Q\| and C_I >= 0, q = 2 if \|C_I\| >= \|C_Q\| and C_I < 0, q = 1 if \|C_I\| < \|C_Q\| and C_Q > 0,
+  and q = 3 otherwise. Turning by j^q is done on the sign bits: q = 1 gives (not b(Q), b(I)), q = 2 gives
+  (not b(I), not b(Q)), q = 3 gives (b(Q), not b(I)).
+* For each lag d = 0 to 63 and n = 0 to 191, with r = ref[n] and f the turned fb[n+d]:
+
+    R(d) = sum of a(r_I, f_I) + a(r_Q, f_Q)
+
+    I(d) = sum of a(r_I, f_Q) - a(r_Q, f_I)
+
+  These are the real and imaginary parts of the sign-bit correlation of f with the conjugate of r. Both lie in
+  -384 to +384. A feedback turned by +90 degrees gives I = +384 and R near 0, so no loop phase hides the peak.
+* The lag d* maximizes \|R(d)\| + \|I(d)\|, the smallest d on a tie. ``CORR_LAG``, ``CORR_REAL`` and
+  ``CORR_IMAG`` report d*, R(d*) and I(d*) after every adaptation command that reaches this step.
+* LMS runs only if R(d*) > ``THRESHOLD``. Otherwise the command ends with ``NO_LOCK`` at slot a0 + 8192 and no
+  table is written.
+
+LMS
+~~~
+
+For step i = 0 to 187, with n = 4 + i, x(n) = ref[n] and y = fb[n + d*]:
+
+* Cy_I = (C_I y_I - C_Q y_Q) >> 10 and Cy_Q = (C_I y_Q + C_Q y_I) >> 10.
+* e = sat16(x_I - Cy_I) + j sat16(x_Q - Cy_Q).
+* For each tap m, with u = ref[n - m], the entry is the nearest one to the index of p(u):
+  k = min(511, p[30:22] + p[21]). The update is
+
+    D_I = sat16((e_I u_I + e_Q u_Q) >> MU_SHIFT),  D_Q = sat16((e_Q u_I - e_I u_Q) >> MU_SHIFT)
+
+    G_m(k) <- sat16(G_I + D_I) + j sat16(G_Q + D_Q)
+
+* Step i reads every tap's entry in the phase-B cycle of slot a0 + 8192 + 2i and writes it in the phase-B cycle
+  of the next slot. The next step reads two slots later, after that write, so a step always reads the result
+  of the step before. No forwarding is needed, and the result equals one update at a time in sample order.
+* Saturating the entry at 511 keeps a full-scale sample (I = Q = 0x7FF0 gives index 511, fraction 128) from
+  wrapping to entry 0.
+* The command ends with ``ADAPT_DONE`` at slot a0 + 8192 + 376. The correlation finishes well inside the 8192
+  slots before the first LMS read; the fixed start makes every table write fall in a known slot.
+
+Abort and time-out
+~~~~~~~~~~~~~~~~~~
+
+An ``ABORT`` command ends the running command at slot ca with ``ABORTED``. An abort during a capture or the
+correlation writes no table. An abort during LMS completes every step whose read slot lies before ca, starts no
+other, and raises ``TABLES_CHANGED`` if any entry was written. An abort while idle has no effect.
+
+``ADAPT`` while ``SNAPSHOT_VALID`` is low, or ``CAPTURE`` or ``ADAPT`` while the engine is busy or a command is
+still on its way to the core, answers SLVERR and does nothing.
+
+Host access
+~~~~~~~~~~~
+
+The host reaches the tables and snapshots through phase B as well. A request registered in the control
+domain at edge h reaches the core at edge h+1, and the macro captures it at the first edge at or after h+2
+that starts a phase-B cycle. If the engine is busy in the cycle before that edge, the access does nothing
+and answers SLVERR. Table entry k of tap m is the 32-bit word at its bank address. The snapshots are read-only
+from the host.

@@ -1,0 +1,152 @@
+Maroon-DPD interface
+====================
+
+The block has three ensemble inputs with valid/ready handshakes, a DAC output without back-pressure, a
+feedback input on its own clock and an AXI4-Lite slave for control. Timing of the internal cycles is in
+``specification.rst``.
+
+Ports
+-----
+
+=====================  ====  =====  ==========  =========================================================
+port                   dir   width  clock       function
+=====================  ====  =====  ==========  =========================================================
+``core_clk``           in    1                  81.92 MHz core clock
+``rst_n``              in    1                  core and control reset, active low
+``ctrl_clk``           in    1                  40.96 MHz, ``core_clk`` divided by two, rising with it
+``fb_clk``             in    1                  40.96 MHz from the observation receiver, asynchronous
+``fb_rst_n``           in    1                  feedback reset, active low
+``ensE_valid``         in    1      core_clk    ensemble E (0, 1, 2) offers a sample
+``ensE_ready``         out   1      core_clk    ensemble E's FIFO has room; driven by a register
+``ensE_i``, ``ensE_q``  in    12     core_clk    ensemble sample, signed
+``dac_valid``          out   1      core_clk    high in the first of the two cycles of each DAC sample
+``dac_i``, ``dac_q``   out   14     core_clk    predistorted sample, signed; each held for two cycles
+``fb_i``, ``fb_q``     in    12     fb_clk      observed amplifier output, signed
+``s_axi_*``            both         ctrl_clk    AXI4-Lite slave, 16-bit address, 32-bit data
+``irq``                out   1      ctrl_clk    level interrupt
+``scan_en``            in    1                  scan shift enable, also the clock gates' test enable
+``test_mode``          in    1                  bypasses the reset synchronizers
+``scan_in``            in    8                  scan chain inputs
+``scan_out``           out   8                  scan chain outputs
+=====================  ====  =====  ==========  =========================================================
+
+The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``awvalid``, ``awready``, ``wdata[31:0]``, ``wstrb[3:0]``,
+``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``, ``bready``, ``araddr[15:0]``, ``arvalid``, ``arready``,
+``rdata[31:0]``, ``rresp[1:0]``, ``rvalid`` and ``rready``, each with the ``s_axi_`` prefix. There is no
+``awprot`` or ``arprot``.
+
+Ensemble inputs
+---------------
+
+A sample is transferred at a ``core_clk`` edge where ``ensE_valid`` and ``ensE_ready`` are both high. Each
+input has a four-word FIFO, and ``ensE_ready`` is high in every cycle in which the FIFO holds fewer than four
+words after that edge's transfers. The front end takes one word from each FIFO per 40-cycle frame at a fixed
+cycle of the frame. An empty FIFO at that cycle gives a zero sample and increments the ensemble's underflow
+count. A source that offers data every cycle therefore transfers one sample every 40 cycles after the FIFO
+has filled.
+
+DAC output
+----------
+
+One 14-bit sample every two cycles, with no back-pressure. ``dac_valid`` is high in the phase-B cycle in
+which a new sample appears, and the sample is held for that cycle and the next.
+
+AXI4-Lite slave
+---------------
+
+Every channel completes in order and the slave holds no more than one write and one read. On the write side
+the slave waits until both ``awvalid`` and ``wvalid`` are high, then raises ``awready`` and ``wready``
+together for one cycle. Address and data are taken at that handshake edge h. ``wstrb`` is honoured for
+registers; a table write with any strobe low is done as a full-word write of the masked merge with zeros in
+the unstrobed bytes. The read side raises ``arready`` for one cycle once ``arvalid`` is high and no read is
+outstanding. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``.
+
+* A register write takes effect at h, and ``bvalid`` rises at the next edge.
+* A register read returns the value that the register held in the cycle before h, and ``rvalid`` rises at
+  the next edge.
+* A table or snapshot access goes to the core (specification, adaptation, host access). ``bvalid`` or
+  ``rvalid`` rises at the first ``ctrl_clk`` edge after the core has finished it.
+* At most one table or snapshot access is outstanding. While one runs, the other channel's handshake for a
+  table or snapshot address waits. If a write and a read to tables or snapshots are both waiting, the write
+  is taken first.
+* A register read and a register write at the same edge are both taken; a read of the register being
+  written returns the old value.
+
+Responses: OKAY, or SLVERR for an unmapped address, a table address of a tap at or above ``TAPS``, a write to
+a read-only register or a snapshot, a table or snapshot access while the engine is busy, and the command
+cases below. An access that answers SLVERR has no effect, and a read that answers SLVERR returns 0.
+
+Memory map
+----------
+
+==============  =================  ==========================================================
+address         name               content
+==============  =================  ==========================================================
+0x0000          ``ID``             read-only 0x4D44_5044, then ``TAPS`` in ``CONFIG``
+0x0004          ``CONFIG``         read-only: [3:0] ``TAPS``
+0x0008          ``CONTROL``        [0] ``AUTO``: a capture chains into an adaptation
+0x000C          ``COMMAND``        write-only: [0] ``CAPTURE``, [1] ``ADAPT``, [2] ``ABORT``
+0x0010          ``STATUS``         see below
+0x0014          ``IRQ_ENABLE``     [14:8] enables for the event bits of ``STATUS``
+0x0018          ``LOOP_GAIN``      [31:16] C_I, [15:0] C_Q; reset 0x4000_0000
+0x001C          ``MU_SHIFT``       [4:0]; reset 24
+0x0020          ``THRESHOLD``      [8:0]; reset 96
+0x0024          ``CORR_LAG``       read-only [5:0] d*
+0x0028          ``CORR_COUNTS``    read-only [25:16] R(d*), [9:0] I(d*), both signed
+0x002C          ``ROT_INC0``       [8:0] phase increment of ensemble 0; reset 405 (-107)
+0x0030          ``ROT_INC1``       [8:0] ensemble 1; reset 0
+0x0034          ``ROT_INC2``       [8:0] ensemble 2; reset 107
+0x0038          ``UNDERFLOW``      read: [7:0], [15:8], [23:16] saturating counts of ensembles 0, 1, 2;
+                                   a write of any value clears all three
+0x1000-0x2FFF   tables             tap m entry k at 0x1000 + 0x800 m + 4 k
+0x3000-0x33FF   ``REF_SNAPSHOT``   ref[j] at 0x3000 + 4 j, read-only
+0x3400-0x37FF   ``FB_SNAPSHOT``    fb[j] at 0x3400 + 4 j, read-only
+==============  =================  ==========================================================
+
+``STATUS``:
+
+=====  ===================  ====  ========================================================
+bit    name                 kind  meaning
+=====  ===================  ====  ========================================================
+0      ``BUSY``             RO    a command or the table initialization is running
+1      ``INIT_DONE``        RO    the tables have been initialized since reset
+2      ``SNAPSHOT_VALID``   RO    the last capture succeeded and no reset has followed
+8      ``CAPTURE_DONE``     W1C   a capture succeeded (not raised in automatic mode)
+9      ``ADAPT_DONE``       W1C   an adaptation ran its 188 LMS steps
+10     ``NO_LOCK``          W1C   R(d*) was not above ``THRESHOLD``; no table written
+11     ``TIMEOUT``          W1C   a capture did not fill within 1,024 slots
+12     ``FB_RESET``         W1C   a capture overlapped the feedback reset
+13     ``ABORTED``          W1C   a command was aborted
+14     ``TABLES_CHANGED``   W1C   an aborted adaptation had written entries
+=====  ===================  ====  ========================================================
+
+``irq`` is high while any event bit of ``STATUS`` and its enable are both set. Writing 1 to an event bit
+clears it; an event raised at the same edge as its clear stays set.
+
+Where requests meet
+-------------------
+
+======================================================  ==============================================
+case                                                    outcome
+======================================================  ==============================================
+host table or snapshot access while the engine is busy  SLVERR, no effect
+host table access during the table initialization       SLVERR, no effect
+host table write and forward read of one entry          the write falls in phase B; forward reads from
+                                                        the next slot on see it
+host write then read of one entry                       the read returns the new value
+``CAPTURE`` or ``ADAPT`` while busy or in flight        SLVERR, no effect
+``ADAPT`` with ``SNAPSHOT_VALID`` low                   SLVERR, no effect
+``ABORT`` while idle                                    OKAY, no effect
+``ABORT`` during capture or correlation                 ``ABORTED``, tables untouched, snapshots invalid
+``ABORT`` during LMS                                    steps read before the abort slot are written,
+                                                        ``ABORTED`` and ``TABLES_CHANGED``
+capture with ``fb_clk`` stopped                         ``TIMEOUT`` at slot c0 + 1024
+capture overlapping ``fb_rst_n``                        ``FB_RESET``
+``rst_n`` during any command                            everything restarts; tables initialized again
+two LMS updates of one entry in consecutive steps       the second reads the first's result
+full-scale sample in LMS                                entry 511 is updated, never entry 0
+several ``COMMAND`` bits in one write                   ``ABORT`` wins; ``CAPTURE`` with ``ADAPT`` is a
+                                                        capture
+``ROT_INCE`` written                                    used from the next frame that starts two or more
+                                                        cycles after the write
+======================================================  ==============================================
