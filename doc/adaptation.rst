@@ -17,13 +17,20 @@ Capture
   slots c0 to c0+255.
 * The feedback FIFO runs all the time and its words are dropped while no capture runs. The feedback snapshot
   takes fb[j], the j-th word popped at or after the end of cycle 2 c0. Words are sign-extended to 16 bits.
-* The capture succeeds when both snapshots hold 256 words. ``SNAPSHOT_VALID`` is then set and the
-  ``CAPTURE_DONE`` event is raised, or, in automatic mode, the engine waits for slot c0 + 1024 and starts an
-  adaptation there (a0 = c0 + 1024). Automatic mode starts at a fixed slot, so the table writes stay predictable
-  although the feedback words cross an asynchronous boundary.
+* Reference word j is written in the phase-B cycle of slot c0 + j, while E0 holds x(c0 + j). A feedback
+  word is written in the cycle in which ``fb_pop_valid`` presents it.
+* ``SNAPSHOT_VALID`` is cleared in the command slot, because the capture overwrites both snapshots.
+  ``CONTROL.AUTO`` is taken in the command slot as well.
+* The capture succeeds when both snapshots hold 256 words. At the end of the cycle in which the last word is
+  written, ``SNAPSHOT_VALID`` is set and the ``CAPTURE_DONE`` event is raised, or, in automatic mode, the
+  engine waits for slot c0 + 1024 and starts an adaptation there (a0 = c0 + 1024). Automatic mode starts at a
+  fixed slot, so the table writes stay predictable although the feedback words cross an asynchronous
+  boundary.
 * The capture fails with ``TIMEOUT`` if both snapshots are not full at the start of slot c0 + 1024, and with
   ``FB_RESET`` if the feedback reset is seen in the core domain at any cycle from 2 c0 to the end of the
   capture. A failed capture clears ``SNAPSHOT_VALID``.
+* A last word written in cycle 2 c0 + 2047 still completes the capture. ``FB_RESET`` wins when the reset is
+  seen in the cycle that would complete the capture or end it by time-out.
 
 Feedback crossing
 ~~~~~~~~~~~~~~~~~
@@ -38,6 +45,11 @@ The feedback reset is synchronized into the core domain by two registers and cle
 synchronously. The pointer takes one stage more, so the clear always arrives no later than a write pointer that
 the reset has returned to zero, and no stale word is popped. The core reset is synchronized into the
 ``fb_clk`` domain in the same way, so both pointers are held at zero while either reset is asserted.
+
+On the ``fb_clk`` side both reset pins are combined ahead of one ``dpd_reset_sync``. Either reset therefore
+clears the write side at once, even with ``fb_clk`` stopped, and the release takes two ``fb_clk`` edges. The
+first edge after the release loads the input registers, and the first word is written at the edge after that.
+The FIFO is never full, because the core side pops one word a cycle and ``fb_clk`` is half the core rate.
 
 Correlation
 ~~~~~~~~~~~
@@ -59,7 +71,10 @@ a(u, v) = +1 when the two bits are equal and -1 otherwise.
   These are the real and imaginary parts of the sign-bit correlation of f with the conjugate of r. Both lie in
   -384 to +384. A feedback turned by +90 degrees gives I = +384 and R near 0, so no loop phase hides the peak.
 * The lag d* maximizes \|R(d)\| + \|I(d)\|, the smallest d on a tie. ``CORR_LAG``, ``CORR_REAL`` and
-  ``CORR_IMAG`` report d*, R(d*) and I(d*) after every adaptation command that reaches this step.
+  ``CORR_IMAG`` report d*, R(d*) and I(d*) after every adaptation command that reaches this step. They are
+  loaded at the start of slot a0 + 8192, unless an abort takes effect at that slot or earlier.
+* ``LOOP_GAIN``, ``MU_SHIFT`` and ``THRESHOLD`` are taken at the start of slot a0, also when automatic mode
+  starts the adaptation. A later write of these registers does not change a running adaptation.
 * LMS runs only if R(d*) > ``THRESHOLD``. Otherwise the command ends with ``NO_LOCK`` at slot a0 + 8192 and no
   table is written.
 
@@ -92,6 +107,32 @@ An ``ABORT`` command ends the running command at slot ca with ``ABORTED``. An ab
 correlation writes no table. An abort during LMS completes every step whose read slot lies before ca, starts no
 other, and raises ``TABLES_CHANGED`` if any entry was written. An abort while idle has no effect.
 
+A command counts as running at slot ca if it is running in cycle 2 ca - 1. The wait of automatic mode counts as running,
+and the table initialization does not. The abort replaces any outcome that the command
+would have raised at the same edge, and every abort clears ``SNAPSHOT_VALID``. When the step read in slot
+ca - 1 still has its write in slot ca, ``BUSY`` stays high for the phase-A cycle of slot ca in which that
+write is presented.
+
+Outcomes
+~~~~~~~~
+
+Every command ends at one edge. Its event toggles at that edge and ``BUSY`` is low from the cycle that the
+edge starts.
+
+==================  ===========================================================================
+outcome             edge
+==================  ===========================================================================
+``CAPTURE_DONE``    end of the cycle in which the later snapshot receives its 256th word
+``TIMEOUT``         start of slot c0 + 1024
+``FB_RESET``        end of the first cycle from 2 c0 on in which the feedback reset is seen
+``NO_LOCK``         start of slot a0 + 8192
+``ADAPT_DONE``      start of slot a0 + 8568
+``ABORTED``         start of slot ca, with ``TABLES_CHANGED`` at the same edge
+==================  ===========================================================================
+
+``CAPTURE`` or ``ADAPT`` while the engine is busy, or ``ADAPT`` with ``SNAPSHOT_VALID`` low, is ignored by
+the core. ``cmd_ack_toggle`` follows every command in its command slot, ignored ones too.
+
 ``ADAPT`` while ``SNAPSHOT_VALID`` is low, or ``CAPTURE`` or ``ADAPT`` while the engine is busy or a command is
 still on its way to the core, answers SLVERR and does nothing.
 
@@ -103,3 +144,8 @@ domain at edge h reaches the core at edge h+1, and the macro captures it at the 
 that starts a phase-B cycle. If the engine is busy in the cycle before that edge, the access does nothing
 and answers SLVERR. Table entry k of tap m is the 32-bit word at its bank address. The snapshots are read-only
 from the host.
+
+A snapshot read keeps the same timing as a table read, although the snapshot macros belong to the engine. A
+write to a snapshot, an address outside the tables and snapshots and a table of a tap at or above ``TAPS``
+answer SLVERR at the same edge. ``host_rdata`` holds the word from the edge at which ``host_ack_toggle``
+changes until the next host access or command.

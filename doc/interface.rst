@@ -72,6 +72,10 @@ outstanding. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``
 * A register read and a register write at the same edge are both taken; a read of the register being
   written returns the old value.
 
+Address bits 1:0 are ignored. A write with every strobe low changes nothing and answers OKAY, for
+``COMMAND`` and ``UNDERFLOW`` too. ``COMMAND`` reads as 0. ``CORR_COUNTS`` gives both counts as 10-bit
+two's complement fields without sign extension.
+
 Responses: OKAY, or SLVERR for an unmapped address, a table address of a tap at or above ``TAPS``, a write to
 a read-only register or a snapshot, a table or snapshot access while the engine is busy, and the command
 cases below. An access that answers SLVERR has no effect, and a read that answers SLVERR returns 0.
@@ -136,7 +140,9 @@ host table write and forward read of one entry          the write falls in phase
 host write then read of one entry                       the read returns the new value
 ``CAPTURE`` or ``ADAPT`` while busy or in flight        SLVERR, no effect
 ``ADAPT`` with ``SNAPSHOT_VALID`` low                   SLVERR, no effect
-``ABORT`` while idle                                    OKAY, no effect
+``ABORT`` while idle                                    OKAY, sent to the core, no effect
+any ``COMMAND`` bit during the table initialization     SLVERR, no effect
+``COMMAND`` with no bit set                             OKAY, no effect, even with a command in flight
 ``ABORT`` during capture or correlation                 ``ABORTED``, tables untouched, snapshots invalid
 ``ABORT`` during LMS                                    steps read before the abort slot are written,
                                                         ``ABORTED`` and ``TABLES_CHANGED``

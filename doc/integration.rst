@@ -1,0 +1,54 @@
+Integration notes
+=================
+
+Maroon-DPD is one hard block of the exciter die. It is fed by the three OFDM modulators on its west edge,
+drives the DAC interface and takes the observation receiver's samples on its east edge, and is controlled
+over AXI4-Lite from the north. These notes list what the chip must provide and what the block's views
+assume.
+
+Clocks
+------
+
+=============  ===========  ============================================================================
+clock          frequency    requirement on the chip
+=============  ===========  ============================================================================
+``core_clk``   81.92 MHz    40 times the DAB sample rate, from the chip's clock controller
+``ctrl_clk``   40.96 MHz    ``core_clk`` divided by two, rising with every second ``core_clk`` edge. Its
+                            port may arrive at most 0.15 ns before or after the ``core_clk`` port
+``fb_clk``     40.96 MHz    from the observation receiver, any phase and a small frequency offset
+=============  ===========  ============================================================================
+
+The block times paths between ``core_clk`` and ``ctrl_clk`` as synchronous. Its constraints add the 0.15 ns
+port skew to the setup and hold uncertainty of every path between the two clocks, in both directions. The
+block's timing model does not contain these internal paths, so chip timing cannot see a larger skew: the chip's
+clock tree must hold the skew between the two ports within 0.15 ns at every corner, and the chip's timing
+run must report it.
+
+Resets
+------
+
+Both resets assert asynchronously and must stay low for at least 100 ns with ``core_clk`` and ``ctrl_clk``
+running (``doc/specification.rst``, Resets). ``test_mode`` must be low in functional operation.
+
+Port timing
+-----------
+
+The block's budgets are those of the specification, counted from the mean clock arrival at the port
+registers. Every input is assumed driven by ``sky130_fd_sc_hd__buf_2`` and every output loaded with 20 fF.
+
+=============================  ==========  ======================
+ports                          clock       budget
+=============================  ==========  ======================
+``ens*``                       core_clk    5.5 ns in and out
+``dac_*``                      core_clk    6.1 ns out
+``fb_i``, ``fb_q``             fb_clk      9.8 ns in
+``s_axi_*``, ``irq``           ctrl_clk    12.2 ns in and out
+every port, scan shift         all         12 ns of the 40 ns period
+=============================  ==========  ======================
+
+Test
+----
+
+Scan shift runs at 25 MHz on all three clocks with ``scan_en`` and ``test_mode`` high. There are eight
+chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 hold ``core_clk`` registers, chain 6 the
+``ctrl_clk`` registers and chain 7 the ``fb_clk`` registers, so no chain changes clock.

@@ -1,0 +1,242 @@
+Verification
+============
+
+We verify ``maroon_dpd`` with one self-checking testbench, ``maroon_dpd_tb``. It is a generic player and
+checker. The reference model writes each run as a folder of hex files under ``tests/cases/NAME/``, with the
+stimulus and the expected outputs cycle by cycle, and the bench plays it against the design and compares.
+The bench was written from the specification and the interface document, without the RTL. It also checks a
+set of rules that need no model, so a fault that the model shares with the RTL can still show.
+
+The bench runs in Verilator 5 (``--binary --timing``) and in Icarus. It picks the run with ``+test=NAME`` and
+the ``core_clk`` period with ``+period_ns=X`` (12.207 by default). It reads files only, writes none, and
+instantiates the design once as ``dut`` with its default ``TAPS``.
+
+Bench structure
+---------------
+
+One process drives every pin. It steps through time in quarters of the core period P and waits for each
+absolute time, so rounding to the 1 ps precision does not accumulate. Both clocks change in the same step,
+so a ``ctrl_clk`` flop never sees a core value of the same edge.
+
+========================================  ==========================================================
+event                                     time
+========================================  ==========================================================
+``core_clk`` rising edge k                t_k = k P + P/2
+``ctrl_clk`` rising and falling           rises at t_k for even k, falls at t_k for odd k
+``ens*``, AXI master and resets           driven for absolute cycle k at t_k + P/4
+outputs of absolute cycle k               sampled at t_k + 3P/4
+``fb_clk`` rising edge j                  t_(2j+1+offset) + P/2, falling a core period later
+``fb_i``, ``fb_q`` of fb cycle j          driven at fb edge j + P/2, sampled by the design at edge j+1
+========================================  ==========================================================
+
+Absolute cycle k lies between core edges k and k+1. The ``fb_clk`` edges fall halfway between two core edges,
+so the crossing into the core domain is deterministic and the model can predict every popped word.
+``scan_en``, ``test_mode`` and ``scan_in`` stay low.
+
+The AXI4-Lite master runs the operations of ``axi.hex`` in order, one at a time. At the issue cycle it raises
+``awvalid`` and ``wvalid`` together, or ``arvalid``, and holds them until their handshakes. ``bready`` and
+``rready`` stay high. Handshakes are taken from the outputs of the odd cycle before each ``ctrl_clk`` edge.
+An operation completes at the edge of its response, and the next one may issue in the cycle that edge starts.
+If an operation's issue cycle comes while the previous one runs, the bench reports it as late, so the model's
+timing assumptions are checked as well.
+
+Case format
+-----------
+
+Each run folder holds the files below, all for ``$readmemh`` with one hex value a line.
+
+``param.hex`` has 16 words of 32 bits.
+
+====  ======================================================================================
+word  content
+====  ======================================================================================
+0     N, the number of absolute core cycles to run (at most 32,768)
+1     the number of feedback words in ``fb.hex`` (at most 4,096)
+2     fb edge offset in core edges, 0 or 1
+3     the number of AXI operations in ``axi.hex`` (at most 1,024)
+4     the number of events in ``evt.hex`` (at most 64)
+5     flags: bit 0 marks the workload, bit 1 checks ``irq`` for unknown values from cycle 0
+6     R, the core edge after which ``rst_n`` and ``fb_rst_n`` rise (at t_R + P/4)
+7     first cycle of the figure window
+8     end of the figure window (exclusive), a multiple of 40 cycles after its start
+9-15  0
+====  ======================================================================================
+
+``in.hex`` has N lines of 76 bits, line k being the inputs during absolute cycle k. The model drives the
+sources itself, holding a sample while valid is high and ready is low, so the bench only plays the lines.
+
+=======  ==============================
+bits     pin
+=======  ==============================
+75       0
+74       ``ens2_valid``
+73:62    ``ens2_i``
+61:50    ``ens2_q``
+49       ``ens1_valid``
+48:37    ``ens1_i``
+36:25    ``ens1_q``
+24       ``ens0_valid``
+23:12    ``ens0_i``
+11:0     ``ens0_q``
+=======  ==============================
+
+``out.hex`` has N lines of 36 bits with the expected outputs of each cycle. A field group is compared only in
+cycles where its check bit is set.
+
+=======  ==========================================
+bits     content
+=======  ==========================================
+35:34    0
+33       compare the three ``ens*_ready``
+32       compare ``dac_valid``, ``dac_i``, ``dac_q``
+31       ``ens2_ready``
+30       ``ens1_ready``
+29       ``ens0_ready``
+28       ``dac_valid``
+27:14    ``dac_i``
+13:0     ``dac_q``
+=======  ==========================================
+
+``fb.hex`` holds one 24-bit word ``{fb_i, fb_q}`` per fb cycle. After the last word both inputs are 0.
+
+``axi.hex`` holds one 128-bit operation a line.
+
+=======  ===============================================================================
+bits     field
+=======  ===============================================================================
+127:96   issue cycle, even for a write or a read
+95:92    op: 1 write, 2 read, 3 wait for ``irq`` high, 4 check ``irq`` low
+91:88    check: bit 0 compares the response, bit 1 compares ``rdata & mask``
+87:86    expected response
+85:84    0
+83:80    ``wstrb``
+79:64    address
+63:32    write data, expected read data, or the cycle limit of op 3
+31:0     read data mask
+=======  ===============================================================================
+
+Op 3 passes when ``irq`` is high in one of the cycles from the issue cycle to the issue cycle plus the limit
+minus one. Op 4 passes when ``irq`` is low in its issue cycle. Both act at the output sample of their cycle, so
+a write or a read due in the cycle in which one of them ends counts as late.
+
+``evt.hex`` holds one 64-bit event a line: cycle (63:32), kind (31:24), 0 (23:16) and length (15:0).
+
+====  ==================================================================================================
+kind  event
+====  ==================================================================================================
+1     ``rst_n`` low from t_cycle + P/4 for ``length`` core cycles
+2     ``fb_rst_n`` low likewise
+3     ``fb_clk`` held low from the first fb edge after t_cycle for ``length`` core cycles (0 means to the end)
+====  ==================================================================================================
+
+While ``fb_clk`` is stopped the feedback words still change at the times of their fb cycles, as an observation
+receiver would keep sending them. The stopped edges do not sample them.
+
+While ``rst_n`` is low the master holds its valids low. An operation in flight when ``rst_n`` falls is dropped
+without a response check, which matches the loss of a transfer in flight that the specification states. An
+operation due while ``rst_n`` is low waits for the first even cycle after it rises.
+
+Figures
+-------
+
+In the workload run the bench counts, over the figure window, the transfers of each ensemble (valid and
+ready both high at an edge) and the cycles with ``dac_valid`` high. It prints
+
+* ``FIGURE cycles_per_ensemble_sample X``, the window length over the count of the slowest ensemble
+* ``FIGURE cycles_per_dac_sample Y``, the window length over the count of DAC samples
+
+The specification's figures are 40 and 2, and the sign-off limits hold them as goals.
+
+Checks without the model
+------------------------
+
+These follow from the specification alone and run in every cycle of every run. The bench judges no output
+before absolute cycle 4, because a random start without a falling ``rst_n`` edge is cleared only by the first
+clock edges.
+
+* No output is unknown or floating: ``dac_*``, ``ens*_ready``, every ``s_axi_*`` output and ``irq``. With bit 1
+  of the flags, ``irq`` is checked from cycle 0. Only a four-state simulator can see this, so Verilator runs
+  check it in name only.
+* While ``rst_n`` is low, the readies (``ens*_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``),
+  ``s_axi_bvalid``, ``s_axi_rvalid``, ``irq`` and ``dac_*`` are all 0.
+* ``dac_valid`` first rises within 7 cycles after ``rst_n`` rises. This is three ``ctrl_clk`` edges for the
+  release and one cycle to phase B. From then on it is high in alternate cycles, and ``dac_i`` and ``dac_q``
+  hold their value in the cycle after ``dac_valid``.
+* ``s_axi_awready`` equals ``s_axi_wready`` at every ``ctrl_clk`` edge.
+* The AXI outputs and ``irq`` change only at ``ctrl_clk`` edges, outside a reset.
+* Every response is OKAY or SLVERR, a read with SLVERR returns 0, and no response comes without an accepted
+  request of its kind.
+* Every operation completes by the end of the run.
+
+Each mismatch prints a line with the absolute cycle, the field, the expected and the actual value. The bench
+stops after 10 mismatches. Its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that goes
+64 cycles past N.
+
+Runs
+----
+
+============  ==================================================================================================
+run           what it shows
+============  ==================================================================================================
+workload      all three ensembles offer a sample every cycle, the DAC output matches the model, and the two
+              figures and the activity for the power analysis come from this run
+host          register reset values and access, ``wstrb``, SLVERR cases, table and snapshot access during the
+              initialization and after it, table read-back of unity in tap 0 and zero in the other taps, and
+              the DAC output from the first cycle after reset
+adapt         a capture and an adaptation at 0 degree loop phase, with the DAC output matching the model cycle
+              for cycle while LMS writes the tables
+phase90       the loop at 90 degrees, with a correct and a wrong correction
+phase180      the loop at 180 degrees, with a correct and a wrong correction
+phase45       the loop at 45 degrees, with a correct and a wrong correction
+auto          a capture in automatic mode chaining into an adaptation at slot c0 + 1024
+abort         ``ABORT`` during the capture, the correlation and LMS, with ``ABORTED``, ``TABLES_CHANGED`` and a
+              table read-back
+fbstop        ``fb_clk`` stopped during a capture, ending in ``TIMEOUT``, then an abort and tables read back
+              unchanged
+resets        each reset alone in mid-traffic and both together, at the minimum length, with an access in the
+              first cycle after each release and a capture overlapping ``fb_rst_n``
+fullscale     a full-scale sample during an adaptation updates entry 511 and leaves entry 0 unchanged
+============  ==================================================================================================
+
+All runs together must stay under 40 s in Verilator, so no case is longer than about 25,000 cycles.
+
+Running
+-------
+
+The sign-off tool builds the bench with Verilator and runs all eleven runs::
+
+    signoff run signoff/maroon_dpd.toml --only design,bench
+
+To run one case directly, build the bench with the RTL of ``design.json`` and the kit's model of the
+256x32 macro, then run it from the project root::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -Irtl \
+        --Mdir build/bench/obj --top-module maroon_dpd_tb -o bench \
+        $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+        $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        tb/maroon_dpd_tb.sv
+    build/bench/obj/bench +test=host +period_ns=12.207
+
+The four-state run uses Icarus on the same files::
+
+    iverilog -g2012 -Irtl -o build/bench/icarus.vvp \
+        $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+        $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        tb/maroon_dpd_tb.sv
+    vvp -n build/bench/icarus.vvp +test=host +period_ns=12.207
+
+Open items of the bench are listed in ``tb/pending``.
+
+Not covered
+-----------
+
+* ``bready`` and ``rready`` never fall, so the slave is never made to hold a response.
+* The master runs one operation at a time and raises ``awvalid`` with ``wvalid``. A write and a read at the same
+  edge, and the order of a waiting table write and read, are therefore not exercised.
+* ``fb_clk`` runs at exactly twice the core period with one of two fixed phases. A frequency offset and the
+  phases in between are not simulated, and neither is metastability.
+* Resets shorter than the minimum length, and ``rst_n`` with ``core_clk`` stopped.
+* ``scan_en``, ``test_mode`` and ``scan_in`` stay low, and ``scan_out`` is not checked. The scan shift
+  simulation covers the chains.
+* ``TAPS`` other than 3, since the bench does not override parameters.
+* Outputs are sampled once a cycle, so a glitch between samples is not seen.

@@ -1,0 +1,789 @@
+`timescale 1ns/1ps
+
+module maroon_dpd_tb;
+
+    // CASE LIMITS
+    localparam MAX_CYCLES = 32768;
+    localparam MAX_FB_WORDS = 4096;
+    localparam MAX_OPERATIONS = 1024;
+    localparam MAX_EVENTS = 64;
+    localparam MAX_MISMATCHES = 10;
+    localparam NO_END = 32'h7FFF_FFFF;
+
+    // Outputs are judged from this cycle on. A random start without a falling rst_n edge is cleared only by the
+    // first clock edges, and every domain has seen two of them by then.
+    localparam SETTLE_CYCLES = 4;
+
+    // Three ctrl_clk edges release the core domain, and dac_valid rises in the cycle after.
+    localparam RELEASE_CYCLES = 7;
+
+    // OPERATION CODES
+    localparam OP_WRITE = 1;
+    localparam OP_READ = 2;
+    localparam OP_WAIT_IRQ = 3;
+    localparam OP_IRQ_LOW = 4;
+    localparam EVENT_CORE_RESET = 1;
+    localparam EVENT_FB_RESET = 2;
+    localparam EVENT_FB_STOP = 3;
+    localparam RESP_OKAY = 2'b00;
+    localparam RESP_SLVERR = 2'b10;
+
+    // CLOCKS AND RESETS
+    logic        core_clk;
+    logic        ctrl_clk;
+    logic        fb_clk;
+    logic        rst_n;
+    logic        fb_rst_n;
+
+    // ENSEMBLES
+    logic        ens0_valid;
+    wire         ens0_ready;
+    logic [11:0] ens0_i;
+    logic [11:0] ens0_q;
+    logic        ens1_valid;
+    wire         ens1_ready;
+    logic [11:0] ens1_i;
+    logic [11:0] ens1_q;
+    logic        ens2_valid;
+    wire         ens2_ready;
+    logic [11:0] ens2_i;
+    logic [11:0] ens2_q;
+
+    // DAC AND FEEDBACK
+    wire         dac_valid;
+    wire  [13:0] dac_i;
+    wire  [13:0] dac_q;
+    logic [11:0] fb_i;
+    logic [11:0] fb_q;
+
+    // AXI4-LITE
+    logic [15:0] s_axi_awaddr;
+    logic        s_axi_awvalid;
+    wire         s_axi_awready;
+    logic [31:0] s_axi_wdata;
+    logic [3:0]  s_axi_wstrb;
+    logic        s_axi_wvalid;
+    wire         s_axi_wready;
+    wire  [1:0]  s_axi_bresp;
+    wire         s_axi_bvalid;
+    logic        s_axi_bready;
+    logic [15:0] s_axi_araddr;
+    logic        s_axi_arvalid;
+    wire         s_axi_arready;
+    wire  [31:0] s_axi_rdata;
+    wire  [1:0]  s_axi_rresp;
+    wire         s_axi_rvalid;
+    logic        s_axi_rready;
+    wire         irq;
+
+    // TEST
+    logic        scan_en;
+    logic        test_mode;
+    logic [7:0]  scan_in;
+    wire  [7:0]  scan_out;
+
+    maroon_dpd dut (
+        .core_clk      (core_clk),
+        .rst_n         (rst_n),
+        .ctrl_clk      (ctrl_clk),
+        .fb_clk        (fb_clk),
+        .fb_rst_n      (fb_rst_n),
+        .ens0_valid    (ens0_valid),
+        .ens0_ready    (ens0_ready),
+        .ens0_i        (ens0_i),
+        .ens0_q        (ens0_q),
+        .ens1_valid    (ens1_valid),
+        .ens1_ready    (ens1_ready),
+        .ens1_i        (ens1_i),
+        .ens1_q        (ens1_q),
+        .ens2_valid    (ens2_valid),
+        .ens2_ready    (ens2_ready),
+        .ens2_i        (ens2_i),
+        .ens2_q        (ens2_q),
+        .dac_valid     (dac_valid),
+        .dac_i         (dac_i),
+        .dac_q         (dac_q),
+        .fb_i          (fb_i),
+        .fb_q          (fb_q),
+        .s_axi_awaddr  (s_axi_awaddr),
+        .s_axi_awvalid (s_axi_awvalid),
+        .s_axi_awready (s_axi_awready),
+        .s_axi_wdata   (s_axi_wdata),
+        .s_axi_wstrb   (s_axi_wstrb),
+        .s_axi_wvalid  (s_axi_wvalid),
+        .s_axi_wready  (s_axi_wready),
+        .s_axi_bresp   (s_axi_bresp),
+        .s_axi_bvalid  (s_axi_bvalid),
+        .s_axi_bready  (s_axi_bready),
+        .s_axi_araddr  (s_axi_araddr),
+        .s_axi_arvalid (s_axi_arvalid),
+        .s_axi_arready (s_axi_arready),
+        .s_axi_rdata   (s_axi_rdata),
+        .s_axi_rresp   (s_axi_rresp),
+        .s_axi_rvalid  (s_axi_rvalid),
+        .s_axi_rready  (s_axi_rready),
+        .irq           (irq),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // CASE FILES
+    string        test_name;
+    string        case_folder;
+    real          period_ns;
+    real          quarter_ns;
+    logic [31:0]  param [0:15];
+    logic [75:0]  stimulus [0:MAX_CYCLES-1];
+    logic [35:0]  expected [0:MAX_CYCLES-1];
+    logic [23:0]  feedback [0:MAX_FB_WORDS-1];
+    logic [127:0] operations [0:MAX_OPERATIONS-1];
+    logic [63:0]  events [0:MAX_EVENTS-1];
+
+    // CASE SETTINGS
+    integer       cycles;
+    integer       fb_words;
+    integer       fb_offset;
+    integer       operation_count;
+    integer       event_count;
+    integer       reset_release;
+    integer       window_start;
+    integer       window_end;
+    logic         workload;
+    logic         irq_from_start;
+
+    // RESET AND CLOCK-STOP SCHEDULE
+    bit           core_reset_high [0:MAX_CYCLES-1];
+    bit           fb_reset_high [0:MAX_CYCLES-1];
+    integer       stop_first [0:MAX_EVENTS-1];   // first suppressed fb edge
+    integer       stop_end [0:MAX_EVENTS-1];     // first fb edge that runs again
+
+    // AXI MASTER
+    localparam IDLE = 0;
+    localparam WRITING = 1;
+    localparam READING = 2;
+    localparam WAITING = 3;
+    integer       next_operation;
+    integer       active;
+    integer       active_index;
+    logic [127:0] active_operation;
+    logic         aw_pending;
+    logic         w_pending;
+    logic         ar_pending;
+    integer       wait_start;
+    bit           late_reported [0:MAX_OPERATIONS-1];
+
+    // OUTPUT HISTORY
+    logic         previous_dac_valid;
+    logic [13:0]  previous_dac_i;
+    logic [13:0]  previous_dac_q;
+    logic [41:0]  previous_ctrl_outputs;
+    integer       dac_state;                     // 0 in reset, 1 waiting for the first sample, 2 running
+    integer       dac_deadline;
+
+    // FIGURES
+    integer       ensemble_count [0:2];
+    integer       dac_count;
+
+    // RUN STATE
+    integer       mismatches;
+    integer       q;
+    logic         loaded;
+    logic         finished;
+
+    function logic [31:0] issue_of(input logic [127:0] operation);
+        issue_of = operation[127:96];
+    endfunction
+
+    function integer op_of(input logic [127:0] operation);
+        op_of = operation[95:92];
+    endfunction
+
+    task automatic finish_run();
+        if (finished)
+            return;
+        finished = 1;
+        if (mismatches == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    task automatic mismatch(input string text);
+        if (finished)
+            return;
+        mismatches = mismatches + 1;
+        $display("mismatch: %s", text);
+        if (mismatches >= MAX_MISMATCHES) begin
+            $display("stopping after %0d mismatches", mismatches);
+            finish_run();
+        end
+    endtask
+
+    task automatic case_error(input string text);
+        if (finished)
+            return;
+        $display("error in case %s: %s", test_name, text);
+        mismatches = mismatches + 1;
+        finish_run();
+    endtask
+
+    task automatic compare(input integer cycle, input string field, input logic [31:0] want, input logic [31:0] got);
+        if (got !== want)
+            mismatch($sformatf("cycle %0d %s expected 0x%0h actual 0x%0h", cycle, field, want, got));
+    endtask
+
+    task automatic check_known(input integer cycle, input string field, input logic [31:0] value);
+        if ($isunknown(value))
+            mismatch($sformatf("cycle %0d %s is unknown (0b%b)", cycle, field, value));
+    endtask
+
+    // LOADING
+    task automatic load_case();
+        integer i;
+        integer k;
+        integer first;
+        integer length;
+        integer kind;
+        integer cycle;
+        logic [63:0] entry;
+
+        for (i = 0; i < 16; i = i + 1)
+            param[i] = 32'hFFFF_FFFF;
+        case_folder = {"tests/cases/", test_name, "/"};
+        $readmemh({case_folder, "param.hex"}, param, 0, 15);
+        if (param[0] === 32'hFFFF_FFFF) begin
+            case_error({"cannot read ", case_folder, "param.hex"});
+            return;
+        end
+
+        cycles = param[0];
+        fb_words = param[1];
+        fb_offset = param[2];
+        operation_count = param[3];
+        event_count = param[4];
+        workload = param[5][0];
+        irq_from_start = param[5][1];
+        reset_release = param[6];
+        window_start = param[7];
+        window_end = param[8];
+
+        // Size checks
+        if (param[0] < SETTLE_CYCLES + 1 || param[0] > MAX_CYCLES)
+            case_error($sformatf("%0d cycles, the bench holds %0d", param[0], MAX_CYCLES));
+        if (param[1] > MAX_FB_WORDS)
+            case_error($sformatf("%0d feedback words, the bench holds %0d", param[1], MAX_FB_WORDS));
+        if (param[3] > MAX_OPERATIONS)
+            case_error($sformatf("%0d AXI operations, the bench holds %0d", param[3], MAX_OPERATIONS));
+        if (param[4] > MAX_EVENTS)
+            case_error($sformatf("%0d events, the bench holds %0d", param[4], MAX_EVENTS));
+        if (fb_offset > 1)
+            case_error($sformatf("feedback edge offset %0d", fb_offset));
+        if (param[6] >= param[0])
+            case_error($sformatf("reset release at cycle %0d of %0d", reset_release, cycles));
+        if (workload && (window_start >= window_end || window_end > cycles || (window_end - window_start) % 40 != 0))
+            case_error($sformatf("figure window %0d to %0d", window_start, window_end));
+
+        if (finished)
+            return;
+
+        // Files, with a marker in the last line that a complete file overwrites
+        stimulus[cycles - 1] = {1'b1, 75'd0};
+        expected[cycles - 1] = {2'b11, 34'd0};
+        $readmemh({case_folder, "in.hex"}, stimulus, 0, cycles - 1);
+        $readmemh({case_folder, "out.hex"}, expected, 0, cycles - 1);
+        if (stimulus[cycles - 1][75] !== 1'b0 || expected[cycles - 1][35:34] !== 2'b00)
+            case_error($sformatf("in.hex or out.hex has fewer than %0d lines", cycles));
+        if (fb_words > 0)
+            $readmemh({case_folder, "fb.hex"}, feedback, 0, fb_words - 1);
+        if (operation_count > 0) begin
+            operations[operation_count - 1] = {42'd0, 2'b11, 84'd0};
+            $readmemh({case_folder, "axi.hex"}, operations, 0, operation_count - 1);
+            if (operations[operation_count - 1][85:84] !== 2'b00)
+                case_error($sformatf("axi.hex has fewer than %0d lines", operation_count));
+        end
+        if (event_count > 0) begin
+            events[event_count - 1] = {40'd0, 8'hFF, 16'd0};
+            $readmemh({case_folder, "evt.hex"}, events, 0, event_count - 1);
+            if (events[event_count - 1][23:16] !== 8'h00)
+                case_error($sformatf("evt.hex has fewer than %0d lines", event_count));
+        end
+        if (finished)
+            return;
+
+        // Operations
+        for (i = 0; i < operation_count; i = i + 1) begin
+            late_reported[i] = 0;
+            if (op_of(operations[i]) < OP_WRITE || op_of(operations[i]) > OP_IRQ_LOW)
+                case_error($sformatf("AXI operation %0d has op %0d", i, op_of(operations[i])));
+            if (op_of(operations[i]) <= OP_READ && issue_of(operations[i]) % 2 != 0)
+                case_error($sformatf("AXI operation %0d issues in odd cycle %0d", i, issue_of(operations[i])));
+        end
+
+        // Reset schedule
+        for (k = 0; k < cycles; k = k + 1) begin
+            core_reset_high[k] = (k >= reset_release);
+            fb_reset_high[k] = (k >= reset_release);
+        end
+
+        // Events
+        for (i = 0; i < event_count; i = i + 1) begin
+            entry = events[i];
+            cycle = entry[63:32];
+            kind = entry[31:24];
+            length = entry[15:0];
+            stop_first[i] = 0;
+            stop_end[i] = 0;
+            if (cycle >= cycles)
+                case_error($sformatf("event %0d at cycle %0d of %0d", i, cycle, cycles));
+            if (kind == EVENT_CORE_RESET) begin
+                for (k = cycle; k < cycle + length && k < cycles; k = k + 1)
+                    core_reset_high[k] = 0;
+            end else if (kind == EVENT_FB_RESET) begin
+                for (k = cycle; k < cycle + length && k < cycles; k = k + 1)
+                    fb_reset_high[k] = 0;
+            end else if (kind == EVENT_FB_STOP) begin
+                first = (cycle - 1 - fb_offset < 0) ? 0 : (cycle - fb_offset) / 2;
+                stop_first[i] = first;
+                stop_end[i] = (length == 0) ? NO_END : first + (length + 1) / 2;
+            end else begin
+                case_error($sformatf("event %0d has kind %0d", i, kind));
+            end
+        end
+    endtask
+
+    // CLOCK EDGES
+    // Both clocks change in one step of this process, so ctrl_clk flops never see a core value of the same edge.
+    task automatic clock_rise(input integer k);
+        core_clk = 1'b1;
+        ctrl_clk = (k % 2 == 0);
+    endtask
+
+    // Multiples of the core period: the core falling edge and every fb_clk edge
+    task automatic clock_fall(input integer m);
+        integer j;
+        integer i;
+        logic stopped;
+
+        core_clk = 1'b0;
+
+        if (m >= 2 + fb_offset && (m - 2 - fb_offset) % 2 == 0) begin
+            j = (m - 2 - fb_offset) / 2;
+            stopped = 0;
+            for (i = 0; i < event_count; i = i + 1)
+                if (j >= stop_first[i] && j < stop_end[i])
+                    stopped = 1;
+            fb_clk = !stopped;
+        end else begin
+            fb_clk = 1'b0;
+        end
+    endtask
+
+    // Feedback word of fb cycle j, a quarter of the fb period after its edge
+    task automatic drive_feedback(input integer m);
+        integer j;
+
+        if (m >= 2 + fb_offset && (m - 2 - fb_offset) % 2 == 0) begin
+            j = (m - 2 - fb_offset) / 2;
+            if (j < fb_words)
+                {fb_i, fb_q} = feedback[j];
+            else
+                {fb_i, fb_q} = 24'd0;
+        end
+    endtask
+
+    // INPUTS OF CYCLE K
+    task automatic drive_cycle(input integer k);
+        logic [127:0] operation;
+
+        rst_n = core_reset_high[k];
+        fb_rst_n = fb_reset_high[k];
+        {ens2_valid, ens2_i, ens2_q, ens1_valid, ens1_i, ens1_q, ens0_valid, ens0_i, ens0_q} = stimulus[k][74:0];
+
+        // Master in reset
+        if (!core_reset_high[k]) begin
+            if (active == WRITING || active == READING)
+                $display("note: cycle %0d AXI operation %0d lost at reset", k, active_index);
+            if (active != WAITING)
+                active = IDLE;
+            aw_pending = 0;
+            w_pending = 0;
+            ar_pending = 0;
+        end
+
+        // Bus operation start
+        if (core_reset_high[k] && k % 2 == 0 && next_operation < operation_count) begin
+            operation = operations[next_operation];
+            if (op_of(operation) <= OP_READ && issue_of(operation) <= k) begin
+                if (active == IDLE) begin
+                    active_index = next_operation;
+                    active_operation = operation;
+                    next_operation = next_operation + 1;
+                    if (op_of(operation) == OP_WRITE) begin
+                        active = WRITING;
+                        aw_pending = 1;
+                        w_pending = 1;
+                    end else begin
+                        active = READING;
+                        ar_pending = 1;
+                    end
+                end else if (!late_reported[next_operation]) begin
+                    late_reported[next_operation] = 1;
+                    mismatch($sformatf("cycle %0d AXI operation late: operation %0d due at cycle %0d while operation %0d runs",
+                                       k, next_operation, issue_of(operation), active_index));
+                end
+            end
+        end
+
+        s_axi_awvalid = aw_pending;
+        s_axi_wvalid = w_pending;
+        s_axi_arvalid = ar_pending;
+        s_axi_awaddr = aw_pending ? active_operation[79:64] : 16'd0;
+        s_axi_wdata = w_pending ? active_operation[63:32] : 32'd0;
+        s_axi_wstrb = w_pending ? active_operation[83:80] : 4'd0;
+        s_axi_araddr = ar_pending ? active_operation[79:64] : 16'd0;
+    endtask
+
+    // AXI HANDSHAKES AT THE CTRL_CLK EDGE AFTER CYCLE K
+    task automatic axi_edge(input integer k);
+        logic [127:0] operation;
+        logic [3:0] check;
+        logic [31:0] mask;
+
+        operation = active_operation;
+        check = operation[91:88];
+        mask = operation[31:0];
+
+        if (s_axi_awready !== s_axi_wready)
+            mismatch($sformatf("cycle %0d s_axi_awready 0b%b and s_axi_wready 0b%b differ", k, s_axi_awready, s_axi_wready));
+
+        // Write response
+        if (s_axi_bvalid === 1'b1) begin
+            if (s_axi_bresp !== RESP_OKAY && s_axi_bresp !== RESP_SLVERR)
+                mismatch($sformatf("cycle %0d s_axi_bresp 0b%b is neither OKAY nor SLVERR", k, s_axi_bresp));
+            if (active != WRITING || aw_pending || w_pending) begin
+                mismatch($sformatf("cycle %0d s_axi_bvalid without an accepted write", k));
+            end else begin
+                if (check[0])
+                    compare(k, $sformatf("s_axi_bresp of operation %0d", active_index), operation[87:86], s_axi_bresp);
+                active = IDLE;
+            end
+        end
+
+        // Read response
+        if (s_axi_rvalid === 1'b1) begin
+            if (s_axi_rresp !== RESP_OKAY && s_axi_rresp !== RESP_SLVERR)
+                mismatch($sformatf("cycle %0d s_axi_rresp 0b%b is neither OKAY nor SLVERR", k, s_axi_rresp));
+            if (s_axi_rresp === RESP_SLVERR && s_axi_rdata !== 32'd0)
+                mismatch($sformatf("cycle %0d s_axi_rdata expected 0x0 with SLVERR actual 0x%0h", k, s_axi_rdata));
+            if (active != READING || ar_pending) begin
+                mismatch($sformatf("cycle %0d s_axi_rvalid without an accepted read", k));
+            end else begin
+                if (check[0])
+                    compare(k, $sformatf("s_axi_rresp of operation %0d", active_index), operation[87:86], s_axi_rresp);
+                if (check[1])
+                    compare(k, $sformatf("s_axi_rdata of operation %0d at 0x%h", active_index, operation[79:64]),
+                            operation[63:32] & mask, s_axi_rdata & mask);
+                active = IDLE;
+            end
+        end
+
+        // Request handshakes
+        if (aw_pending && s_axi_awready === 1'b1)
+            aw_pending = 0;
+        if (w_pending && s_axi_wready === 1'b1)
+            w_pending = 0;
+        if (ar_pending && s_axi_arready === 1'b1)
+            ar_pending = 0;
+    endtask
+
+    // INTERRUPT OPERATIONS
+    task automatic irq_operations(input integer k);
+        logic [127:0] operation;
+        logic [31:0] limit;
+        logic started;
+        logic finished_now;
+
+        finished_now = 0;
+        if (active == WAITING) begin
+            limit = active_operation[63:32];
+            if (irq === 1'b1) begin
+                active = IDLE;
+                finished_now = 1;
+            end else if (k - wait_start >= limit) begin
+                mismatch($sformatf("cycle %0d irq expected high within %0d cycles of cycle %0d, operation %0d",
+                                   k, limit, wait_start, active_index));
+                active = IDLE;
+                finished_now = 1;
+            end
+        end
+
+        started = 1;
+        while (started && next_operation < operation_count) begin
+            operation = operations[next_operation];
+            started = 0;
+            if (op_of(operation) >= OP_WAIT_IRQ && issue_of(operation) <= k) begin
+                if (active == IDLE) begin
+                    started = 1;
+                    active_index = next_operation;
+                    active_operation = operation;
+                    next_operation = next_operation + 1;
+                    if (op_of(operation) == OP_IRQ_LOW)
+                        compare(k, $sformatf("irq of operation %0d", active_index), 32'd0, irq);
+                    else if (irq !== 1'b1) begin
+                        active = WAITING;
+                        wait_start = k;
+                    end
+                    finished_now = (active == IDLE);
+                end else if (!late_reported[next_operation]) begin
+                    late_reported[next_operation] = 1;
+                    mismatch($sformatf("cycle %0d AXI operation late: operation %0d due at cycle %0d while operation %0d runs",
+                                       k, next_operation, issue_of(operation), active_index));
+                end
+            end
+        end
+
+        // A bus operation due in the cycle that an interrupt operation ends in has missed its start
+        if (finished_now && next_operation < operation_count) begin
+            operation = operations[next_operation];
+            if (op_of(operation) <= OP_READ && issue_of(operation) <= k && !late_reported[next_operation]) begin
+                late_reported[next_operation] = 1;
+                mismatch($sformatf("cycle %0d AXI operation late: operation %0d due at cycle %0d while operation %0d runs",
+                                   k, next_operation, issue_of(operation), active_index));
+            end
+        end
+    endtask
+
+    // OUTPUTS OF CYCLE K
+    task automatic sample_cycle(input integer k);
+        logic [35:0] line;
+        logic [41:0] ctrl_outputs;
+        logic judged;
+        logic in_reset;
+
+        judged = (k >= SETTLE_CYCLES);
+        in_reset = !core_reset_high[k];
+        line = expected[k];
+        ctrl_outputs = {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rdata, s_axi_rresp,
+                        s_axi_rvalid, irq};
+
+        // Unknown outputs
+        if (irq_from_start || judged)
+            check_known(k, "irq", irq);
+        if (judged && $isunknown({dac_valid, dac_i, dac_q, ens0_ready, ens1_ready, ens2_ready, ctrl_outputs})) begin
+            check_known(k, "dac_valid", dac_valid);
+            check_known(k, "dac_i", dac_i);
+            check_known(k, "dac_q", dac_q);
+            check_known(k, "ens0_ready", ens0_ready);
+            check_known(k, "ens1_ready", ens1_ready);
+            check_known(k, "ens2_ready", ens2_ready);
+            check_known(k, "s_axi_awready", s_axi_awready);
+            check_known(k, "s_axi_wready", s_axi_wready);
+            check_known(k, "s_axi_bresp", s_axi_bresp);
+            check_known(k, "s_axi_bvalid", s_axi_bvalid);
+            check_known(k, "s_axi_arready", s_axi_arready);
+            check_known(k, "s_axi_rdata", s_axi_rdata);
+            check_known(k, "s_axi_rresp", s_axi_rresp);
+            check_known(k, "s_axi_rvalid", s_axi_rvalid);
+        end
+
+        // Outputs held in reset
+        if (judged && in_reset) begin
+            compare(k, "ens0_ready in reset", 0, ens0_ready);
+            compare(k, "ens1_ready in reset", 0, ens1_ready);
+            compare(k, "ens2_ready in reset", 0, ens2_ready);
+            compare(k, "s_axi_awready in reset", 0, s_axi_awready);
+            compare(k, "s_axi_wready in reset", 0, s_axi_wready);
+            compare(k, "s_axi_arready in reset", 0, s_axi_arready);
+            compare(k, "s_axi_bvalid in reset", 0, s_axi_bvalid);
+            compare(k, "s_axi_rvalid in reset", 0, s_axi_rvalid);
+            compare(k, "irq in reset", 0, irq);
+            compare(k, "dac_valid in reset", 0, dac_valid);
+            compare(k, "dac_i in reset", 0, dac_i);
+            compare(k, "dac_q in reset", 0, dac_q);
+        end
+
+        // Expected outputs
+        if (judged && line[33]) begin
+            compare(k, "ens0_ready", line[29], ens0_ready);
+            compare(k, "ens1_ready", line[30], ens1_ready);
+            compare(k, "ens2_ready", line[31], ens2_ready);
+        end
+        if (judged && line[32]) begin
+            compare(k, "dac_valid", line[28], dac_valid);
+            compare(k, "dac_i", line[27:14], dac_i);
+            compare(k, "dac_q", line[13:0], dac_q);
+        end
+
+        // DAC rhythm
+        if (in_reset) begin
+            dac_state = 0;
+        end else if (dac_state == 0) begin
+            dac_state = 1;
+            dac_deadline = k + RELEASE_CYCLES;
+        end
+        if (judged && dac_state == 1) begin
+            if (dac_valid === 1'b1) begin
+                dac_state = 2;
+            end else if (k >= dac_deadline) begin
+                mismatch($sformatf("cycle %0d dac_valid expected high by cycle %0d after the reset release", k, dac_deadline));
+                dac_state = 2;
+            end
+        end else if (judged && dac_state == 2) begin
+            compare(k, "dac_valid rhythm", !previous_dac_valid, dac_valid);
+            if (previous_dac_valid === 1'b1) begin
+                compare(k, "dac_i hold", previous_dac_i, dac_i);
+                compare(k, "dac_q hold", previous_dac_q, dac_q);
+            end
+        end
+
+        // Control outputs change only at ctrl_clk edges
+        if (judged && k % 2 == 1 && !in_reset && core_reset_high[k - 1] && ctrl_outputs !== previous_ctrl_outputs)
+            mismatch($sformatf("cycle %0d AXI or irq outputs changed between ctrl_clk edges, 0x%h then 0x%h",
+                               k, previous_ctrl_outputs, ctrl_outputs));
+
+        // AXI and interrupt operations
+        if (judged && !in_reset && k % 2 == 1)
+            axi_edge(k);
+        if (judged)
+            irq_operations(k);
+
+        // Figures
+        if (workload && k >= window_start && k < window_end) begin
+            if (ens0_valid && ens0_ready === 1'b1)
+                ensemble_count[0] = ensemble_count[0] + 1;
+            if (ens1_valid && ens1_ready === 1'b1)
+                ensemble_count[1] = ensemble_count[1] + 1;
+            if (ens2_valid && ens2_ready === 1'b1)
+                ensemble_count[2] = ensemble_count[2] + 1;
+            if (dac_valid === 1'b1)
+                dac_count = dac_count + 1;
+        end
+
+        previous_dac_valid = dac_valid;
+        previous_dac_i = dac_i;
+        previous_dac_q = dac_q;
+        previous_ctrl_outputs = ctrl_outputs;
+    endtask
+
+    // END OF RUN
+    task automatic end_run();
+        integer fewest;
+        real window;
+
+        if (finished)
+            return;
+
+        if (active != IDLE)
+            mismatch($sformatf("AXI operation %0d not complete at the end of the run", active_index));
+        if (next_operation < operation_count)
+            mismatch($sformatf("AXI operation %0d never started, due at cycle %0d", next_operation,
+                               issue_of(operations[next_operation])));
+
+        if (workload) begin
+            window = window_end - window_start;
+            fewest = ensemble_count[0];
+            if (ensemble_count[1] < fewest)
+                fewest = ensemble_count[1];
+            if (ensemble_count[2] < fewest)
+                fewest = ensemble_count[2];
+            $display("ensemble transfers %0d %0d %0d, dac samples %0d in %0d cycles", ensemble_count[0],
+                     ensemble_count[1], ensemble_count[2], dac_count, window_end - window_start);
+            if (fewest == 0 || dac_count == 0) begin
+                mismatch("no ensemble transfer or no DAC sample in the figure window");
+            end else begin
+                $display("FIGURE cycles_per_ensemble_sample %.3f", window / fewest);
+                $display("FIGURE cycles_per_dac_sample %.3f", window / dac_count);
+            end
+        end
+
+        finish_run();
+    endtask
+
+    // MAIN SEQUENCE
+    initial begin
+        core_clk = 1'b0;
+        ctrl_clk = 1'b0;
+        fb_clk = 1'b0;
+        rst_n = 1'b0;
+        fb_rst_n = 1'b0;
+        {ens2_valid, ens2_i, ens2_q, ens1_valid, ens1_i, ens1_q, ens0_valid, ens0_i, ens0_q} = 75'd0;
+        fb_i = 12'd0;
+        fb_q = 12'd0;
+        s_axi_awaddr = 16'd0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wdata = 32'd0;
+        s_axi_wstrb = 4'd0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b1;
+        s_axi_araddr = 16'd0;
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = 8'd0;
+
+        mismatches = 0;
+        loaded = 0;
+        next_operation = 0;
+        active = IDLE;
+        active_index = 0;
+        active_operation = 128'd0;
+        aw_pending = 0;
+        w_pending = 0;
+        ar_pending = 0;
+        wait_start = 0;
+        previous_dac_valid = 0;
+        previous_dac_i = 0;
+        previous_dac_q = 0;
+        previous_ctrl_outputs = 0;
+        dac_state = 0;
+        dac_deadline = 0;
+        ensemble_count[0] = 0;
+        ensemble_count[1] = 0;
+        ensemble_count[2] = 0;
+        dac_count = 0;
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 12.207;
+        quarter_ns = period_ns / 4.0;
+        finished = 0;
+        load_case();
+        loaded = !finished;
+        if (loaded)
+            $display("case %s, %0d cycles, period %.3f ns", test_name, cycles, period_ns);
+
+        // Core edge k at quarter 4k+2, inputs at 4k+3, outputs of cycle k at 4k+5.
+        // Waiting for an absolute time keeps rounding to the time precision from adding up.
+        for (q = 1; q <= 4 * cycles + 1 && !finished; q = q + 1) begin
+            #(q * quarter_ns - $realtime);
+            case (q % 4)
+                0: clock_fall(q / 4);
+                1: if (q >= 5) sample_cycle((q - 5) / 4);
+                2: begin
+                    clock_rise((q - 2) / 4);
+                    drive_feedback((q - 2) / 4);
+                end
+                3: drive_cycle((q - 3) / 4);
+            endcase
+        end
+
+        end_run();
+    end
+
+    // WATCHDOG
+    // Start after time 0, since a random start can leave loaded high before the main sequence clears it.
+    initial begin
+        #1;
+        wait (loaded === 1'b1);
+        #((cycles + 64) * period_ns);
+        $display("mismatch: watchdog time-out at %.1f ns, the run should end after cycle %0d", $realtime, cycles - 1);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
