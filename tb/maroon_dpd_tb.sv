@@ -3,8 +3,8 @@
 module maroon_dpd_tb;
 
     // CASE LIMITS
-    localparam MAX_CYCLES = 32768;
-    localparam MAX_FB_WORDS = 4096;
+    localparam MAX_CYCLES = 65536;
+    localparam MAX_FB_WORDS = 32768;
     localparam MAX_OPERATIONS = 1024;
     localparam MAX_EVENTS = 64;
     localparam MAX_MISMATCHES = 10;

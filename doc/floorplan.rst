@@ -1,0 +1,177 @@
+The block is one flat partition with eight 256x32 macros. Its floorplan follows the data flow. Ensemble
+samples enter on the west edge, the predistorter's taps run west to east between their table banks, and the
+DAC and feedback ports leave on the east edge toward the analog front end. The AXI4-Lite bus comes in from the
+north. The flow builds it in stages, each with a checkpoint under ``build/maroon_dpd``: kit set-up, synthesis,
+scan replacement, floorplan with macros and pins, power grid, and placement with scan stitching. Clock tree
+synthesis, routing and the hand-off views are later stages and are described here only as planned.
+
+Outline
+~~~~~~~
+
+The core holds the scan-inserted cells at 48% of the area that the macros and their halos leave free, and the
+die is 1.5 times as wide as it is tall. Each macro is 479.78 by 397.5 um and has a 10 um halo, so the macros
+and halos take 8 x 499.78 x 417.5 = 1,669,265 um\ :sup:`2`. With a 5 um margin between die and core, the die
+height H solves
+
+    (1.5 H - 10) (H - 10) = A / 0.48 + 1,669,265 um\ :sup:`2`
+
+where A is the scan-inserted cell area, measured in the scan stage's database. H is rounded up to a whole
+micron, so the utilization lands just under 48%. The floorplan stage computes the outline from the measured
+area on every run and writes the figures to ``reports/floorplan.txt``.
+
+===============================  ==========================
+item                             value (first full netlist)
+===============================  ==========================
+scan-inserted cell area A        783,856 um\ :sup:`2`
+die                              2,239.5 x 1,493.0 um
+core                             2,229.2 x 1,482.4 um
+free area (core less macros)     1,635,242 um\ :sup:`2`
+utilization                      47.9%
+arrangement                      unturned rows
+===============================  ==========================
+
+The first full netlist has 127,789 cells, well above the planned 36,000, and its area sets this outline. The
+outline is fixed at RTL freeze, so these figures are the current estimate and not the frozen one.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows of ``TAPS`` + 1 with one channel between them. The reference snapshot stands at
+the west end of the north row and the feedback snapshot below it. Each tap's two banks face each other across
+the channel in one column, bank 0 in the north row and bank 1 in the south row, and the tap columns run west to
+east in tap order like the delay line. The north row is placed R0 and the south row MX, so port 0 (pins on the
+macro's bottom and left edges) faces the channel in both rows. The script finds each macro's role by its
+instance name, never by its position in the netlist.
+
+The arrangement is chosen to fit the outline, never the other way round. The script tries three arrangements
+in order and takes the first that fits:
+
+1. Unturned rows. This needs 2 x 10 + 4 x 479.78 + 2 x 20 + 50 = 2,029.1 um of core width, which 48% gives
+   for a scan-inserted cell area of about 0.513 mm\ :sup:`2` or more.
+2. The two snapshot macros turned a quarter (R90 in the north row, MYR90 in the south row) at the west end,
+   which needs 1,946.8 um and fits from about 0.409 mm\ :sup:`2`.
+3. Every macro turned a quarter with 75 um gaps, for smaller netlists.
+
+An arrangement must also leave a channel that holds all the logic at 70% local density, that is at least
+A / (0.7 x core width) tall. A turned macro faces its data pins east and its control pins toward the channel,
+and its met4 supply pins then run parallel to the met5 straps. We therefore adopt a turned arrangement only
+after a routed trial shows clean access to every pin of the turned macros. The first full netlist is large
+enough for arrangement 1, so no macro is turned.
+
+Spare width is shared evenly among the gaps between columns when each gap then gains at least 14 um, and
+otherwise goes to the AXI gap alone. The gap nearest the middle of the die is widened to at least 50 um for the
+AXI bus. The north row stands 30 um below the core edge, and that band lets the AXI wires converge on the gap.
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+Every macro keeps a 10 um halo, in which rows are cut. Macros stand one halo from the core edge and two halos
+(20 um) from each other, because all four sides of the macro carry pins. A gap between macros is either fully
+covered by halos or at least 14 um wider than them, so no row shorter than the tap distance is left beside a
+macro. Soft placement blockages 30 um deep cover the mouths of the wider gaps, where gap wires meet the channel
+and the north band, to keep the placer from filling them. Repair buffers may still go there.
+
+The port-1 pins of each macro lie on three of its sides. Port 1 is deselected, and the flow ties each of its
+inputs with its own tie cell, placed by the tie repair beside the pin it drives.
+
+Pins
+~~~~
+
+Pins are placed one by one in a fixed order, evenly spaced, on met3 on the west and east edges and on met2 on
+the north edge.
+
+=====  ===================================================================  ==================================
+edge   pins, in order                                                       span
+=====  ===================================================================  ==================================
+west   ``ens0_*``, ``ens1_*``, ``core_clk``, ``rst_n``, ``test_mode``,       the channel, 10 um in from its
+       ``scan_en``, ``scan_in[7:0]``, ``ens2_*``                            edges (north to south)
+east   ``dac_*``, ``fb_clk``, ``fb_rst_n``, ``fb_i``, ``fb_q``,             the channel, 10 um in from its
+       ``scan_out[7:0]``                                                    edges (north to south)
+north  ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``ctrl_clk``, ``irq``,     centred on the AXI gap, at least
+       ``s_axi_ar*``, ``s_axi_r*``                                          1.25 met2 tracks a pin (west to east)
+=====  ===================================================================  ==================================
+
+The 116 north pins need about 54 um at one met2 track a pin, so their span may reach past a 50 um gap over the
+halos. Only the AXI bus crosses the north row.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails along the rows, met4 straps over the channel, the gaps and the bands, and met5 straps
+across the whole die and over the macros. Signals use met1 to met4, and met5 carries power only. The met5 straps
+meet each upright macro's met4 ``vccd1`` and ``vssd1`` pins on its east and west sides. Both supplies enter at
+the met5 strap ends on the west and east edges, which are the block's supply pins.
+
+======  ===========  ========  ===========================================================
+layer   width (um)   pitch     purpose
+======  ===========  ========  ===========================================================
+met1    0.48         rows      rails under the cells
+met4    1.6          55.2 um   straps over the cell area, 60 met4 tracks apart
+met5    3.2          96 um     straps across the die and over the macros
+======  ===========  ========  ===========================================================
+
+The limit is 3% static drop on each rail, 54 mV of 1.8 V at the typical corner. The macros draw
+8 x 6 mW = 48 mW, and the logic's estimate is in the table below, so the block draws I = P / 1.8 V. Nearly all
+of the drop is on met5, whose straps run the full die width L and are fed at both ends. Each strap of one net
+carries the current of a band p tall, I p / H, and a uniformly loaded line fed at both ends drops an eighth of
+its current times its resistance at the middle:
+
+    dV5 = (I p / H) x (0.0285 ohm/sq x L / w) / 8
+
+The met4 straps carry the current of a 55.2 um strip between met5 straps 96 um apart, and the met1 rails that
+of one row between met4 straps. Both drops are below 0.1 mV at this density and are left out. We give met5 half
+of the budget, 27 mV, and keep the rest for the vias, the spreading into the channel and the uneven load.
+
+==============================  ========================================
+quantity                        value
+==============================  ========================================
+logic power, estimate           POWER_ESTIMATE
+total current I                 CURRENT_ESTIMATE
+met5 strap resistance, L/w      2,239.5 um / 3.2 um x 0.0285 = 19.9 ohm
+largest pitch for 27 mV         PITCH_LIMIT
+pitch chosen                    96 um
+==============================  ========================================
+
+We take 96 um, well inside the limit, so that every macro (397.5 um tall) is crossed by four straps of each
+net and draws its 3.3 mA through at least eight via stacks. The drop figure is an estimate from a vectorless
+power figure at placement. Sign-off measures it on the routed block with the workload's activity.
+
+Clock trees
+~~~~~~~~~~~
+
+Clock tree synthesis is a later stage. The plan for it is fixed here.
+
+* ``core_clk`` enters on the west edge in the middle of the channel. Its tree takes every flop of the core
+  domain and every macro's ``clk0``, and balances macro and flop arrivals for the table read. Each table read
+  is one cycle from the registered address to the read data registered at the macro outputs, inside the macro's
+  half-cycle read, so the macros must not be clocked early against the flops.
+* ``ctrl_clk`` enters on the north edge among the AXI pins. Its tree is delayed at its root to match the
+  ``core_clk`` insertion delay, because every register field crosses from the control domain into the core as a
+  single ``core_clk`` cycle, and the two trees must agree so that those paths need little hold repair.
+* ``fb_clk`` enters on the east edge and has its own tree over the feedback capture.
+* Clock gates (``sdlclkp``) are instantiated in the RTL and their test enable is ``scan_en``.
+
+Scan chains
+~~~~~~~~~~~
+
+Synthesis maps every register to a plain flop, and the scan stage replaces each one by its scan twin under the
+same name (``dfrtp`` by ``sdfrtp``, ``dfstp`` by ``sdfstp``), with its scan enable on ``scan_en``. After
+global placement the flops are stitched by location into eight chains. Chains 0 to 5 take the ``core_clk``
+flops, cut into six horizontal bands of equal count. Chain 6 takes the ``ctrl_clk`` flops and chain 7 the
+``fb_clk`` flops, so no chain changes clock and no lockup latch is needed. Within a chain the flops are ordered
+in 40 um columns from west to east, alternately up and down. Each chain starts at its ``scan_in`` pin on the
+west edge and ends through a buffer at its ``scan_out`` pin on the east edge. A chain never ends on a
+synchronizer's first stage (``sync_stage1`` in ``dpd_sync_2ff`` and ``dpd_reset_sync``), since that stage would
+then drive a port as well as its second stage. The stage writes the order of every chain to
+``reports/scan_chains.txt``.
+
+Checks
+~~~~~~
+
+``make place`` fails on a constraint that matches nothing (any warning while the SDC is read), an unconstrained
+endpoint or any other finding of ``check_setup``, a macro that leaves the core, sits off the site grid or
+overlaps another, an illegal cell placement, and an unconnected supply pin or grid. ``flow/check_floorplan.tcl``
+then holds the placed database to the targets above: utilization within half a point of 48%, the die's aspect,
+halos and clearances, macro rows, orientation and column order, pin sides and spans, the eight chains with
+their clocks and ends, and signals on met1 to met4 only. ``flow/check_no_512.sh`` fails when the platform, a
+stage script or a stage log names the withdrawn 512x32 macro.

@@ -1,0 +1,643 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import adapt
+import registers
+from amplifier import Amplifier, loop_gain_word
+from maroon_dpd import CORE_RESET, FB_RESET, FB_STOP, MaroonDpd, Source
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+FULL = 0xFFFFFFFF
+SAMPLE_RATE = 2.048e6
+BAND_EDGE = 0.768e6
+
+# REGISTER ADDRESSES
+ID = 0x00
+CONFIG = 0x04
+CONTROL = 0x08
+COMMAND = 0x0C
+STATUS = 0x10
+IRQ_ENABLE = 0x14
+LOOP_GAIN = 0x18
+MU_SHIFT = 0x1C
+THRESHOLD = 0x20
+CORR_LAG = 0x24
+CORR_COUNTS = 0x28
+ROT_INC0 = 0x2C
+ROT_INC1 = 0x30
+ROT_INC2 = 0x34
+UNDERFLOW = 0x38
+
+CAPTURE = 1
+ADAPT = 2
+ABORT = 4
+
+BUSY = 1 << registers.BUSY
+INIT_DONE = 1 << registers.INIT_DONE
+SNAPSHOT_VALID = 1 << registers.SNAPSHOT_VALID
+CAPTURE_DONE = 1 << registers.CAPTURE_DONE
+ADAPT_DONE = 1 << registers.ADAPT_DONE
+NO_LOCK = 1 << registers.NO_LOCK
+TIMEOUT = 1 << registers.TIMEOUT
+FB_RESET_EVENT = 1 << registers.FB_RESET
+ABORTED = 1 << registers.ABORTED
+TABLES_CHANGED = 1 << registers.TABLES_CHANGED
+EVENTS = registers.EVENT_MASK
+
+ADAPT_CYCLES = 2 * (adapt.LMS_START_SLOT + 2 * adapt.LMS_STEPS)
+
+
+def table_address(tap, entry):
+    return registers.TABLE_BASE + registers.TABLE_STRIDE * tap + 4 * entry
+
+
+# STIMULUS
+
+def ofdm(rng, count, level_dbfs=-12.0, tones=96):
+    """Sum of random tones inside the ensemble band, 12-bit, at the given RMS level."""
+    frequencies = rng.uniform(-BAND_EDGE, BAND_EDGE, tones) / SAMPLE_RATE
+    phases = rng.uniform(0, 2 * np.pi, tones)
+    n = np.arange(count)[:, None]
+    signal = np.exp(1j * (2 * np.pi * frequencies[None, :] * n + phases[None, :])).sum(axis=1)
+    signal *= 2048 * 10 ** (level_dbfs / 20) / np.sqrt(np.mean(np.abs(signal) ** 2))
+    i = np.clip(np.round(signal.real), -2048, 2047).astype(int)
+    q = np.clip(np.round(signal.imag), -2048, 2047).astype(int)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def sources(rng, count, level_dbfs=-12.0, valid=(None, None, None)):
+    return [Source(ofdm(rng, count, level_dbfs), valid[e]) for e in range(3)]
+
+
+# AXI SEQUENCE
+
+class Plan:
+    """Issues AXI operations one after another on a model, each at the earliest even cycle allowed."""
+
+    def __init__(self, model):
+        self.model = model
+        self.next = model.ctrl_release
+
+    def _issue(self, at):
+        cycle = max(self.next, self.model.last_done + 2)
+        if at is not None:
+            if at < cycle:
+                raise ValueError("operation wanted at %d, earliest %d" % (at, cycle))
+            cycle = at
+        return cycle + (cycle % 2)
+
+    def _after(self, op, gap):
+        self.next = op.done + 2 + gap
+        return op
+
+    def read(self, address, mask=FULL, at=None, gap=0, expect=None):
+        op = self.model.read(self._issue(at), address, mask)
+        if expect is not None and (op.data != expect & op.mask or op.resp != registers.OKAY):
+            raise ValueError("read of 0x%04X at %d gives 0x%08X/%d, wanted 0x%08X"
+                             % (address, op.issue, op.data, op.resp, expect))
+        return self._after(op, gap)
+
+    def write(self, address, data, wstrb=0xF, at=None, gap=0, expect=registers.OKAY):
+        op = self.model.write(self._issue(at), address, data, wstrb)
+        if expect is not None and op.resp != expect:
+            raise ValueError("write of 0x%04X at %d answers %d" % (address, op.issue, op.resp))
+        return self._after(op, gap)
+
+    def fails(self, address, data=None, wstrb=0xF, at=None):
+        """A write (data given) or read that must answer SLVERR."""
+        if data is None:
+            op = self.model.read(self._issue(at), address)
+        else:
+            op = self.model.write(self._issue(at), address, data, wstrb)
+        if op.resp != registers.SLVERR:
+            raise ValueError("access to 0x%04X at %d did not answer SLVERR" % (address, op.issue))
+        return self._after(op, 0)
+
+    def wait_irq(self, limit, at=None):
+        op = self.model.wait_irq(self._issue(at), limit)
+        return self._after(op, 0)
+
+    def irq_low(self, at=None):
+        op = self.model.irq_low(self._issue(at))
+        return self._after(op, 0)
+
+    def idle(self, cycles):
+        self.next = max(self.next, self.model.last_done + 2) + cycles
+
+    def until(self, cycle):
+        self.next = max(self.next, cycle)
+
+    def command(self, bits, at=None, expect=registers.OKAY):
+        op = self.write(COMMAND, bits, at=at, expect=expect)
+        return op, self.slot_after(op)
+
+    def slot_after(self, op):
+        """Command slot of a COMMAND write: the first slot boundary at or after edge h + 2."""
+        core = op.handshake + 2 - self.model.core_zero
+        return (core + 1) // 2
+
+    def slot_cycle(self, slot):
+        return self.model.core_zero + 2 * slot
+
+    def after_init(self):
+        self.until(self.model.core_zero + 2 * 2 * adapt.INIT_SLOTS + 4)
+
+    def read_tables(self, entries):
+        for tap, entry in entries:
+            self.read(table_address(tap, entry))
+
+    def read_snapshots(self, indices):
+        for index in indices:
+            self.read(registers.REF_SNAPSHOT_BASE + 4 * index)
+            self.read(registers.FB_SNAPSHOT_BASE + 4 * index)
+
+
+def touched_entries(model, first_slot, limit=48):
+    """Table entries written by the engine from a slot on, at most `limit`, in order of first write."""
+    seen = []
+    for slot, tap, entry, value in model.engine.table_writes:
+        if slot >= first_slot and (tap, entry) not in seen:
+            seen.append((tap, entry))
+    return seen[:limit]
+
+
+# CASE FILES
+
+def write_case(name, model, flags=2, window=(0, 0)):
+    model.run_until(max(model.cycle, model.last_done + 64, window[1] + 40))
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    events = [event for event in model.events[1:]]
+    feedback = model.fb_words[:model.fb_needed]
+    param = [model.cycle, len(feedback), model.fb_offset, len(model.ops), len(events), flags,
+             model.release_edge, window[0], window[1]] + [0] * 7
+
+    def dump(file, words, digits):
+        with open(os.path.join(folder, file), "w") as handle:
+            for word in words:
+                handle.write("%0*x\n" % (digits, word))
+
+    dump("param.hex", param, 8)
+    dump("in.hex", model.in_lines, 19)
+    out = []
+    for check_ready, check_dac, ready, dac_valid, dac in model.out_lines:
+        word = (check_ready << 33) | (check_dac << 32) | (ready[2] << 31) | (ready[1] << 30) | (ready[0] << 29)
+        word |= (dac_valid << 28) | ((dac[0] & 0x3FFF) << 14) | (dac[1] & 0x3FFF)
+        out.append(word)
+    dump("out.hex", out, 9)
+    dump("fb.hex", [((i & 0xFFF) << 12) | (q & 0xFFF) for i, q in feedback], 6)
+    dump("axi.hex", [op.word() for op in model.ops], 32)
+    dump("evt.hex", [event.word() for event in events], 16)
+    return param
+
+
+def figures(model, window):
+    start, end = window
+    transfers = [0, 0, 0]
+    for k in range(start, end):
+        line = model.in_lines[k]
+        ready = model.out_lines[k][2]
+        for e in range(3):
+            if (line >> (25 * e + 24)) & 1 and ready[e]:
+                transfers[e] += 1
+    valid = sum(model.out_lines[k][3] for k in range(start, end))
+    return (end - start) / min(transfers), (end - start) / valid
+
+
+# RUNS
+
+def case_workload():
+    rng = np.random.default_rng(11)
+    model = MaroonDpd(release_edge=4, fb_offset=0, sources=sources(rng, 1024))
+    frames = 104
+    start = model.core_zero + 40 * 8
+    window = (start, start + 40 * frames)
+    model.run_until(window[1] + 40)
+    return model, 3, window
+
+
+def case_host():
+    rng = np.random.default_rng(12)
+    gap_start = 2400
+    gap_end = 2800
+    valid = (None, None, lambda cycle: not gap_start <= cycle < gap_end)
+    model = MaroonDpd(release_edge=5, fb_offset=1, sources=sources(rng, 1024, valid=valid),
+                      amplifier=Amplifier(delay=5))
+    plan = Plan(model)
+
+    # first control cycle after reset, during the initialization
+    plan.fails(table_address(0, 0))
+    for address in (ID, CONFIG, CONTROL, COMMAND, STATUS, IRQ_ENABLE, LOOP_GAIN, MU_SHIFT, THRESHOLD,
+                    CORR_LAG, CORR_COUNTS, ROT_INC0, ROT_INC1, ROT_INC2, UNDERFLOW):
+        plan.read(address)
+    plan.fails(COMMAND, CAPTURE)
+    plan.fails(table_address(1, 3), 0x1234_5678)
+    plan.fails(0x003C)
+    plan.fails(0x0100)
+    plan.fails(0x3800)
+    plan.fails(0xFFFC)
+    plan.irq_low()
+
+    # register write and read back
+    plan.after_init()
+    plan.read(STATUS, expect=INIT_DONE)
+    for address, value in ((CONTROL, 0xFFFF_FFFF), (IRQ_ENABLE, 0xFFFF_FFFF), (LOOP_GAIN, 0x1234_ABCD),
+                           (MU_SHIFT, 0xFFFF_FFE3), (THRESHOLD, 0x0000_FF55)):
+        plan.write(address, value)
+        plan.read(address)
+    plan.write(LOOP_GAIN, 0x5555_AAAA, wstrb=0x6)
+    plan.read(LOOP_GAIN)
+    plan.write(LOOP_GAIN, 0x1111_1111, wstrb=0)
+    plan.read(LOOP_GAIN)
+    plan.read(LOOP_GAIN + 3)
+    plan.write(LOOP_GAIN, 0x4000_0000)
+    plan.write(CONTROL, 0)
+    plan.write(MU_SHIFT, 24, wstrb=0x1)
+    plan.write(THRESHOLD, 96)
+    plan.read(MU_SHIFT)
+    for address in (ID, CONFIG, CORR_LAG, CORR_COUNTS):
+        plan.fails(address, 0xFFFF_FFFF)
+        plan.read(address)
+    plan.fails(0x0040, 1)
+    plan.write(COMMAND, 0)
+    plan.write(COMMAND, CAPTURE, wstrb=0)
+    plan.write(COMMAND, ABORT)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.fails(COMMAND, ADAPT)
+    plan.irq_low()
+
+    # tables after the initialization
+    plan.read_tables([(0, 0), (0, 1), (0, 2), (0, 255), (0, 510), (0, 511), (1, 0), (1, 511), (2, 0), (2, 257)])
+    plan.fails(table_address(3, 0))
+    plan.fails(table_address(3, 0), 0x4000_0000)
+    plan.fails(registers.REF_SNAPSHOT_BASE, 1)
+    plan.fails(registers.FB_SNAPSHOT_BASE + 4 * 255, 1)
+
+    # host table writes during traffic
+    plan.write(table_address(0, 20), 0x5000_0800)
+    plan.read(table_address(0, 20))
+    plan.write(table_address(0, 21), 0x3000_F800)
+    plan.write(table_address(1, 40), 0x0400_FC00)
+    plan.write(table_address(2, 41), 0x1234_5678, wstrb=0x9)
+    plan.read(table_address(2, 41))
+    plan.read(table_address(1, 40))
+    plan.write(table_address(0, 511), 0x3F00_0000)
+    plan.read(table_address(0, 511))
+
+    # rotator increment changes
+    plan.write(ROT_INC1, 64)
+    plan.read(ROT_INC1)
+    plan.idle(200)
+    plan.write(ROT_INC0, 0x1FF, wstrb=0x3)
+    plan.write(ROT_INC2, 300)
+    plan.idle(200)
+
+    # underflow counts after a gap in ensemble 2
+    plan.until(gap_end + 200)
+    plan.read(UNDERFLOW)
+    plan.write(UNDERFLOW, 0, wstrb=0)
+    plan.read(UNDERFLOW)
+    plan.write(UNDERFLOW, 0)
+    plan.read(UNDERFLOW, expect=0)
+
+    # capture done, W1C and interrupt
+    plan.write(IRQ_ENABLE, CAPTURE_DONE)
+    capture, c0 = plan.command(CAPTURE)
+    plan.fails(COMMAND, CAPTURE)
+    plan.fails(COMMAND, ADAPT)
+    plan.fails(table_address(0, 20))
+    plan.fails(table_address(0, 20), 0)
+    plan.fails(registers.REF_SNAPSHOT_BASE)
+    plan.read(STATUS, expect=BUSY | INIT_DONE)
+    plan.irq_low()
+    plan.wait_irq(2000)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    plan.write(STATUS, ~CAPTURE_DONE & FULL)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    plan.write(STATUS, CAPTURE_DONE)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID)
+    plan.irq_low()
+    plan.read_snapshots([0, 1, 128, 255])
+    plan.write(ROT_INC0, 405)
+    return model, 2, (0, 0)
+
+
+def adaptation(plan, limit=ADAPT_CYCLES + 600):
+    """ADAPT on a valid snapshot, waiting for its interrupt."""
+    op, a0 = plan.command(ADAPT)
+    plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
+    plan.fails(table_address(0, 0))
+    plan.wait_irq(limit)
+    plan.idle(8)
+    return a0
+
+
+def capture(plan, limit=2000):
+    op, c0 = plan.command(CAPTURE)
+    plan.wait_irq(limit)
+    plan.idle(8)
+    return c0
+
+
+def results(plan, status):
+    plan.read(STATUS, expect=status)
+    plan.read(CORR_LAG)
+    plan.read(CORR_COUNTS)
+    plan.write(STATUS, EVENTS)
+    plan.irq_low()
+
+
+def case_adapt():
+    rng = np.random.default_rng(13)
+    model = MaroonDpd(release_edge=4, fb_offset=0, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=1.0, compression=0.3, delay=9))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(MU_SHIFT, 16)
+    plan.write(IRQ_ENABLE, EVENTS)
+    capture(plan)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    plan.write(STATUS, CAPTURE_DONE)
+    plan.read_snapshots([0, 5, 200])
+    a0 = adaptation(plan)
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    plan.read_tables(touched_entries(model, a0) + [(0, 0), (1, 300), (2, 511)])
+    return model, 2, (0, 0)
+
+
+def two_corrections(phase, wrong_status):
+    rng = np.random.default_rng(14 + phase)
+    model = MaroonDpd(release_edge=4, fb_offset=phase % 2, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=1.0, compression=0.2, phase_degrees=phase, delay=12))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(MU_SHIFT, 17)
+    plan.write(IRQ_ENABLE, EVENTS)
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    adaptation(plan)
+    results(plan, wrong_status)
+    plan.read_tables([(0, 0), (0, 40), (1, 40), (2, 100)])
+    plan.write(LOOP_GAIN, loop_gain_word(phase))
+    a0 = adaptation(plan)
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    plan.read_tables(touched_entries(model, a0, limit=24))
+    return model
+
+
+def case_phase90():
+    return two_corrections(90, INIT_DONE | SNAPSHOT_VALID | NO_LOCK), 2, (0, 0)
+
+
+def case_phase180():
+    return two_corrections(180, INIT_DONE | SNAPSHOT_VALID | NO_LOCK), 2, (0, 0)
+
+
+def case_phase45():
+    rng = np.random.default_rng(45)
+    amplifier = Amplifier(gain=1.0, compression=0.2, phase_degrees=45, delay=3)
+    model = MaroonDpd(release_edge=6, fb_offset=1, sources=sources(rng, 1024), amplifier=amplifier)
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(MU_SHIFT, 17)
+    plan.write(IRQ_ENABLE, EVENTS)
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    adaptation(plan)
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    plan.write(LOOP_GAIN, loop_gain_word(45))
+    a0 = adaptation(plan)
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    plan.read_tables(touched_entries(model, a0, limit=16))
+
+    # loop phase moves to 270 degrees before the next capture
+    amplifier.phase_changes[len(model.fb_words) + 4] = 270
+    plan.idle(40)
+    plan.write(LOOP_GAIN, loop_gain_word(270))
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    a0 = adaptation(plan)
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    plan.read_tables(touched_entries(model, a0, limit=16))
+    return model, 2, (0, 0)
+
+
+def case_auto():
+    rng = np.random.default_rng(16)
+    model = MaroonDpd(release_edge=5, fb_offset=0, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=0.9, compression=0.25, phase_degrees=-20, delay=20))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(MU_SHIFT, 16)
+    plan.write(LOOP_GAIN, loop_gain_word(-20, 0.9))
+    plan.write(IRQ_ENABLE, EVENTS)
+    plan.write(CONTROL, 1)
+    op, c0 = plan.command(CAPTURE)
+    plan.read(STATUS, expect=BUSY | INIT_DONE)
+    plan.until(plan.slot_cycle(c0 + 600))
+    plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
+    plan.fails(COMMAND, CAPTURE)
+    plan.irq_low()
+    plan.wait_irq(2 * 1024 + ADAPT_CYCLES)
+    plan.idle(8)
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    plan.read_tables(touched_entries(model, c0 + 1024, limit=32))
+    return model, 2, (0, 0)
+
+
+def case_abort():
+    rng = np.random.default_rng(17)
+    model = MaroonDpd(release_edge=4, fb_offset=1, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=1.0, compression=0.3, delay=6))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(MU_SHIFT, 15)
+    plan.write(IRQ_ENABLE, EVENTS)
+
+    # during a capture
+    op, c0 = plan.command(CAPTURE)
+    plan.until(plan.slot_cycle(c0 + 100))
+    plan.command(ABORT)
+    plan.wait_irq(100)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.write(STATUS, EVENTS)
+    plan.fails(COMMAND, ADAPT)
+
+    # during the correlation
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    op, a0 = plan.command(ADAPT)
+    plan.until(plan.slot_cycle(a0 + 40))
+    plan.command(ABORT)
+    plan.wait_irq(100)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.write(STATUS, EVENTS)
+    plan.read_tables([(0, 0), (0, 30), (1, 30), (2, 60)])
+
+    # during LMS
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    op, a0 = plan.command(ADAPT)
+    plan.until(plan.slot_cycle(a0 + adapt.LMS_START_SLOT + 60) - 10)
+    plan.command(ABORT)
+    plan.wait_irq(100)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED | TABLES_CHANGED)
+    plan.read(CORR_LAG)
+    plan.read(CORR_COUNTS)
+    plan.write(STATUS, EVENTS)
+    plan.read_tables(touched_entries(model, a0, limit=40))
+    return model, 2, (0, 0)
+
+
+def case_fbstop():
+    rng = np.random.default_rng(18)
+    model = MaroonDpd(release_edge=4, fb_offset=1, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=1.0, compression=0.1, delay=4))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(IRQ_ENABLE, EVENTS)
+    op, c0 = plan.command(CAPTURE)
+    stop = plan.slot_cycle(c0 + 120) + 1
+    model.add_event(FB_STOP, stop, 2 * 1024 + 200)
+    plan.until(plan.slot_cycle(c0 + 1024) - 60)
+    plan.read(STATUS, expect=BUSY | INIT_DONE)
+    plan.irq_low()
+    plan.wait_irq(200)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | TIMEOUT)
+    plan.write(STATUS, EVENTS)
+    plan.command(ABORT)
+    plan.idle(20)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.irq_low()
+    plan.read_tables([(0, 0), (0, 50), (0, 511), (1, 50), (2, 50)])
+    plan.fails(COMMAND, ADAPT)
+
+    # feedback clock back
+    plan.until(stop + 2 * 1024 + 300)
+    capture(plan)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    return model, 2, (0, 0)
+
+
+def case_resets():
+    rng = np.random.default_rng(19)
+    model = MaroonDpd(release_edge=4, fb_offset=0, sources=sources(rng, 2048),
+                      amplifier=Amplifier(gain=1.0, compression=0.1, delay=8))
+    plan = Plan(model)
+    length = 9
+
+    # core reset alone in mid-traffic
+    cycle = model.core_zero + 1500 + 3
+    model.add_event(CORE_RESET, cycle, length)
+    plan.until(cycle - 40)
+    plan.read(LOOP_GAIN)
+    plan.write(ROT_INC1, 200)
+    model.run_until(cycle + length + 1)
+    plan.until(model.ctrl_release)
+    plan.fails(table_address(0, 0), at=model.ctrl_release)
+    plan.read(ROT_INC1)
+    plan.read(STATUS)
+    plan.after_init()
+    plan.write(IRQ_ENABLE, EVENTS)
+
+    # feedback reset alone, at a different offset in each capture
+    for offset in range(8):
+        op, c0 = plan.command(CAPTURE)
+        cycle = plan.slot_cycle(c0 + 40 + 13 * offset) + offset
+        model.add_event(FB_RESET, cycle, length)
+        plan.wait_irq(2 * 40 + 26 * offset + 100)
+        ready = cycle + length + 1
+        plan.read(LOOP_GAIN, at=ready + ready % 2)
+        plan.idle(8)
+        plan.read(STATUS, expect=INIT_DONE | FB_RESET_EVENT)
+        plan.write(STATUS, EVENTS)
+        plan.idle(60)
+    capture(plan)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    plan.write(STATUS, EVENTS)
+
+    # both resets together during a capture
+    op, c0 = plan.command(CAPTURE)
+    cycle = plan.slot_cycle(c0 + 90) + 1
+    model.add_event(CORE_RESET, cycle, length)
+    model.add_event(FB_RESET, cycle, length)
+    model.run_until(cycle + length + 1)
+    plan.until(model.ctrl_release)
+    plan.read(STATUS, at=model.ctrl_release)
+    plan.read(IRQ_ENABLE)
+    plan.after_init()
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.write(IRQ_ENABLE, EVENTS)
+    capture(plan)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    return model, 2, (0, 0)
+
+
+def fullscale_attempt(seed):
+    rng = np.random.default_rng(seed)
+    model = MaroonDpd(release_edge=4, fb_offset=0, sources=sources(rng, 1024, level_dbfs=-2.0),
+                      amplifier=Amplifier(gain=1.0, compression=0.15, delay=10))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(MU_SHIFT, 18)
+    plan.write(IRQ_ENABLE, EVENTS)
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    a0 = adaptation(plan)
+    written = {(tap, entry) for slot, tap, entry, value in model.engine.table_writes if slot >= a0}
+    if any((m, 0) in written or (m, 511) not in written for m in range(model.taps)):
+        return None
+    results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
+    entries = [(m, 0) for m in range(model.taps)] + [(m, 511) for m in range(model.taps)]
+    plan.read_tables(entries + touched_entries(model, a0, limit=16))
+    return model
+
+
+def case_fullscale():
+    # Seeds are tried in order until no snapshot sample falls on entry 0, so entry 0 must stay as initialized.
+    for seed in range(20, 40):
+        model = fullscale_attempt(seed)
+        if model is not None:
+            return model, 2, (0, 0)
+    raise ValueError("fullscale: no seed leaves entry 0 alone")
+
+
+RUNS = {
+    "workload": case_workload,
+    "host": case_host,
+    "adapt": case_adapt,
+    "phase90": case_phase90,
+    "phase180": case_phase180,
+    "phase45": case_phase45,
+    "auto": case_auto,
+    "abort": case_abort,
+    "fbstop": case_fbstop,
+    "resets": case_resets,
+    "fullscale": case_fullscale,
+}
+
+
+def main(names):
+    for name in names or RUNS:
+        model, flags, window = RUNS[name]()
+        param = write_case(name, model, flags, window)
+        line = "%-10s %6d cycles %5d fb words %4d AXI operations %2d events" % (name, param[0], param[1], param[3],
+                                                                             param[4])
+        if flags & 1:
+            line += "  %.3f cycles per ensemble sample, %.3f per DAC sample" % figures(model, window)
+        print(line)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

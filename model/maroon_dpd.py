@@ -1,0 +1,472 @@
+from dataclasses import dataclass
+
+try:
+    import adapt
+    import frontend
+    import predistorter
+    import registers
+    from amplifier import Amplifier
+except ImportError:
+    from model import adapt, frontend, predistorter, registers
+    from model.amplifier import Amplifier
+
+DAC_LATENCY = 13
+BYPASS_SLOTS = 255
+FB_POP_EDGES = 4
+
+# AXI OPERATION CODES
+WRITE = 1
+READ = 2
+WAIT_IRQ = 3
+IRQ_LOW = 4
+
+# EVENT KINDS
+CORE_RESET = 1
+FB_RESET = 2
+FB_STOP = 3
+
+
+@dataclass
+class AxiOp:
+    kind: int
+    issue: int
+    address: int = 0
+    data: int = 0
+    wstrb: int = 0xF
+    check: int = 1
+    resp: int = 0
+    mask: int = 0
+    limit: int = 0
+    handshake: int = None
+    done: int = None
+
+    def word(self):
+        return ((self.issue & 0xFFFFFFFF) << 96) | (self.kind << 92) | (self.check << 88) | (self.resp << 86) \
+            | (self.wstrb << 80) | ((self.address & 0xFFFF) << 64) | ((self.data & 0xFFFFFFFF) << 32) \
+            | (self.mask & 0xFFFFFFFF)
+
+
+@dataclass
+class Event:
+    kind: int
+    cycle: int
+    length: int
+
+    def word(self):
+        return (self.cycle << 32) | (self.kind << 24) | (self.length & 0xFFFF)
+
+    def covers(self, cycle):
+        return self.cycle <= cycle and (self.length == 0 or cycle < self.cycle + self.length)
+
+
+class Source:
+    """An ensemble source that offers samples from a list while its valid pattern allows.
+
+    The source holds its sample while valid is high and ready is low. Without valid the pins carry the
+    inverted next sample, so a block that ignores valid shows up at once.
+    """
+
+    def __init__(self, samples, valid=None):
+        self.samples = samples
+        self.valid = valid if valid is not None else (lambda cycle: True)
+        self.position = 0
+
+    def pins(self, cycle):
+        i, q = self.samples[self.position % len(self.samples)]
+        if self.valid(cycle):
+            return True, i, q
+        return False, ~i & 0xFFF, ~q & 0xFFF
+
+    def accept(self):
+        self.position += 1
+
+
+class MaroonDpd:
+    """Port model of maroon_dpd in absolute bench cycles.
+
+    Cycle k of the bench lies between core_clk edges k and k + 1, and ctrl_clk rises at the even edges.
+    Calls advance the model in time order: the AXI calls run it until their response is known, and
+    run_until() runs it to a given cycle. Every bench file is built from the lists that it keeps.
+    """
+
+    def __init__(self, taps=3, release_edge=4, fb_offset=0, sources=None, amplifier=None, events=()):
+        self.taps = taps
+        self.release_edge = release_edge
+        self.fb_offset = fb_offset
+        self.sources = sources
+        self.amplifier = amplifier if amplifier is not None else Amplifier()
+        self.events = [Event(CORE_RESET, 0, release_edge)] + list(events)
+        self.cycle = 0
+
+        self.in_lines = []
+        self.out_lines = []
+        self.dac_trace = []
+        self.irq_trace = []
+        self.fb_words = []
+        self.fb_needed = 0
+        self.ops = []
+        self.log = []
+
+        self.last_done = -2
+        self.active = None
+        self._core_reset(0)
+
+    # EVENTS
+
+    def add_event(self, kind, cycle, length):
+        if cycle <= self.cycle:
+            raise ValueError("event at cycle %d lies in the past" % cycle)
+        self.events.append(Event(kind, cycle, length))
+
+    def _pin_low(self, kind, cycle):
+        return any(event.kind == kind and event.covers(cycle) for event in self.events)
+
+    def _fb_clock_runs(self, j):
+        """A stop holds fb_clk low from the first fb edge after the start of its cycle, for its length."""
+        for event in self.events:
+            if event.kind == FB_STOP:
+                first = (event.cycle - self.fb_offset) // 2
+                if j >= first and (event.length == 0 or j < first + (event.length + 1) // 2):
+                    return False
+        return True
+
+    # RESET OF THE CORE AND CONTROL DOMAINS
+
+    def _core_reset(self, cycle):
+        length = max(event.length for event in self.events if event.kind == CORE_RESET and event.cycle == cycle)
+        rise = cycle + length
+        self.core_zero = rise + 2
+        first_ctrl = rise + 1 if (rise + 1) % 2 == 0 else rise + 2
+        self.ctrl_release = first_ctrl + 2
+        self.log.append((cycle, "core reset, cycle 0 at %d, control from %d" % (self.core_zero, self.ctrl_release)))
+
+        self.frontend = frontend.FrontEnd()
+        self.inputs = [frontend.EnsembleInput() for _ in range(3)]
+        self.x = {}
+        self.e0 = (0, 0)
+        self.dac = {}
+        self.forward = predistorter.Predistorter(self.taps)
+        self.engine = adapt.AdaptEngine(self.taps)
+
+        self.registers = registers.RegisterFile(taps=self.taps)
+        self.rot_history = [(-1, self.registers.configuration()["rot_inc"])]
+        self.event_seen = [0] * 7
+        self.irq = 0
+        self.cmd_toggle = 0
+        self.cmd_bits = (0, 0, 0)
+        self.host_req_toggle = 0
+        self.host_write = 0
+        self.host_addr = 0
+        self.host_wdata = 0
+        self.underflow_clear = 0
+        self.fb_pops = {}
+        self.fb_popped = None
+        self.fb_input = None
+        self.fb_sync_edges = 0
+        if self.active is not None:
+            raise ValueError("AXI operation in flight at the core reset of cycle %d" % cycle)
+
+    def core_running(self, cycle):
+        return cycle >= self.core_zero
+
+    def ctrl_running(self, cycle):
+        return cycle >= self.ctrl_release
+
+    def core_cycle(self, cycle):
+        return cycle - self.core_zero
+
+    def fb_reset_seen(self, cycle):
+        """The feedback reset pin through the two core registers of its synchronizer."""
+        if cycle < self.core_zero + 2:
+            return True
+        for event in self.events:
+            if event.kind == FB_RESET and event.cycle + 2 <= cycle < event.cycle + event.length + 2:
+                return True
+        return False
+
+    # ONE ABSOLUTE CYCLE
+
+    def step(self):
+        k = self.cycle
+        for event in self.events:
+            if event.kind == CORE_RESET and event.cycle == k and k > 0:
+                self._core_reset(k)
+            if event.kind == FB_RESET and event.cycle == k:
+                self._fb_reset(k)
+
+        # outputs of cycle k
+        running = self.core_running(k)
+        t = self.core_cycle(k)
+        if running and t >= DAC_LATENCY:
+            dac = self.dac[(t - DAC_LATENCY) // 2]
+        else:
+            dac = (0, 0)
+        dac_valid = int(running and t % 2 == 1)
+        ready = [int(running and ensemble.ready) for ensemble in self.inputs]
+        self.dac_trace.append(dac)
+        self.irq_trace.append(self.irq if self.ctrl_running(k) else 0)
+        self.out_lines.append((1, 1, ready, dac_valid, dac))
+
+        # ensemble pins of cycle k
+        pins = [source.pins(k) for source in self.sources]
+        line = 0
+        for e in range(3):
+            valid, i, q = pins[e]
+            line |= ((int(valid) << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF)) << (25 * e)
+        self.in_lines.append(line)
+        for e in range(3):
+            if pins[e][0] and ready[e]:
+                self.sources[e].accept()
+
+        # feedback edge in the middle of cycle k
+        if (k - 1 - self.fb_offset) >= 0 and (k - 1 - self.fb_offset) % 2 == 0:
+            self._fb_edge(k, (k - 1 - self.fb_offset) // 2, dac)
+
+        # edge k + 1
+        engine_out = None
+        underflow = [ensemble.underflow_count for ensemble in self.inputs]
+        if running:
+            engine_out = self._core_edge(k, t, pins)
+        self.fb_popped = self.fb_pops.pop(k + 1, None)
+        if (k + 1) % 2 == 0 and self.ctrl_running(k + 1):
+            self._ctrl_edge(k + 1, engine_out, underflow)
+        self.cycle += 1
+
+    # FEEDBACK CROSSING
+
+    def _fb_reset(self, k):
+        # The FIFO words clear at once, but the read side stops only when the synchronized reset arrives, so
+        # the pops of the next two edges still happen and carry zero words.
+        self.fb_pops = {edge: (-1, (0, 0)) for edge in self.fb_pops if edge <= k + 2}
+        self.fb_input = None
+        self.fb_sync_edges = 0
+
+    def _fb_edge(self, k, j, dac):
+        word = self.amplifier.observe(j, dac)
+        self.fb_words.append(word)
+        if not self._fb_clock_runs(j):
+            return
+        if self._pin_low(FB_RESET, k) or self._pin_low(CORE_RESET, k):
+            self.fb_sync_edges = 0
+            self.fb_input = None
+            return
+        if self.fb_sync_edges < 2:
+            self.fb_sync_edges += 1
+            return
+        if self.fb_input is not None:
+            self.fb_pops[k + FB_POP_EDGES] = self.fb_input
+        self.fb_input = (j - 1, self.fb_words[j - 1]) if j >= 1 else (-1, (0, 0))
+
+    # CORE DOMAIN
+
+    def _increments(self, frame):
+        cycle = self.core_zero + 40 * frame + frontend.INCREMENT_CYCLE
+        values = self.rot_history[0][1]
+        for edge, rot in self.rot_history:
+            if edge <= cycle:
+                values = rot
+        return values
+
+    def _core_edge(self, k, t, pins):
+        frame_cycle = t % 40
+        for e in range(3):
+            valid, i, q = pins[e]
+            word = (predistorter.signed(i, 12), predistorter.signed(q, 12))
+            pop = frame_cycle == frontend.POP_CYCLE[e]
+            self.inputs[e].step(valid, word, pop, bool(self.underflow_clear))
+
+        if frame_cycle == 39:
+            frame = t // 40
+            samples = [self.inputs[e].sample for e in range(3)]
+            first = frontend.SLOTS_PER_FRAME * (frame + frontend.LATENCY_FRAMES)
+            for index, sample in enumerate(self.frontend.step_frame(samples, self._increments(frame))):
+                self.x[first + index] = sample
+
+        # Feedback words matter only while a capture runs. The last one taken bounds the feedback file.
+        popped = None
+        if self.fb_popped is not None:
+            index, popped = self.fb_popped
+            if getattr(self.engine, "mode", "capture") == "capture":
+                self.fb_needed = max(self.fb_needed, index + 1)
+
+        # adaptation engine, with the inputs of cycle t
+        config = self.registers.configuration()
+        loop_gain = (predistorter.signed(config["loop_gain_i"], 16), predistorter.signed(config["loop_gain_q"], 16))
+        out = self.engine.clock(
+            comb=self.e0, fb_pop=popped, fb_reset_seen=self.fb_reset_seen(k),
+            cmd_toggle=self.cmd_toggle, cmd_capture=bool(self.cmd_bits[0]), cmd_adapt=bool(self.cmd_bits[1]),
+            cmd_abort=bool(self.cmd_bits[2]),
+            host_req_toggle=self.host_req_toggle, host_write=bool(self.host_write), host_addr=self.host_addr,
+            host_wdata=self.host_wdata,
+            cfg_auto=bool(config["auto"]), loop_gain=loop_gain, mu_shift=config["mu_shift"],
+            threshold=config["threshold"])
+
+        # E0 loads x(n) at the end of cycle 2n
+        if t % 2 == 0:
+            self.e0 = self.x.get(t // 2, (0, 0))
+
+        # forward read of x(n) sees every write up to the phase-B cycle of slot n + 1
+        if t % 2 == 0 and t >= 2:
+            n = t // 2 - 1
+            self.dac[n] = self.forward.step_slot(self.x.get(n, (0, 0)), self.engine.tables, n >= BYPASS_SLOTS)
+        return out
+
+    # CONTROL DOMAIN
+
+    def _status(self, out, underflow):
+        return registers.CoreStatus(
+            busy=out["busy"], init_done=out["init_done"], snapshot_valid=out["snapshot_valid"],
+            corr_lag=out["corr"][0], corr_real=out["corr"][1], corr_imag=out["corr"][2],
+            underflow=tuple(underflow),
+            command_in_flight=self.cmd_toggle != out["cmd_ack_toggle"])
+
+    def _ctrl_edge(self, edge, out, underflow):
+        """Control edge at absolute edge `edge`, with the core outputs of the cycle before it."""
+        status = self._status(out, underflow)
+        clear = 0
+        underflow_clear = 0
+        op = self.active
+
+        if op is not None and op.kind in (WRITE, READ):
+            if op.handshake is None and edge == op.issue + 4:
+                op.handshake = edge
+                if op.kind == WRITE:
+                    clear, underflow_clear = self._write_handshake(op, status)
+                else:
+                    self._read_handshake(op, status)
+            elif op.handshake is not None and op.done is None and getattr(op, "host", False):
+                if out["host_ack_toggle"] == self.host_req_toggle:
+                    error = out["host_error"]
+                    op.resp = registers.SLVERR if error else registers.OKAY
+                    if op.kind == READ:
+                        data = 0 if error else out["host_rdata"]
+                        if data is None:
+                            op.mask = 0
+                            data = 0
+                        op.data = data
+                    op.done = edge + 2
+                    self.active = None
+
+        raised = 0
+        for index in range(7):
+            if out["event_toggle"][index] != self.event_seen[index]:
+                raised |= 1 << (8 + index)
+        self.event_seen = list(out["event_toggle"])
+        self.registers.events &= ~clear
+        self.registers.raise_events(raised)
+        self.irq = self.registers.irq()
+        self.underflow_clear = underflow_clear
+
+        if op is not None and op.kind == WAIT_IRQ and self.irq:
+            op.done = edge
+            self.active = None
+
+    def _write_handshake(self, op, status):
+        address = op.address & 0xFFFC
+        clear = 0
+        underflow_clear = 0
+        if registers.is_memory_address(address):
+            if registers.goes_to_core(address, True, self.taps):
+                self._host_request(op, True, registers.table_write_data(op.data, op.wstrb))
+                return clear, underflow_clear
+            op.resp = registers.SLVERR
+        else:
+            if address == registers.BY_NAME["STATUS"].address:
+                clear = op.data & registers.strobe_mask(op.wstrb) & registers.EVENT_MASK
+                op.resp = registers.OKAY
+            else:
+                events = self.registers.events
+                response, effects = self.registers.write(address, op.data, op.wstrb, status)
+                self.registers.events = events
+                op.resp = response
+                if "command" in effects:
+                    self.cmd_toggle ^= 1
+                    self.cmd_bits = effects["command"]
+                    op.command = effects["command"]
+                if "underflow_clear" in effects:
+                    underflow_clear = 1
+                if address in (0x2C, 0x30, 0x34) and response == registers.OKAY:
+                    self.rot_history.append((op.handshake, self.registers.configuration()["rot_inc"]))
+        op.done = op.handshake + 4
+        self.active = None
+        return clear, underflow_clear
+
+    def _read_handshake(self, op, status):
+        address = op.address & 0xFFFC
+        if registers.is_memory_address(address):
+            if registers.goes_to_core(address, False, self.taps):
+                self._host_request(op, False, 0)
+                return
+            op.resp = registers.SLVERR
+            op.data = 0
+        else:
+            value, response = self.registers.read_value(address, status)
+            op.resp = response
+            op.data = value if response == registers.OKAY else 0
+        op.done = op.handshake + 4
+        self.active = None
+
+    def _host_request(self, op, write, data):
+        op.host = True
+        self.host_req_toggle ^= 1
+        self.host_write = int(write)
+        self.host_addr = (op.address >> 2) & 0x3FFF
+        self.host_wdata = data
+
+    # TIME
+
+    def run_until(self, cycle):
+        while self.cycle < cycle:
+            self.step()
+
+    # AXI OPERATIONS
+
+    def _start(self, op):
+        if op.issue % 2:
+            raise ValueError("issue cycle %d is not a ctrl_clk cycle" % op.issue)
+        if op.issue < self.last_done + 2:
+            raise ValueError("operation at %d issued before the one before it completed at %d"
+                             % (op.issue, self.last_done))
+        if op.issue < self.cycle:
+            raise ValueError("operation at %d lies in the past (model at %d)" % (op.issue, self.cycle))
+        self.run_until(op.issue)
+        if not self.ctrl_running(op.issue) or any(
+                event.kind == CORE_RESET and op.issue <= event.cycle <= op.issue + 16 for event in self.events[1:]):
+            raise ValueError("operation at %d meets a control reset" % op.issue)
+        self.active = op
+        self.ops.append(op)
+        if op.kind == WAIT_IRQ and self.irq_trace[-1]:
+            op.done = op.issue
+            self.active = None
+        limit = op.issue + (op.limit if op.kind == WAIT_IRQ else 100000)
+        while self.active is op:
+            if self.cycle > limit:
+                raise ValueError("irq not high within %d cycles of %d" % (op.limit, op.issue))
+            self.run_until(self.cycle + 1)
+        self.last_done = op.done
+        return op
+
+    def write(self, issue, address, data, wstrb=0xF, check=1):
+        return self._start(AxiOp(WRITE, issue, address, data, wstrb, check=check))
+
+    def read(self, issue, address, mask=0xFFFFFFFF):
+        op = self._start(AxiOp(READ, issue, address, check=3, mask=0xFFFFFFFF))
+        if op.resp == registers.OKAY:
+            op.mask &= mask
+        op.data &= op.mask
+        return op
+
+    def wait_irq(self, issue, limit):
+        return self._start(AxiOp(WAIT_IRQ, issue, data=limit, check=0, wstrb=0, limit=limit))
+
+    def irq_low(self, issue):
+        self.run_until(issue + 1)
+        if self.irq_trace[issue]:
+            raise ValueError("irq is high at %d" % issue)
+        op = AxiOp(IRQ_LOW, issue, check=0, wstrb=0)
+        if op.issue < self.last_done + 2:
+            raise ValueError("operation at %d issued before the one before it completed" % op.issue)
+        op.done = issue
+        self.ops.append(op)
+        self.last_done = issue
+        return op
