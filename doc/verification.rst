@@ -50,8 +50,8 @@ Each run folder holds the files below, all for ``$readmemh`` with one hex value 
 ====  ======================================================================================
 word  content
 ====  ======================================================================================
-0     N, the number of absolute core cycles to run (at most 32,768)
-1     the number of feedback words in ``fb.hex`` (at most 4,096)
+0     N, the number of absolute core cycles to run (at most 65,536)
+1     the number of feedback words in ``fb.hex`` (at most 32,768)
 2     fb edge offset in core edges, 0 or 1
 3     the number of AXI operations in ``axi.hex`` (at most 1,024)
 4     the number of events in ``evt.hex`` (at most 64)
@@ -182,15 +182,23 @@ workload      all three ensembles offer a sample every cycle, the DAC output mat
               figures and the activity for the power analysis come from this run
 host          register reset values and access, ``wstrb``, SLVERR cases, table and snapshot access during the
               initialization and after it, table read-back of unity in tap 0 and zero in the other taps, and
-              the DAC output from the first cycle after reset
+              the DAC output from the first cycle after reset. Single-byte writes to each 9-bit register
+              (``THRESHOLD``, ``ROT_INC0`` to ``ROT_INC2``) must keep the other byte. ``ens0_valid`` and
+              ``ens1_valid`` fall for 100 and 60 cycles while ``ready`` is high and the pins carry the inverted
+              next sample, which must not enter. Ensemble 2 stops for 400 cycles and underflows 6 times.
 adapt         a capture and an adaptation at 0 degree loop phase, with the DAC output matching the model cycle
-              for cycle while LMS writes the tables
-phase90       the loop at 90 degrees, with a correct and a wrong correction
-phase180      the loop at 180 degrees, with a correct and a wrong correction
-phase45       the loop at 45 degrees, with a correct and a wrong correction
+              for cycle while LMS writes the tables. ``CORR_LAG`` and ``CORR_COUNTS`` keep their reset values
+              when read during the search and after it, up to slot a0 + 8192.
+phase90       the loop at 90 degrees, with a wrong and a correct correction. During the second adaptation
+              ``CORR_LAG`` and ``CORR_COUNTS`` still give the result of the first until slot a0 + 8192.
+phase180      the loop at 180 degrees, run and read like phase90
+phase45       the loop at 45 degrees, adapted without and then with the correction, and again after the loop
+              phase moves to 270 degrees before the next capture
 auto          a capture in automatic mode chaining into an adaptation at slot c0 + 1024
 abort         ``ABORT`` during the capture, the correlation and LMS, with ``ABORTED``, ``TABLES_CHANGED`` and a
-              table read-back
+              table read-back. A last ``ABORT`` falls in slot a0 + 8192 of an adaptation at a wrong loop phase.
+              It raises ``ABORTED`` alone, without ``NO_LOCK``, and ``CORR_LAG`` and ``CORR_COUNTS`` keep the
+              result of the adaptation before.
 fbstop        ``fb_clk`` stopped during a capture, ending in ``TIMEOUT``, then an abort and tables read back
               unchanged
 resets        each reset alone in mid-traffic and both together, at the minimum length, with an access in the
@@ -198,7 +206,8 @@ resets        each reset alone in mid-traffic and both together, at the minimum 
 fullscale     a full-scale sample during an adaptation updates entry 511 and leaves entry 0 unchanged
 ============  ==================================================================================================
 
-All runs together must stay under 40 s in Verilator, so no case is longer than about 25,000 cycles.
+All runs together must stay under 40 s in Verilator. In a build at ``-O1`` the eleven runs take about 2 s
+together, and the longest, phase45, has 54,294 cycles.
 
 Running
 -------

@@ -145,6 +145,15 @@ class Plan:
     def slot_cycle(self, slot):
         return self.model.core_zero + 2 * slot
 
+    def command_in_slot(self, bits, slot):
+        """A COMMAND write issued so that its command slot is `slot`."""
+        handshake = self.model.core_zero + 2 * slot - 2
+        issue = handshake - 4 - (handshake % 2)
+        op, landed = self.command(bits, at=issue)
+        if landed != slot:
+            raise ValueError("command meant for slot %d lands in slot %d" % (slot, landed))
+        return op
+
     def after_init(self):
         self.until(self.model.core_zero + 2 * 2 * adapt.INIT_SLOTS + 4)
 
@@ -226,7 +235,8 @@ def case_host():
     rng = np.random.default_rng(12)
     gap_start = 2400
     gap_end = 2800
-    valid = (None, None, lambda cycle: not gap_start <= cycle < gap_end)
+    valid = (lambda cycle: not 1210 <= cycle < 1310, lambda cycle: not 1655 <= cycle < 1715,
+             lambda cycle: not gap_start <= cycle < gap_end)
     model = MaroonDpd(release_edge=5, fb_offset=1, sources=sources(rng, 1024, valid=valid),
                       amplifier=Amplifier(delay=5))
     plan = Plan(model)
@@ -298,6 +308,21 @@ def case_host():
     plan.write(ROT_INC2, 300)
     plan.idle(200)
 
+    # byte strobes on the 9-bit registers
+    for address in (THRESHOLD, ROT_INC0, ROT_INC1, ROT_INC2):
+        plan.write(address, 0x0000_01FF)
+        plan.write(address, 0, wstrb=0x2)
+        plan.read(address)
+        plan.write(address, 0x0000_0100, wstrb=0x1)
+        plan.read(address)
+        plan.write(address, 0x0000_0103)
+        plan.read(address)
+    plan.write(THRESHOLD, 96)
+    plan.write(ROT_INC0, 0x1FF)
+    plan.write(ROT_INC1, 64)
+    plan.write(ROT_INC2, 300)
+    plan.idle(200)
+
     # underflow counts after a gap in ensemble 2
     plan.until(gap_end + 200)
     plan.read(UNDERFLOW)
@@ -329,11 +354,19 @@ def case_host():
     return model, 2, (0, 0)
 
 
-def adaptation(plan, limit=ADAPT_CYCLES + 600):
-    """ADAPT on a valid snapshot, waiting for its interrupt."""
+def adaptation(plan, limit=ADAPT_CYCLES + 600, during=()):
+    """ADAPT on a valid snapshot, waiting for its interrupt.
+
+    The results are also read at the slots after a0 given in `during`, where they must still hold the
+    values of the adaptation before.
+    """
     op, a0 = plan.command(ADAPT)
     plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
     plan.fails(table_address(0, 0))
+    for slot in during:
+        plan.until(plan.slot_cycle(a0 + slot))
+        plan.read(CORR_LAG)
+        plan.read(CORR_COUNTS)
     plan.wait_irq(limit)
     plan.idle(8)
     return a0
@@ -366,7 +399,7 @@ def case_adapt():
     plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
     plan.write(STATUS, CAPTURE_DONE)
     plan.read_snapshots([0, 5, 200])
-    a0 = adaptation(plan)
+    a0 = adaptation(plan, during=(3000, 8000))
     results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
     plan.read_tables(touched_entries(model, a0) + [(0, 0), (1, 300), (2, 511)])
     return model, 2, (0, 0)
@@ -386,7 +419,7 @@ def two_corrections(phase, wrong_status):
     results(plan, wrong_status)
     plan.read_tables([(0, 0), (0, 40), (1, 40), (2, 100)])
     plan.write(LOOP_GAIN, loop_gain_word(phase))
-    a0 = adaptation(plan)
+    a0 = adaptation(plan, during=(100, 6000))
     results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
     plan.read_tables(touched_entries(model, a0, limit=24))
     return model
@@ -496,6 +529,25 @@ def case_abort():
     plan.read(CORR_COUNTS)
     plan.write(STATUS, EVENTS)
     plan.read_tables(touched_entries(model, a0, limit=40))
+
+    # in the decision slot
+    # A wrong loop phase makes this search end with other counts and without a lock, so that both the
+    # kept results and the missing NO_LOCK can be seen.
+    plan.write(LOOP_GAIN, loop_gain_word(90))
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    op, a0 = plan.command(ADAPT)
+    plan.until(plan.slot_cycle(a0 + 4000))
+    plan.read(CORR_COUNTS)
+    plan.command_in_slot(ABORT, a0 + adapt.LMS_START_SLOT)
+    plan.wait_irq(100)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.read(CORR_LAG)
+    plan.read(CORR_COUNTS)
+    plan.write(STATUS, EVENTS)
+    plan.irq_low()
+    plan.read_tables([(0, 0), (0, 30), (1, 30), (2, 60)])
     return model, 2, (0, 0)
 
 
