@@ -81,18 +81,23 @@ E2    2n+2         p(n) registered; the taps' copies p(n-m) and x(n-m) come from
 E3    2n+3         index and bank addresses captured by the macros' own input registers (phase A read)
 E4    2n+4         read data of both banks of every tap registered at the macro outputs
 E5    2n+5         entries ordered by index parity, difference d
-E6    2n+6         f * d, partial products
-E7    2n+7         interpolated gain G registered (bypass forces tap 0 to 0x4000 and the other taps to 0)
-E8    2n+8         x(n-m) * G, partial products
-E9    2n+9         complex product of each tap
-E10   2n+10        tap sum S
-E11   2n+11        rounding and saturation
-E12   2n+12        DAC register; ``dac_valid`` is high in cycle 2n+13 and the sample holds for cycles 2n+13, 2n+14
+E6    2n+6         f * d_I, partial products
+E7    2n+7         G_I registered (bypass forces tap 0 to 0x4000 and the other taps to 0), f * d_Q partial products
+E8    2n+8         G_Q registered (0 in bypass), x_I G_I and x_Q G_I partial products
+E9    2n+9         x_I G_I and x_Q G_I summed, -x_Q G_Q and x_I G_Q partial products
+E10   2n+10        complex product of each tap
+E11   2n+11        tap sum S
+E12   2n+12        DAC register, loaded through rounding and saturation. ``dac_valid`` is high in cycle 2n+13
+                   and the sample holds for cycles 2n+13, 2n+14
 ====  ===========  ====================================================================================
 
 The latency from the combined sample to the DAC port is 12 cycles, against the limit of 14. Every multiplier is
 split over two stages, since a full adder or a mux4 takes about 1.2 ns at the slow corner and a cycle holds
-about 10.5 ns of logic after uncertainty and derates.
+about 10.5 ns of logic after uncertainty and derates. A stage receives a new sample only once a slot, so each
+multiplier of a tap serves two products a slot. One 8 x 17 multiplier forms f * d_I and then f * d_Q. Two
+multipliers form the real and the imaginary part, each with G_I in its first cycle and G_Q in its second, and
+each part is completed by adding its second product to its first. The real-part multiplier takes -x_Q as its
+second operand, so its x input is 17 bits wide. The squares I*I and Q*Q are formed once for all taps.
 
 Every pipeline register is reset, so the DAC output after reset is fixed from cycle 0 and is 0 until the
 first combined sample arrives. ``dac_valid`` is high in every phase-B cycle from cycle 1 on.

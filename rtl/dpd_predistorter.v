@@ -18,10 +18,12 @@ module dpd_predistorter #(
     output reg  [13:0]          dac_q
 );
 
-    // Every stage after E0 holds its value for a whole slot. Registers of the odd edges (E1, E3 ...)
+    // Up to E5 every stage holds its value for a whole slot. Registers of the odd edges (E1, E3 ...)
     // load at the end of phase-B cycles and those of the even edges at the end of phase-A cycles,
     // except the E4 read data, which loads every cycle so that nothing stands in front of it.
     // Side data (x, fraction, index parity, bypass) is therefore kept only at every second edge.
+    // From E6 to E10 each multiplier serves two products a slot, the I part of d or G in the first
+    // cycle and the Q part in the second, so those registers load in every cycle.
     wire phase_a = ~phase_b;
 
     genvar m;
@@ -63,6 +65,7 @@ module dpd_predistorter #(
     // E3 BYPASS
     reg ready_e3;    // init_done taken with the sample, low in bypass
     reg ready_e5;
+    reg ready_e6;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -73,6 +76,13 @@ module dpd_predistorter #(
             ready_e3 <= init_done;
             ready_e5 <= ready_e3;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ready_e6 <= 1'b0;
+        else if (phase_a)
+            ready_e6 <= ready_e5;
     end
 
     // TAP SLICES
@@ -241,112 +251,130 @@ module dpd_predistorter #(
                 end
             end
 
-            // E6 FRACTION PRODUCTS
-            wire signed [21:0] step_i_low = difference_i_e5 * $signed({1'b0, fraction_e5[3:0]});
-            wire signed [21:0] step_i_high = difference_i_e5 * $signed({1'b0, fraction_e5[7:4]});
-            wire signed [21:0] step_q_low = difference_q_e5 * $signed({1'b0, fraction_e5[3:0]});
-            wire signed [21:0] step_q_high = difference_q_e5 * $signed({1'b0, fraction_e5[7:4]});
+            // E6 FRACTION PRODUCT
+            wire signed [16:0] difference = phase_b ? difference_q_e5 : difference_i_e5;
+            wire signed [15:0] low = phase_b ? low_q_e5 : low_i_e5;
+            wire signed [21:0] step_low = difference * $signed({1'b0, fraction_e5[3:0]});
+            wire signed [21:0] step_high = difference * $signed({1'b0, fraction_e5[7:4]});
 
-            reg signed [20:0] step_i_low_e6;    // |d| * 15 fits in 21 bits
-            reg signed [20:0] step_i_high_e6;
-            reg signed [20:0] step_q_low_e6;
-            reg signed [20:0] step_q_high_e6;
-            reg        [15:0] x_i_e6;
-            reg        [15:0] x_q_e6;
+            reg signed [15:0] low_e6;
+            reg signed [20:0] step_low_e6;    // |d| * 15 fits in 21 bits
+            reg signed [20:0] step_high_e6;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    step_i_low_e6 <= 21'd0;
-                    step_i_high_e6 <= 21'd0;
-                    step_q_low_e6 <= 21'd0;
-                    step_q_high_e6 <= 21'd0;
+                    low_e6 <= 16'd0;
+                    step_low_e6 <= 21'd0;
+                    step_high_e6 <= 21'd0;
+                end
+                else begin
+                    low_e6 <= low;
+                    step_low_e6 <= step_low[20:0];
+                    step_high_e6 <= step_high[20:0];
+                end
+            end
+
+            reg signed [15:0] x_i_e6;
+            reg signed [15:0] x_q_e6;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
                     x_i_e6 <= 16'd0;
                     x_q_e6 <= 16'd0;
                 end
                 else if (phase_a) begin
-                    step_i_low_e6 <= step_i_low[20:0];
-                    step_i_high_e6 <= step_i_high[20:0];
-                    step_q_low_e6 <= step_q_low[20:0];
-                    step_q_high_e6 <= step_q_high[20:0];
                     x_i_e6 <= x_i_e4;
                     x_q_e6 <= x_q_e4;
                 end
             end
 
             // E7 INTERPOLATED GAIN
-            wire signed [25:0] gain_i_sum = (low_i_e5 <<< 8) + step_i_low_e6 + (step_i_high_e6 <<< 4);
-            wire signed [25:0] gain_q_sum = (low_q_e5 <<< 8) + step_q_low_e6 + (step_q_high_e6 <<< 4);
+            wire signed [25:0] gain_sum = (low_e6 <<< 8) + step_low_e6 + (step_high_e6 <<< 4);
+            wire        [15:0] bypass_gain = phase_b ? BYPASS_GAIN : 16'h0000;
 
-            reg signed [15:0] gain_i_e7;
-            reg signed [15:0] gain_q_e7;
+            reg signed [15:0] gain_e7;    // G_I at E7, G_Q at E8
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    gain_e7 <= 16'd0;
+                else
+                    gain_e7 <= ready_e6 ? gain_sum[23:8] : bypass_gain;
+            end
+
+            // E7 PRODUCT OPERANDS
+            // The real-part multiplier takes -x_Q with G_Q, so that both of its products are added.
+            // The operand is 17 bits wide because -x_Q reaches 2^15.
+            wire signed [16:0] x_i_wide = {x_i_e6[15], x_i_e6};
+            wire signed [16:0] x_q_negated = -x_q_e6;
+
+            reg signed [16:0] x_real_e7;    // x_I at E7, -x_Q at E8
+            reg signed [15:0] x_imag_e7;    // x_Q at E7, x_I at E8
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    gain_i_e7 <= 16'd0;
-                    gain_q_e7 <= 16'd0;
+                    x_real_e7 <= 17'd0;
+                    x_imag_e7 <= 16'd0;
                 end
-                else if (phase_b) begin
-                    gain_i_e7 <= ready_e5 ? gain_i_sum[23:8] : BYPASS_GAIN;
-                    gain_q_e7 <= ready_e5 ? gain_q_sum[23:8] : 16'h0000;
+                else begin
+                    x_real_e7 <= phase_b ? x_i_wide : x_q_negated;
+                    x_imag_e7 <= phase_b ? x_q_e6 : x_i_e6;
                 end
             end
 
             // E8 GAIN PRODUCTS
-            wire signed [15:0] tap_x_i = x_i_e6;
-            wire signed [15:0] tap_x_q = x_q_e6;
-            wire signed [8:0]  gain_i_low = {1'b0, gain_i_e7[7:0]};
-            wire signed [7:0]  gain_i_high = gain_i_e7[15:8];
-            wire signed [8:0]  gain_q_low = {1'b0, gain_q_e7[7:0]};
-            wire signed [7:0]  gain_q_high = gain_q_e7[15:8];
-            wire signed [25:0] real_low = tap_x_i * gain_i_low - tap_x_q * gain_q_low;
-            wire signed [25:0] real_high = tap_x_i * gain_i_high - tap_x_q * gain_q_high;
-            wire signed [25:0] imag_low = tap_x_i * gain_q_low + tap_x_q * gain_i_low;
-            wire signed [25:0] imag_high = tap_x_i * gain_q_high + tap_x_q * gain_i_high;
+            wire signed [8:0]  gain_low = {1'b0, gain_e7[7:0]};
+            wire signed [7:0]  gain_high = gain_e7[15:8];
+            wire signed [25:0] real_low = x_real_e7 * gain_low;
+            wire signed [24:0] real_high = x_real_e7 * gain_high;
+            wire signed [24:0] imag_low = x_imag_e7 * gain_low;
+            wire signed [23:0] imag_high = x_imag_e7 * gain_high;
 
-            reg signed [24:0] real_low_e8;    // two products of |x| * 255 fit in 25 bits
-            reg signed [24:0] real_high_e8;
-            reg signed [24:0] imag_low_e8;
-            reg signed [24:0] imag_high_e8;
+            reg signed [23:0] real_low_e8;    // 2^15 * 255 fits in 24 bits
+            reg signed [23:0] real_high_e8;
+            reg signed [23:0] imag_low_e8;
+            reg signed [23:0] imag_high_e8;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    real_low_e8 <= 25'd0;
-                    real_high_e8 <= 25'd0;
-                    imag_low_e8 <= 25'd0;
-                    imag_high_e8 <= 25'd0;
+                    real_low_e8 <= 24'd0;
+                    real_high_e8 <= 24'd0;
+                    imag_low_e8 <= 24'd0;
+                    imag_high_e8 <= 24'd0;
                 end
-                else if (phase_a) begin
-                    real_low_e8 <= real_low[24:0];
-                    real_high_e8 <= real_high[24:0];
-                    imag_low_e8 <= imag_low[24:0];
-                    imag_high_e8 <= imag_high[24:0];
+                else begin
+                    real_low_e8 <= real_low[23:0];
+                    real_high_e8 <= real_high[23:0];
+                    imag_low_e8 <= imag_low[23:0];
+                    imag_high_e8 <= imag_high;
                 end
             end
 
-            // E9 COMPLEX PRODUCT
-            wire signed [32:0] product_i = real_low_e8 + (real_high_e8 <<< 8);
-            wire signed [32:0] product_q = imag_low_e8 + (imag_high_e8 <<< 8);
+            // E9 AND E10 COMPLEX PRODUCT
+            reg signed [32:0] product_i_e10;    // x_I G_I at E9, real part at E10
+            reg signed [32:0] product_q_e10;    // x_Q G_I at E9, imaginary part at E10
 
-            reg [32:0] product_i_e9;
-            reg [32:0] product_q_e9;
+            wire signed [32:0] product_i_base = phase_b ? 33'sd0 : product_i_e10;
+            wire signed [32:0] product_q_base = phase_b ? 33'sd0 : product_q_e10;
+            wire signed [32:0] product_i = product_i_base + real_low_e8 + (real_high_e8 <<< 8);
+            wire signed [32:0] product_q = product_q_base + imag_low_e8 + (imag_high_e8 <<< 8);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    product_i_e9 <= 33'd0;
-                    product_q_e9 <= 33'd0;
+                    product_i_e10 <= 33'd0;
+                    product_q_e10 <= 33'd0;
                 end
-                else if (phase_b) begin
-                    product_i_e9 <= product_i;
-                    product_q_e9 <= product_q;
+                else begin
+                    product_i_e10 <= product_i;
+                    product_q_e10 <= product_q;
                 end
             end
 
-            assign product_i_line[33*m +: 33] = product_i_e9;
-            assign product_q_line[33*m +: 33] = product_q_e9;
+            assign product_i_line[33*m +: 33] = product_i_e10;
+            assign product_q_line[33*m +: 33] = product_q_e10;
         end
     endgenerate
 
-    // E10 TAP SUM
+    // E11 TAP SUM
     reg signed [34:0] tap_sum_i;
     reg signed [34:0] tap_sum_q;
 
@@ -359,41 +387,27 @@ module dpd_predistorter #(
         end
     end
 
-    reg [34:0] sum_i_e10;
-    reg [34:0] sum_q_e10;
+    reg [34:0] sum_i_e11;
+    reg [34:0] sum_q_e11;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_i_e10 <= 35'd0;
-            sum_q_e10 <= 35'd0;
+            sum_i_e11 <= 35'd0;
+            sum_q_e11 <= 35'd0;
         end
-        else if (phase_a) begin
-            sum_i_e10 <= tap_sum_i;
-            sum_q_e10 <= tap_sum_q;
+        else if (phase_b) begin
+            sum_i_e11 <= tap_sum_i;
+            sum_q_e11 <= tap_sum_q;
         end
     end
 
-    // E11 ROUNDING AND SATURATION
-    wire [18:0] rounded_i = sum_i_e10[34:16] + {18'd0, sum_i_e10[15]};
-    wire [18:0] rounded_q = sum_q_e10[34:16] + {18'd0, sum_q_e10[15]};
+    // E12 ROUNDING AND SATURATION
+    wire [18:0] rounded_i = sum_i_e11[34:16] + {18'd0, sum_i_e11[15]};
+    wire [18:0] rounded_q = sum_q_e11[34:16] + {18'd0, sum_q_e11[15]};
     wire        fits_i = (rounded_i[18:13] == 6'b000000) | (rounded_i[18:13] == 6'b111111);
     wire        fits_q = (rounded_q[18:13] == 6'b000000) | (rounded_q[18:13] == 6'b111111);
     wire [13:0] limit_i = rounded_i[18] ? 14'h2000 : 14'h1FFF;
     wire [13:0] limit_q = rounded_q[18] ? 14'h2000 : 14'h1FFF;
-
-    reg [13:0] output_i_e11;
-    reg [13:0] output_q_e11;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            output_i_e11 <= 14'd0;
-            output_q_e11 <= 14'd0;
-        end
-        else if (phase_b) begin
-            output_i_e11 <= fits_i ? rounded_i[13:0] : limit_i;
-            output_q_e11 <= fits_q ? rounded_q[13:0] : limit_q;
-        end
-    end
 
     // E12 DAC REGISTER
     always @(posedge clk or negedge rst_n) begin
@@ -405,8 +419,8 @@ module dpd_predistorter #(
         else begin
             dac_valid <= phase_a;
             if (phase_a) begin
-                dac_i <= output_i_e11;
-                dac_q <= output_q_e11;
+                dac_i <= fits_i ? rounded_i[13:0] : limit_i;
+                dac_q <= fits_q ? rounded_q[13:0] : limit_q;
             end
         end
     end
