@@ -16,21 +16,23 @@ height H solves
     (1.5 H - 10) (H - 10) = A / 0.48 + 1,669,265 um\ :sup:`2`
 
 where A is the scan-inserted cell area, measured in the scan stage's database. H is rounded up to a whole
-micron, so the utilization lands just under 48%. The floorplan stage computes the outline from the measured
+micron, and the core edges then snap to the site and row grid, so the utilization lands within a few tenths of
+a point of 48%. The floorplan stage computes the outline from the measured
 area on every run and writes the figures to ``reports/floorplan.txt``.
 
 ===============================  ==========================
 item                             value (first full netlist)
 ===============================  ==========================
-scan-inserted cell area A        783,856 um\ :sup:`2`
-die                              2,239.5 x 1,493.0 um
-core                             2,229.2 x 1,482.4 um
-free area (core less macros)     1,635,242 um\ :sup:`2`
-utilization                      47.9%
+scan-inserted cell area A        674,434 um\ :sup:`2`
+die                              2,160.0 x 1,440.0 um
+core                             2,149.6 x 1,428.0 um
+free area (core less macros)     1,400,335 um\ :sup:`2`
+utilization                      48.2%
 arrangement                      unturned rows
 ===============================  ==========================
 
-The first full netlist has 127,789 cells, well above the planned 36,000, and its area sets this outline. The
+The first full netlist has 103,748 cells (7,239 flops), well above the planned 36,000, and its area sets this
+outline. The
 outline is fixed at RTL freeze, so these figures are the current estimate and not the frozen one.
 
 Macro arrangement
@@ -107,34 +109,39 @@ layer   width (um)   pitch     purpose
 ======  ===========  ========  ===========================================================
 met1    0.48         rows      rails under the cells
 met4    1.6          55.2 um   straps over the cell area, 60 met4 tracks apart
-met5    3.2          96 um     straps across the die and over the macros
+met5    6.4          60 um     straps across the die and over the macros
 ======  ===========  ========  ===========================================================
 
-The limit is 3% static drop on each rail, 54 mV of 1.8 V at the typical corner. The macros draw
-8 x 6 mW = 48 mW, and the logic's estimate is in the table below, so the block draws I = P / 1.8 V. Nearly all
-of the drop is on met5, whose straps run the full die width L and are fed at both ends. Each strap of one net
-carries the current of a band p tall, I p / H, and a uniformly loaded line fed at both ends drops an eighth of
-its current times its resistance at the middle:
+The limit is 3% static drop on each rail, 54 mV of 1.8 V at the typical corner. The macros are taken at 6 mW
+each, 48 mW in all, and the logic at its vectorless figure at placement (0.1 toggle rate on every input, typical
+corner), which is pessimistic for this datapath and stands until the workload's activity is available. The block
+then draws I = P / 1.8 V. Nearly all of the drop is on met5, whose straps run the full die width L and are fed at
+both ends. Each strap of one net carries the current of a band p tall, I p / H, and a uniformly loaded line fed
+at both ends drops an eighth of its current times its resistance at the middle:
 
     dV5 = (I p / H) x (0.0285 ohm/sq x L / w) / 8
 
-The met4 straps carry the current of a 55.2 um strip between met5 straps 96 um apart, and the met1 rails that
-of one row between met4 straps. Both drops are below 0.1 mV at this density and are left out. We give met5 half
-of the budget, 27 mV, and keep the rest for the vias, the spreading into the channel and the uneven load.
+A met4 strap carries the current of a 55.2 um strip between met5 straps 60 um apart, and a met1 rail that of
+one row between met4 straps. We give met5 half of the budget, 27 mV, and keep the rest for the vias, the
+spreading into the channel and the uneven load.
 
-==============================  ========================================
-quantity                        value
-==============================  ========================================
-logic power, estimate           POWER_ESTIMATE
-total current I                 CURRENT_ESTIMATE
-met5 strap resistance, L/w      2,239.5 um / 3.2 um x 0.0285 = 19.9 ohm
-largest pitch for 27 mV         PITCH_LIMIT
-pitch chosen                    96 um
-==============================  ========================================
+===================================  ==============================================
+quantity                             value
+===================================  ==============================================
+logic power, vectorless estimate     626 mW
+macro power                          8 x 6 mW = 48 mW
+total current I                      674 mW / 1.8 V = 374 mA
+met5 strap resistance                0.0285 x 2,160 um / 6.4 um = 9.62 ohm
+largest met5 pitch for 27 mV         27 mV x 8 x 1,440 um / (374 mA x 9.62 ohm) = 86 um
+met5 drop at 60 um                   18.7 mV (1.04%)
+met4 drop                            0.09 mV
+met1 drop                            0.03 mV
+===================================  ==============================================
 
-We take 96 um, well inside the limit, so that every macro (397.5 um tall) is crossed by four straps of each
-net and draws its 3.3 mA through at least eight via stacks. The drop figure is an estimate from a vectorless
-power figure at placement. Sign-off measures it on the routed block with the workload's activity.
+We take 60 um, inside the limit, so that every macro (397.5 um tall) is crossed by six straps of each net and
+draws its 3.3 mA through at least twelve via stacks. A 3.2 um strap at 96 um, the first grid we drew, would
+have dropped 60 mV at this current. The drop figures are estimates from a vectorless power figure at placement.
+Sign-off measures the drop on the routed block with the workload's activity.
 
 Clock trees
 ~~~~~~~~~~~
@@ -169,8 +176,10 @@ Checks
 ~~~~~~
 
 ``make place`` fails on a constraint that matches nothing (any warning while the SDC is read), an unconstrained
-endpoint or any other finding of ``check_setup``, a macro that leaves the core, sits off the site grid or
-overlaps another, an illegal cell placement, and an unconnected supply pin or grid. ``flow/check_floorplan.tcl``
+endpoint, a loop or a clock conflict found by ``check_setup``, a macro that leaves the core, sits off the site
+grid or overlaps another, an illegal cell placement, and an unconnected supply pin or grid. The unclocked-pin
+check is written to ``reports/place_unclocked.rpt`` without stopping the flow, because each macro's port-1 clock
+pin is tied low and counts as an unclocked register clock. ``flow/check_floorplan.tcl``
 then holds the placed database to the targets above: utilization within half a point of 48%, the die's aspect,
 halos and clearances, macro rows, orientation and column order, pin sides and spans, the eight chains with
 their clocks and ends, and signals on met1 to met4 only. ``flow/check_no_512.sh`` fails when the platform, a

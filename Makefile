@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := maroon_dpd
+THREADS ?= 8
+KIT_DIR := build/kit
+DESIGN_DIR := build/$(DESIGN)
+STAMPS := $(DESIGN_DIR)/stamps
+LOGS := $(DESIGN_DIR)/logs
+REPORTS := $(DESIGN_DIR)/reports
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+export KIT_DIR DESIGN_DIR
+export TMPDIR := /tmp
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(wildcard rtl/*.vh)
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+
+.PHONY: kit synth scan floorplan pdn place check-floorplan check-no-512 ci-flow FORCE
+
+# CONTENT STAMPS
+# The checkout is laid anew in each session, so file dates mean nothing. Each
+# stage depends on a stamp holding the digest of its inputs, and the stamp is
+# rewritten only when that digest changes.
+define update_stamp
+@mkdir -p $(@D)
+@md5sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+@mkdir -p $(LOGS) $(REPORTS)
+@start=$$(date +%s); \
+	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
+endef
+
+# KIT
+# Stages depend on the digest of the views that they read, so a change of the
+# set-up script that leaves those views alone rebuilds nothing else.
+kit: $(KIT_DIR)/views.md5
+
+$(KIT_DIR)/kit.md5: FORCE
+	$(call update_stamp,flow/kit_setup.py)
+
+$(KIT_DIR)/kit.done: $(KIT_DIR)/kit.md5
+	python3 flow/kit_setup.py $(KIT_DIR)
+	@touch $@
+
+$(KIT_DIR)/views.md5: $(KIT_DIR)/kit.done FORCE
+	$(call update_stamp,$(KIT_DIR)/lib/*.lib $(KIT_DIR)/macro/* $(KIT_DIR)/platform/lef/*.lef $(KIT_DIR)/rcx/*)
+
+# SYNTHESIS
+synth: $(DESIGN_DIR)/1_synth.v
+
+$(STAMPS)/synth.md5: FORCE
+	$(call update_stamp,design.json $(RTL_FILES) $(RTL_INCLUDES) flow/synth.tcl flow/abc_delay.script)
+
+$(DESIGN_DIR)/1_synth.v: $(STAMPS)/synth.md5 $(KIT_DIR)/views.md5
+	$(call run_stage,yosys -c flow/synth.tcl,1_synth)
+
+# SCAN REPLACEMENT
+scan: $(DESIGN_DIR)/2_scan.odb
+
+$(STAMPS)/scan.md5: FORCE
+	$(call update_stamp,flow/scan.tcl flow/platform.tcl)
+
+$(DESIGN_DIR)/2_scan.odb: $(STAMPS)/scan.md5 $(DESIGN_DIR)/1_synth.v
+	$(call run_stage,$(OPENROAD) flow/scan.tcl,2_scan)
+
+# FLOORPLAN, MACROS AND PINS
+floorplan: $(DESIGN_DIR)/3_floorplan.odb
+
+$(STAMPS)/floorplan.md5: FORCE
+	$(call update_stamp,flow/floorplan.tcl flow/platform.tcl)
+
+$(DESIGN_DIR)/3_floorplan.odb: $(STAMPS)/floorplan.md5 $(DESIGN_DIR)/2_scan.odb
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,3_floorplan)
+
+# POWER GRID
+pdn: $(DESIGN_DIR)/4_pdn.odb
+
+$(STAMPS)/pdn.md5: FORCE
+	$(call update_stamp,flow/pdn.tcl flow/platform.tcl)
+
+$(DESIGN_DIR)/4_pdn.odb: $(STAMPS)/pdn.md5 $(DESIGN_DIR)/3_floorplan.odb
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl,4_pdn)
+
+# PLACEMENT AND SCAN STITCHING
+place: $(DESIGN_DIR)/5_place.odb
+
+$(STAMPS)/place.md5: FORCE
+	$(call update_stamp,flow/place.tcl flow/scan_stitch.tcl flow/platform.tcl flow/layout_image.py $(FUNC_SDC))
+
+$(DESIGN_DIR)/5_place.odb: $(STAMPS)/place.md5 $(DESIGN_DIR)/4_pdn.odb
+	$(call run_stage,$(OPENROAD) flow/place.tcl,5_place)
+
+# FLOW CHECKS
+check-floorplan: $(DESIGN_DIR)/5_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-no-512: $(DESIGN_DIR)/5_place.odb
+	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR)
+
+ci-flow: check-floorplan check-no-512
