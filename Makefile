@@ -106,3 +106,41 @@ check-no-512: $(DESIGN_DIR)/5_place.odb
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR)
 
 ci-flow: check-floorplan check-no-512
+
+# VERIFICATION
+.PHONY: model-test cases bench mutants early ci
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(THREADS) --out build/signoff/mutants
+
+early: $(DESIGN_DIR)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/5_place.odb -j $(THREADS)
+
+# CI
+# Each step runs even when an earlier one fails, and the summary line counts
+# the steps that passed and failed.
+CI_STEPS := model-test bench mutants place early check-floorplan check-no-512
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -11,6 +11,14 @@ create_clock -name fb_clk -period 24.414 [get_ports fb_clk]
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip may deliver ctrl_clk up to 0.15 ns before or after core_clk at the
+# ports, and the block's timing model cannot show these inner paths, so that
+# skew is added to the uncertainty between the two clocks in both directions.
+set_clock_uncertainty -setup 0.52 -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 0.52 -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.20 -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 0.20 -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
+
 # TEST INPUTS
 # Both are held low in function. test_mode only bypasses the reset
 # synchronizers, and scan_en only selects the scan data of every flop.

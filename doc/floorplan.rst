@@ -82,16 +82,22 @@ Pins
 Pins are placed one by one in a fixed order, evenly spaced, on met3 on the west and east edges and on met2 on
 the north edge.
 
-=====  ===================================================================  ==================================
-edge   pins, in order                                                       span
-=====  ===================================================================  ==================================
-west   ``ens0_*``, ``ens1_*``, ``core_clk``, ``rst_n``, ``test_mode``,       the channel, 10 um in from its
-       ``scan_en``, ``scan_in[7:0]``, ``ens2_*``                            edges (north to south)
-east   ``dac_*``, ``fb_clk``, ``fb_rst_n``, ``fb_i``, ``fb_q``,             the channel, 10 um in from its
-       ``scan_out[7:0]``                                                    edges (north to south)
-north  ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``ctrl_clk``, ``irq``,     centred on the AXI gap, at least
-       ``s_axi_ar*``, ``s_axi_r*``                                          1.25 met2 tracks a pin (west to east)
-=====  ===================================================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - edge
+     - pins, in order
+     - span
+   * - west
+     - ``ens0_*``, ``ens1_*``, ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``ens2_*``
+     - the channel, 10 um in from its edges (north to south)
+   * - east
+     - ``dac_*``, ``fb_clk``, ``fb_rst_n``, ``fb_i``, ``fb_q``, ``scan_out[7:0]``
+     - the channel, 10 um in from its edges (north to south)
+   * - north
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``ctrl_clk``, ``irq``, ``s_axi_ar*``, ``s_axi_r*``
+     - centred on the AXI gap, at least 1.25 met2 tracks a pin (west to east)
 
 The 116 north pins need about 54 um at one met2 track a pin, so their span may reach past a 50 um gap over the
 halos. Only the AXI bus crosses the north row.

@@ -8,27 +8,27 @@ feedback input on its own clock and an AXI4-Lite slave for control. Timing of th
 Ports
 -----
 
-=====================  ====  =====  ==========  =========================================================
-port                   dir   width  clock       function
-=====================  ====  =====  ==========  =========================================================
-``core_clk``           in    1                  81.92 MHz core clock
-``rst_n``              in    1                  core and control reset, active low
-``ctrl_clk``           in    1                  40.96 MHz, ``core_clk`` divided by two, rising with it
-``fb_clk``             in    1                  40.96 MHz from the observation receiver, asynchronous
-``fb_rst_n``           in    1                  feedback reset, active low
-``ensE_valid``         in    1      core_clk    ensemble E (0, 1, 2) offers a sample
-``ensE_ready``         out   1      core_clk    ensemble E's FIFO has room; driven by a register
-``ensE_i``, ``ensE_q``  in    12     core_clk    ensemble sample, signed
-``dac_valid``          out   1      core_clk    high in the first of the two cycles of each DAC sample
-``dac_i``, ``dac_q``   out   14     core_clk    predistorted sample, signed; each held for two cycles
-``fb_i``, ``fb_q``     in    12     fb_clk      observed amplifier output, signed
-``s_axi_*``            both         ctrl_clk    AXI4-Lite slave, 16-bit address, 32-bit data
-``irq``                out   1      ctrl_clk    level interrupt
-``scan_en``            in    1                  scan shift enable, also the clock gates' test enable
-``test_mode``          in    1                  bypasses the reset synchronizers
-``scan_in``            in    8                  scan chain inputs
-``scan_out``           out   8                  scan chain outputs
-=====================  ====  =====  ==========  =========================================================
+=======================  ====  =====  ==========  =========================================================
+port                     dir   width  clock       function
+=======================  ====  =====  ==========  =========================================================
+``core_clk``             in    1                  81.92 MHz core clock
+``rst_n``                in    1                  core and control reset, active low
+``ctrl_clk``             in    1                  40.96 MHz, ``core_clk`` divided by two, rising with it
+``fb_clk``               in    1                  40.96 MHz from the observation receiver, asynchronous
+``fb_rst_n``             in    1                  feedback reset, active low
+``ensE_valid``           in    1      core_clk    ensemble E (0, 1, 2) offers a sample
+``ensE_ready``           out   1      core_clk    ensemble E's FIFO has room; driven by a register
+``ensE_i``, ``ensE_q``   in    12     core_clk    ensemble sample, signed
+``dac_valid``            out   1      core_clk    high in the first of the two cycles of each DAC sample
+``dac_i``, ``dac_q``     out   14     core_clk    predistorted sample, signed; each held for two cycles
+``fb_i``, ``fb_q``       in    12     fb_clk      observed amplifier output, signed
+``s_axi_*``              both         ctrl_clk    AXI4-Lite slave, 16-bit address, 32-bit data
+``irq``                  out   1      ctrl_clk    level interrupt
+``scan_en``              in    1                  scan shift enable, also the clock gates' test enable
+``test_mode``            in    1                  bypasses the reset synchronizers
+``scan_in``              in    8                  scan chain inputs
+``scan_out``             out   8                  scan chain outputs
+=======================  ====  =====  ==========  =========================================================
 
 The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``awvalid``, ``awready``, ``wdata[31:0]``, ``wstrb[3:0]``,
 ``wvalid``, ``wready``, ``bresp[1:0]``, ``bvalid``, ``bready``, ``araddr[15:0]``, ``arvalid``, ``arready``,
