@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
+with 5% OCV and 0.37 ns setup uncertainty, ideal clocks and placement parasitics. Area is the standard-cell
+area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 10 10 8 8 8 12 30
+
+   * - run
+     - commit
+     - stage reached
+     - core_clk WNS (ns)
+     - core_clk TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - decided
+   * - ``place-01``
+     - ``e8f5bc3`` scripts, earlier RTL
+     - global placement, stopped at ``check_setup``
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - 783,856 (scan, 127,789 cells)
+     - the SDC fixes for unclocked and unconstrained pins; a 128,000-cell netlist takes 42 minutes to place
+   * - ``synth-trials``
+     - scratch copies of ``e8f5bc3``
+     - global placement
+     - -8.86, -12.11, -10.82
+     - -9,807 (best)
+     - not reported
+     - not run
+     - not run
+     - 574,878 to 591,586
+     - keep the delay-oriented synthesis; area-oriented mapping leaves ripple adders and ABC buffer chains
+   * - ``place-02``
+     - ``e8f5bc3``
+     - detailed placement
+     - -1.146
+     - -88.9
+     - +0.068
+     - not run
+     - not run
+     - 767,185 (131,464 cells)
+     - RTL changes on the four units with failing paths
