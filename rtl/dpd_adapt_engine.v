@@ -66,6 +66,7 @@ module dpd_adapt_engine #(
     localparam [14:0] CAPTURE_LAST   = 15'd2047;     // last cycle before slot c0 + 1024
     localparam [14:0] CORR_ISSUE_END = 15'd12288;    // 64 lags of 192 pairs
     localparam [14:0] CORR_END       = 15'd12296;
+    localparam [14:0] LMS_OPERANDS   = 15'd16359;    // multiplier operands load one cycle ahead
     localparam [14:0] LMS_PROLOGUE   = 15'd16360;    // six step windows before the first table read
     localparam [14:0] LMS_DECISION   = 15'd16383;    // last cycle before slot a0 + 8192
     localparam [14:0] LMS_FIRST      = 15'd16384;
@@ -144,6 +145,7 @@ module dpd_adapt_engine #(
 
     wire corr_issue     = mode_adapt & (cmd_count < CORR_ISSUE_END);
     wire corr_running   = mode_adapt & (cmd_count < CORR_END);
+    wire lms_operands   = mode_adapt & (cmd_count >= LMS_OPERANDS);
     wire lms_running    = mode_adapt & (cmd_count >= LMS_PROLOGUE);
     wire lms_table_time = mode_adapt & (cmd_count >= LMS_FIRST);
     wire [1:0] step_phase = cmd_count[1:0];
@@ -589,44 +591,58 @@ module dpd_adapt_engine #(
 
     dpd_clock_gate u_lms_gate (
         .clk         (clk),
-        .enable      (lms_running | (|table_return)),
+        .enable      (lms_operands | (|table_return)),
         .test_enable (scan_en),
         .gclk        (lms_clk)
     );
 
-    wire signed [15:0] sample_i = ref_data[31:16];
-    wire signed [15:0] sample_q = ref_data[15:0];
-    wire signed [15:0] observed_i = fb_data[31:16];
-    wire signed [15:0] observed_q = fb_data[15:0];
-
     // LOOP GAIN AND MAGNITUDE PRODUCTS
+
+    // Every multiplier operand is selected in the cycle before its step phase and held in a
+    // register, so no select logic stands in front of a multiplier. The clock gate therefore opens
+    // one cycle before the first step window. While LMS runs, the snapshot words change only at
+    // the end of step phase 3, so only the phase-0 operands take the feedback word as it is loaded.
+    wire [1:0]  phase_next = step_phase + 2'd1;
+    wire [31:0] fb_next = fb_return ? fb_dout : fb_data;
+
+    // The product G_Q * -y_Q is formed as -G_Q * y_Q to keep the negation off the snapshot path.
+    // It needs a 17-bit operand, because -G_Q reaches 2^15.
+    wire signed [16:0] gain_q_wide = {gain_q[15], gain_q};
+    wire signed [16:0] gain_q_negated = -gain_q_wide;
 
     reg  signed [15:0] dot_a1;
     reg  signed [15:0] dot_b1;
-    reg  signed [15:0] dot_a2;
+    reg  signed [16:0] dot_a2;
     reg  signed [15:0] dot_b2;
 
-    always @(*) begin
-        case (step_phase)
-            2'd0: begin
-                dot_a1 = gain_i;
-                dot_b1 = observed_i;
-                dot_a2 = gain_q;
-                dot_b2 = -observed_q;
-            end
-            2'd1: begin
-                dot_a1 = gain_i;
-                dot_b1 = observed_q;
-                dot_a2 = gain_q;
-                dot_b2 = observed_i;
-            end
-            default: begin
-                dot_a1 = sample_i;
-                dot_b1 = sample_i;
-                dot_a2 = sample_q;
-                dot_b2 = sample_q;
-            end
-        endcase
+    always @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dot_a1 <= 16'sd0;
+            dot_b1 <= 16'sd0;
+            dot_a2 <= 17'sd0;
+            dot_b2 <= 16'sd0;
+        end else begin
+            case (phase_next)
+                2'd0: begin
+                    dot_a1 <= gain_i;
+                    dot_b1 <= fb_next[31:16];
+                    dot_a2 <= gain_q_negated;
+                    dot_b2 <= fb_next[15:0];
+                end
+                2'd1: begin
+                    dot_a1 <= gain_i;
+                    dot_b1 <= fb_next[15:0];
+                    dot_a2 <= gain_q_wide;
+                    dot_b2 <= fb_next[31:16];
+                end
+                default: begin
+                    dot_a1 <= ref_data[31:16];
+                    dot_b1 <= ref_data[31:16];
+                    dot_a2 <= {ref_data[15], ref_data[15:0]};
+                    dot_b2 <= ref_data[15:0];
+                end
+            endcase
+        end
     end
 
     reg  signed [23:0] dot_low_1;
@@ -659,9 +675,20 @@ module dpd_adapt_engine #(
 
     // ERROR AND TABLE INDEX
 
+    // The sample part of the error is also chosen a cycle ahead, x_I for phase 2 and x_Q for phase 3.
+    reg  signed [15:0] error_sample;
+
+    always @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n)
+            error_sample <= 16'sd0;
+        else if (phase_next == 2'd2)
+            error_sample <= ref_data[31:16];
+        else
+            error_sample <= ref_data[15:0];
+    end
+
     // dot_sum holds C*y (real part in step phase 2, imaginary part in 3) and |x|^2 in phase 0
     wire signed [22:0] loop_term = dot_sum >>> 10;
-    wire signed [15:0] error_sample = (step_phase == 2'd2) ? sample_i : sample_q;
     wire signed [23:0] error_wide = error_sample - loop_term;
     wire signed [15:0] error_next = (error_wide > 24'sd32767) ? 16'sd32767
                                   : (error_wide < -24'sd32768) ? -16'sd32768
@@ -716,8 +743,21 @@ module dpd_adapt_engine #(
 
     // UPDATE TERMS, ONE TAP A CYCLE
 
-    wire [1:0]  term_tap = (step_phase < TAPS) ? step_phase : 2'd0;
-    wire [31:0] term_sample = tap_sample[32*term_tap +: 32];
+    // The tap sample of the next step phase is loaded one cycle ahead, like the operands above.
+    // Tap 0 takes the snapshot word in the cycle in which the delay line shifts.
+    wire [1:0]  term_tap_next = (phase_next < TAPS) ? phase_next : 2'd0;
+    wire        tap_shift = lms_running & (step_phase == 2'd3);
+    wire [31:0] term_sample_next = tap_shift ? ref_data : tap_sample[32*term_tap_next +: 32];
+
+    reg  [31:0] term_sample;
+
+    always @(posedge lms_clk or negedge rst_n) begin
+        if (!rst_n)
+            term_sample <= 32'd0;
+        else
+            term_sample <= term_sample_next;
+    end
+
     wire signed [15:0] term_u_i = term_sample[31:16];
     wire signed [15:0] term_u_q = term_sample[15:0];
 

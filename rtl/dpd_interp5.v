@@ -25,13 +25,33 @@ module dpd_interp5 (
             sample_cycle = frame_cycle[3:0];
     end
 
-    // The rotator delivers Q one cycle after I.
-    wire first_i = (sample_cycle == 4'd5);
-    wire second_i = (sample_cycle == 4'd8);
-    wire third_i = (sample_cycle == 4'd1);
-    wire first_q = (sample_cycle == 4'd6);
-    wire second_q = (sample_cycle == 4'd9);
-    wire third_q = (sample_cycle == 4'd2);
+    // STROBES
+    // Every strobe and coefficient is decoded from the cycle before, so the selects of the history and
+    // of the multipliers come from registers of this unit. The rotator delivers Q one cycle after I.
+    reg        first_i;
+    reg        second_i;
+    reg        third_i;
+    reg        first_q;
+    reg        second_q;
+    reg        third_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_i <= 1'b0;
+            second_i <= 1'b0;
+            third_i <= 1'b0;
+            first_q <= 1'b0;
+            second_q <= 1'b0;
+            third_q <= 1'b0;
+        end else begin
+            first_i <= (sample_cycle == 4'd4);
+            second_i <= (sample_cycle == 4'd7);
+            third_i <= (sample_cycle == 4'd0);
+            first_q <= (sample_cycle == 4'd5);
+            second_q <= (sample_cycle == 4'd8);
+            third_q <= (sample_cycle == 4'd1);
+        end
+    end
 
     // ENSEMBLE SUM
     reg  signed [16:0] partial_i;
@@ -59,105 +79,94 @@ module dpd_interp5 (
     end
 
     // HISTORY
-    // Word k holds s(j-k). I shifts at the end of cycles 1, 11, 21 and 31 and Q one cycle later, so the
-    // I read of a slot in its even cycle and the Q read in the odd cycle after it see the same s(j).
-    reg  [159:0] history_i;
-    reg  [159:0] history_q;
+    // Word k holds s(j-k). The I and Q histories trade places every cycle, so that history_read holds I
+    // in even cycles and Q in odd cycles and the multipliers need no select in front of them. A history
+    // shifts as it moves into history_read, I at the end of cycles 1, 11, 21 and 31 and Q one cycle later,
+    // so the I read of a slot in its even cycle and the Q read in the odd cycle after it see the same s(j).
+    wire [15:0] saturated_i = saturate16_18(total_i);
+    wire [15:0] saturated_q = saturate16_18(total_q);
+
+    reg  [159:0] history_read;
+    reg  [159:0] history_held;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            history_i <= 160'd0;
-        else if (third_i)
-            history_i <= {history_i[143:0], saturate16_18(total_i)};
+        if (!rst_n) begin
+            history_read <= 160'd0;
+            history_held <= 160'd0;
+        end else begin
+            history_held <= history_read;
+            if (third_i)
+                history_read <= {history_held[143:0], saturated_i};
+            else if (third_q)
+                history_read <= {history_held[143:0], saturated_q};
+            else
+                history_read <= history_held;
+        end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            history_q <= 160'd0;
-        else if (third_q)
-            history_q <= {history_q[143:0], saturate16_18(total_q)};
-    end
-
-    // PHASE OF THE SLOT
-    reg  [2:0] phase;
+    // PHASE OF THE NEXT CYCLE
+    reg  [2:0] next_phase;
 
     always @(*) begin
         case (sample_cycle)
-            4'd2, 4'd3: phase = 3'd0;
-            4'd4, 4'd5: phase = 3'd1;
-            4'd6, 4'd7: phase = 3'd2;
-            4'd8, 4'd9: phase = 3'd3;
-            default:    phase = 3'd4;
+            4'd1, 4'd2: next_phase = 3'd0;
+            4'd3, 4'd4: next_phase = 3'd1;
+            4'd5, 4'd6: next_phase = 3'd2;
+            4'd7, 4'd8: next_phase = 3'd3;
+            default:    next_phase = 3'd4;
         endcase
     end
 
-    // OPERANDS
-    // I is read in the even cycle of a slot and Q in the odd one.
-    wire signed [15:0] operand [0:9];
-    wire signed [7:0]  coefficient_low [0:9];
-    wire signed [6:0]  coefficient_high [0:9];
+    // TERMS
+    // I is read in the even cycle of a slot and Q in the odd one. The coefficients reset to 0, which
+    // is harmless because the history is still 0 when the first slot is read.
+    wire signed [29:0] product_term [0:9];
 
     genvar g;
 
     generate
         for (g = 0; g < 10; g = g + 1) begin : term
-            reg  [13:0] coefficient;
+            reg  [13:0] next_coefficient;
 
             always @(*) begin
-                case (phase)
-                    3'd0:    coefficient = INTERP5_COEFFICIENTS[(5 * g) * 14 +: 14];
-                    3'd1:    coefficient = INTERP5_COEFFICIENTS[(5 * g + 1) * 14 +: 14];
-                    3'd2:    coefficient = INTERP5_COEFFICIENTS[(5 * g + 2) * 14 +: 14];
-                    3'd3:    coefficient = INTERP5_COEFFICIENTS[(5 * g + 3) * 14 +: 14];
-                    default: coefficient = INTERP5_COEFFICIENTS[(5 * g + 4) * 14 +: 14];
+                case (next_phase)
+                    3'd0:    next_coefficient = INTERP5_COEFFICIENTS[(5 * g) * 14 +: 14];
+                    3'd1:    next_coefficient = INTERP5_COEFFICIENTS[(5 * g + 1) * 14 +: 14];
+                    3'd2:    next_coefficient = INTERP5_COEFFICIENTS[(5 * g + 2) * 14 +: 14];
+                    3'd3:    next_coefficient = INTERP5_COEFFICIENTS[(5 * g + 3) * 14 +: 14];
+                    default: next_coefficient = INTERP5_COEFFICIENTS[(5 * g + 4) * 14 +: 14];
                 endcase
             end
 
-            assign operand[g] = frame_cycle[0] ? history_q[g * 16 +: 16] : history_i[g * 16 +: 16];
-            assign coefficient_low[g] = {1'b0, coefficient[6:0]};
-            assign coefficient_high[g] = coefficient[13:7];
+            reg  [13:0]        coefficient;
+            reg  signed [23:0] low;
+            reg  signed [22:0] high;
+            reg  signed [29:0] product;
+
+            wire signed [15:0] operand = history_read[g * 16 +: 16];
+            wire signed [7:0]  coefficient_low = {1'b0, coefficient[6:0]};
+            wire signed [6:0]  coefficient_high = coefficient[13:7];
+
+            // Coefficient and two multiply stages
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    coefficient <= 14'd0;
+                    low <= 24'sd0;
+                    high <= 23'sd0;
+                    product <= 30'sd0;
+                end else begin
+                    coefficient <= next_coefficient;
+                    low <= operand * coefficient_low;
+                    high <= operand * coefficient_high;
+                    product <= {high, 7'd0} + {{6{low[23]}}, low};
+                end
+            end
+
+            assign product_term[g] = product;
         end
     endgenerate
-
-    // MULTIPLY, FIRST STAGE
-    reg  [239:0] low;
-    reg  [229:0] high;
-
-    integer k;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            low <= 240'd0;
-            high <= 230'd0;
-        end else begin
-            for (k = 0; k < 10; k = k + 1) begin
-                low[k * 24 +: 24] <= operand[k] * coefficient_low[k];
-                high[k * 23 +: 23] <= operand[k] * coefficient_high[k];
-            end
-        end
-    end
-
-    // MULTIPLY, SECOND STAGE
-    reg  [299:0] product;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product <= 300'd0;
-        end else begin
-            for (k = 0; k < 10; k = k + 1)
-                product[k * 30 +: 30] <= {high[k * 23 +: 23], 7'd0} + {{6{low[k * 24 + 23]}}, low[k * 24 +: 24]};
-        end
-    end
 
     // SUMS OF FIVE
-    wire signed [29:0] product_term [0:9];
-
-    generate
-        for (g = 0; g < 10; g = g + 1) begin : product_slice
-            assign product_term[g] = product[g * 30 +: 30];
-        end
-    endgenerate
-
     reg  signed [31:0] sum_low;
     reg  signed [31:0] sum_high;
 

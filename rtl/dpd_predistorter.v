@@ -20,11 +20,25 @@ module dpd_predistorter #(
 
     // Up to E5 every stage holds its value for a whole slot. Registers of the odd edges (E1, E3 ...)
     // load at the end of phase-B cycles and those of the even edges at the end of phase-A cycles,
-    // except the E4 read data, which loads every cycle so that nothing stands in front of it.
+    // except the E4 read data, which loads every cycle so that nothing stands in front of it, and the
+    // E5 difference that feeds the fraction multipliers.
     // Side data (x, fraction, index parity, bypass) is therefore kept only at every second edge.
     // From E6 to E10 each multiplier serves two products a slot, the I part of d or G in the first
     // cycle and the Q part in the second, so those registers load in every cycle.
     wire phase_a = ~phase_b;
+
+    // LOCAL PHASE
+    // The wide E10 additions take their phase from a register of this unit, because the time-base
+    // register reaches every unit late through its buffer tree. phase_b is low after reset and
+    // alternates in every cycle, so a register that resets to 1 and takes phase_b equals phase_a.
+    reg accumulate;    // phase_a, for the E10 additions
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            accumulate <= 1'b1;
+        else
+            accumulate <= phase_b;
+    end
 
     genvar m;
     integer t;
@@ -230,7 +244,6 @@ module dpd_predistorter #(
 
             reg signed [15:0] low_i_e5;
             reg signed [15:0] low_q_e5;
-            reg signed [16:0] difference_i_e5;
             reg signed [16:0] difference_q_e5;
             reg        [7:0]  fraction_e5;
 
@@ -238,24 +251,32 @@ module dpd_predistorter #(
                 if (!rst_n) begin
                     low_i_e5 <= 16'd0;
                     low_q_e5 <= 16'd0;
-                    difference_i_e5 <= 17'd0;
                     difference_q_e5 <= 17'd0;
                     fraction_e5 <= 8'd0;
                 end
                 else if (phase_b) begin
                     low_i_e5 <= entry_low_i;
                     low_q_e5 <= entry_low_q;
-                    difference_i_e5 <= difference_i;
                     difference_q_e5 <= difference_q;
                     fraction_e5 <= fraction_e3;
                 end
             end
 
+            // d_I and d_Q take turns in one register, so that no select stands in front of the
+            // fraction multipliers.
+            reg signed [16:0] difference_e5;    // d_I in phase-A cycles, d_Q in phase-B cycles
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    difference_e5 <= 17'd0;
+                else
+                    difference_e5 <= phase_b ? difference_i : difference_q_e5;
+            end
+
             // E6 FRACTION PRODUCT
-            wire signed [16:0] difference = phase_b ? difference_q_e5 : difference_i_e5;
             wire signed [15:0] low = phase_b ? low_q_e5 : low_i_e5;
-            wire signed [21:0] step_low = difference * $signed({1'b0, fraction_e5[3:0]});
-            wire signed [21:0] step_high = difference * $signed({1'b0, fraction_e5[7:4]});
+            wire signed [21:0] step_low = difference_e5 * $signed({1'b0, fraction_e5[3:0]});
+            wire signed [21:0] step_high = difference_e5 * $signed({1'b0, fraction_e5[7:4]});
 
             reg signed [15:0] low_e6;
             reg signed [20:0] step_low_e6;    // |d| * 15 fits in 21 bits
@@ -353,8 +374,8 @@ module dpd_predistorter #(
             reg signed [32:0] product_i_e10;    // x_I G_I at E9, real part at E10
             reg signed [32:0] product_q_e10;    // x_Q G_I at E9, imaginary part at E10
 
-            wire signed [32:0] product_i_base = phase_b ? 33'sd0 : product_i_e10;
-            wire signed [32:0] product_q_base = phase_b ? 33'sd0 : product_q_e10;
+            wire signed [32:0] product_i_base = accumulate ? product_i_e10 : 33'sd0;
+            wire signed [32:0] product_q_base = accumulate ? product_q_e10 : 33'sd0;
             wire signed [32:0] product_i = product_i_base + real_low_e8 + (real_high_e8 <<< 8);
             wire signed [32:0] product_q = product_q_base + imag_low_e8 + (imag_high_e8 <<< 8);
 

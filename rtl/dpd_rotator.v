@@ -15,20 +15,38 @@ module dpd_rotator (
 `include "dpd_filter_coefficients.vh"
 
     // ROTATION CYCLES
-    reg        rotate;
-    reg  [1:0] ensemble;
+    // Every strobe and select is decoded from frame_cycle one cycle before it is used. A rotation reads its
+    // phase two cycles ahead and the table one cycle ahead, so next_ensemble looks three cycles ahead.
+    reg  [2:0] advance;          // accumulator that moves at the end of the rotation
+    reg  [1:0] next_ensemble;
 
-    always @(*) begin
-        rotate = 1'b1;
-        case (frame_cycle)
-            6'd1, 6'd11, 6'd21, 6'd31: ensemble = 2'd0;
-            6'd4, 6'd14, 6'd24, 6'd34: ensemble = 2'd1;
-            6'd7, 6'd17, 6'd27, 6'd37: ensemble = 2'd2;
-            default: begin
-                rotate = 1'b0;
-                ensemble = 2'd0;
-            end
-        endcase
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            advance <= 3'b000;
+        end else begin
+            case (frame_cycle)
+                6'd0, 6'd10, 6'd20, 6'd30: advance <= 3'b001;
+                6'd3, 6'd13, 6'd23, 6'd33: advance <= 3'b010;
+                6'd6, 6'd16, 6'd26, 6'd36: advance <= 3'b100;
+                default:                   advance <= 3'b000;
+            endcase
+        end
+    end
+
+    wire       rotate = |advance;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_ensemble <= 2'd1;
+        end else begin
+            case (frame_cycle)
+                6'd5, 6'd6, 6'd7, 6'd8, 6'd15, 6'd16, 6'd17, 6'd18,
+                6'd25, 6'd26, 6'd27, 6'd28, 6'd35, 6'd36, 6'd37, 6'd38: next_ensemble <= 2'd0;
+                6'd2, 6'd3, 6'd4, 6'd12, 6'd13, 6'd14,
+                6'd22, 6'd23, 6'd24, 6'd32, 6'd33, 6'd34:                 next_ensemble <= 2'd2;
+                default:                                                   next_ensemble <= 2'd1;
+            endcase
+        end
     end
 
     // INCREMENTS AND PHASES
@@ -58,40 +76,62 @@ module dpd_rotator (
             phase0 <= 9'd0;
             phase1 <= 9'd0;
             phase2 <= 9'd0;
-        end else if (rotate) begin
-            case (ensemble)
-                2'd0:    phase0 <= phase0 + increment0;
-                2'd1:    phase1 <= phase1 + increment1;
-                default: phase2 <= phase2 + increment2;
+        end else begin
+            if (advance[0])
+                phase0 <= phase0 + increment0;
+            if (advance[1])
+                phase1 <= phase1 + increment1;
+            if (advance[2])
+                phase2 <= phase2 + increment2;
+        end
+    end
+
+    // PHASE SELECT
+    // The accumulator of an ensemble last moved ten cycles before its rotation, so its phase can be
+    // taken two cycles early. The reset value is the phase of ensemble 0 for the rotation in cycle 1.
+    reg  [8:0] phase;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 9'd0;
+        end else begin
+            case (next_ensemble)
+                2'd0:    phase <= phase0;
+                2'd1:    phase <= phase1;
+                default: phase <= phase2;
             endcase
         end
     end
 
     // QUARTER-WAVE TABLE
-    reg  [8:0] phase;
-
-    always @(*) begin
-        case (ensemble)
-            2'd0:    phase = phase0;
-            2'd1:    phase = phase1;
-            default: phase = phase2;
-        endcase
-    end
-
-    wire [14:0] table_words [0:128];
+    wire [14:0] direct_words [0:127];
+    wire [14:0] mirror_words [0:127];
 
     genvar g;
 
     generate
-        for (g = 0; g < 129; g = g + 1) begin : table_word
-            assign table_words[g] = SINE_TABLE[g * 15 +: 15];
+        for (g = 0; g < 128; g = g + 1) begin : table_word
+            assign direct_words[g] = SINE_TABLE[g * 15 +: 15];
+            assign mirror_words[g] = SINE_TABLE[(128 - g) * 15 +: 15];
         end
     endgenerate
 
-    wire [7:0]  direct_index = {1'b0, phase[6:0]};
-    wire [7:0]  mirror_index = 8'd128 - direct_index;
-    wire [14:0] table_direct = table_words[direct_index];
-    wire [14:0] table_mirror = table_words[mirror_index];
+    reg  [14:0] table_direct;
+    reg  [14:0] table_mirror;
+    reg  [1:0]  quadrant;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_direct <= 15'd0;
+            table_mirror <= 15'd0;
+            quadrant <= 2'd0;
+        end else begin
+            table_direct <= direct_words[phase[6:0]];
+            table_mirror <= mirror_words[phase[6:0]];
+            quadrant <= phase[8:7];
+        end
+    end
+
     wire [15:0] direct = {1'b0, table_direct};
     wire [15:0] mirror = {1'b0, table_mirror};
 
@@ -99,7 +139,7 @@ module dpd_rotator (
     reg  [15:0] cosine;
 
     always @(*) begin
-        case (phase[8:7])
+        case (quadrant)
             2'd0: begin
                 sine = direct;
                 cosine = mirror;
@@ -120,28 +160,33 @@ module dpd_rotator (
     end
 
     // INPUT STAGE
+    // The two coefficients swap after the first multiply cycle, so the multipliers take their
+    // coefficients straight from registers.
     reg  signed [15:0] input_i;
     reg  signed [15:0] input_q;
-    reg  signed [15:0] input_cosine;
-    reg  signed [15:0] input_sine;
+    reg  signed [15:0] coefficient_a;
+    reg  signed [15:0] coefficient_b;
+    reg                multiply_i;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_i <= 16'sd0;
             input_q <= 16'sd0;
-            input_cosine <= 16'sd0;
-            input_sine <= 16'sd0;
+            coefficient_a <= 16'sd0;
+            coefficient_b <= 16'sd0;
         end else if (rotate) begin
             input_i <= stage2_i;
             input_q <= stage2_q;
-            input_cosine <= cosine;
-            input_sine <= sine;
+            coefficient_a <= cosine;
+            coefficient_b <= sine;
+        end else if (multiply_i) begin
+            coefficient_a <= coefficient_b;
+            coefficient_b <= coefficient_a;
         end
     end
 
     // MULTIPLY, FIRST STAGE
     // Two multipliers serve the four products over two cycles, the I terms first.
-    reg         multiply_i;
     reg         multiply_q;
     reg         round_i;
     reg         round_q;
@@ -160,8 +205,6 @@ module dpd_rotator (
         end
     end
 
-    wire signed [15:0] coefficient_a = multiply_i ? input_cosine : input_sine;
-    wire signed [15:0] coefficient_b = multiply_i ? input_sine : input_cosine;
     wire signed [8:0]  low_coefficient_a = {1'b0, coefficient_a[7:0]};
     wire signed [7:0]  high_coefficient_a = coefficient_a[15:8];
     wire signed [8:0]  low_coefficient_b = {1'b0, coefficient_b[7:0]};
