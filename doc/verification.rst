@@ -33,12 +33,18 @@ Absolute cycle k lies between core edges k and k+1. The ``fb_clk`` edges fall ha
 so the crossing into the core domain is deterministic and the model can predict every popped word.
 ``scan_en``, ``test_mode`` and ``scan_in`` stay low.
 
-The AXI4-Lite master runs the operations of ``axi.hex`` in order, one at a time. At the issue cycle it raises
-``awvalid`` and ``wvalid`` together, or ``arvalid``, and holds them until their handshakes. ``bready`` and
-``rready`` stay high. Handshakes are taken from the outputs of the odd cycle before each ``ctrl_clk`` edge.
-An operation completes at the edge of its response, and the next one may issue in the cycle that edge starts.
-If an operation's issue cycle comes while the previous one runs, the bench reports it as late, so the model's
-timing assumptions are checked as well.
+The AXI4-Lite master starts the operations of ``axi.hex`` in order. At the issue cycle it raises ``awvalid``
+and ``wvalid`` together, or ``arvalid``, and holds them until their handshakes. ``bready`` and ``rready`` stay
+high. Handshakes are taken from the outputs of the odd cycle before each ``ctrl_clk`` edge. An operation
+completes at the edge of its response, and the next one may issue in the cycle that edge starts.
+
+The master keeps the write and the read channel apart, with at most one operation outstanding on each. An
+operation normally waits until every operation before it has completed. With the overlap flag it needs only
+its own channel to be free, so it can run beside a write or a read on the other channel, and a write and a
+read can issue in the same cycle. Each response is checked against the line of the operation that its channel
+carries. If an operation's issue cycle comes before the operations that it waits for have completed, the bench
+reports it as late, so the model's timing assumptions are checked as well. This also checks that a table or
+snapshot access is held while the other channel's one runs and that a register access is not.
 
 Case format
 -----------
@@ -108,16 +114,18 @@ bits     field
 95:92    op: 1 write, 2 read, 3 wait for ``irq`` high, 4 check ``irq`` low
 91:88    check: bit 0 compares the response, bit 1 compares ``rdata & mask``
 87:86    expected response
-85:84    0
+85:84    overlap flag, 1 to issue beside the other channel's operation, else 0
 83:80    ``wstrb``
 79:64    address
 63:32    write data, expected read data, or the cycle limit of op 3
 31:0     read data mask
 =======  ===============================================================================
 
-Op 3 passes when ``irq`` is high in one of the cycles from the issue cycle to the issue cycle plus the limit
-minus one. Op 4 passes when ``irq`` is low in its issue cycle. Both act at the output sample of their cycle, so
-a write or a read due in the cycle in which one of them ends counts as late.
+Issue cycles never decrease from one line to the next. The overlap flag is allowed on ops 1 and 2 only, and
+an interrupt operation still waits for both channels. Op 3 passes when ``irq`` is high in one of the cycles
+from the issue cycle to the issue cycle plus the limit minus one. Op 4 passes when ``irq`` is low in its issue
+cycle. Both act at the output sample of their cycle, so a write or a read due in the cycle in which one of them
+ends counts as late.
 
 ``evt.hex`` holds one 64-bit event a line: cycle (63:32), kind (31:24), 0 (23:16) and length (15:0).
 
@@ -186,6 +194,11 @@ host          register reset values and access, ``wstrb``, SLVERR cases, table a
               (``THRESHOLD``, ``ROT_INC0`` to ``ROT_INC2``) must keep the other byte. ``ens0_valid`` and
               ``ens1_valid`` fall for 100 and 60 cycles while ``ready`` is high and the pins carry the inverted
               next sample, which must not enter. Ensemble 2 stops for 400 cycles and underflows 6 times.
+              Writes and reads meet on the two channels. A table write and a read of the same entry issued
+              in one cycle return the new value, a read of ``ID`` beside a running table write is not held,
+              a table read behind a running table write and a table write behind a running table read both
+              wait for the response, and a read of ``LOOP_GAIN`` taken at the edge of its write returns the
+              old value.
 adapt         a capture and an adaptation at 0 degree loop phase, with the DAC output matching the model cycle
               for cycle while LMS writes the tables. ``CORR_LAG`` and ``CORR_COUNTS`` keep their reset values
               when read during the search and after it, up to slot a0 + 8192.
@@ -216,17 +229,20 @@ The sign-off tool builds the bench with Verilator and runs all eleven runs::
 
     signoff run signoff/maroon_dpd.toml --only design,bench
 
-To run one case directly, build the bench with the RTL of ``design.json`` and the kit's model of the
-256x32 macro, then run it from the project root::
+To run one case directly, build the bench with the RTL of ``design.json`` and the simulation models of the
+256x32 macro and the clock-gate cell, then run it from the project root. The sign-off tool writes both models
+to ``models.sv`` in its bench folder, and the direct build reuses that file from an earlier run::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -Irtl \
         --Mdir build/bench/obj --top-module maroon_dpd_tb -o bench \
-        $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+        build/signoff/maroon_dpd/bench/models.sv \
         $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
         tb/maroon_dpd_tb.sv
     build/bench/obj/bench +test=host +period_ns=12.207
 
-The four-state run uses Icarus on the same files::
+The four-state run uses Icarus on the same files. Icarus 13 stops at the kit's model of the macro, which
+indexes its memory with a register (``mem[addr0_reg]``) in a way that Icarus cannot bind, so this command does
+not run as it stands::
 
     iverilog -g2012 -Irtl -o build/bench/icarus.vvp \
         $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
@@ -236,12 +252,33 @@ The four-state run uses Icarus on the same files::
 
 Open items of the bench are listed in ``tb/pending``.
 
+Mutants that survive
+--------------------
+
+The sign-off mutants are caught by the runs above, apart from the four below. Each changes no value at the
+ports in any run that the specification allows, so no test can catch it.
+
+=========================================================  ============================================================
+mutant                                                     why the ports cannot show it
+=========================================================  ============================================================
+``u_halfband_engine.pop1`` never reset                     it loads 0 at the first clock edge in reset, before anything
+                                                           reads it. Only ``test_mode``, which bypasses the reset
+                                                           synchronizer, would leave it unknown.
+``u_adapt_engine.corr_lag_count`` never reset              the start of an adaptation sets it before any use
+``u_halfband_engine.product2_valid`` at 1 in ``sum2_q``    the extra loads are overwritten before the rotator reads the
+                                                           sum
+``u_predistorter.ready_e3`` loaded in every cycle          bypass ends one sample earlier, right after the table
+                                                           initialization, when the tables hold exactly the bypass
+                                                           gain, so the output is the same
+=========================================================  ============================================================
+
 Not covered
 -----------
 
 * ``bready`` and ``rready`` never fall, so the slave is never made to hold a response.
-* The master runs one operation at a time and raises ``awvalid`` with ``wvalid``. A write and a read at the same
-  edge, and the order of a waiting table write and read, are therefore not exercised.
+* The master raises ``awvalid`` with ``wvalid``, so an address without its data is never offered.
+* The cycle of a response is checked only through the issue of the operations after it, so a late response
+  that no later operation runs into passes.
 * ``fb_clk`` runs at exactly twice the core period with one of two fixed phases. A frequency offset and the
   phases in between are not simulated, and neither is metastability.
 * Resets shorter than the minimum length, and ``rst_n`` with ``core_clk`` stopped.

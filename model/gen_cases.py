@@ -119,6 +119,20 @@ class Plan:
             raise ValueError("access to 0x%04X at %d did not answer SLVERR" % (address, op.issue))
         return self._after(op, 0)
 
+    def start_write(self, address, data, wstrb=0xF, at=None, overlap=False):
+        """A write that is issued and left running, at `at` beside the other channel when `overlap` is set."""
+        issue = at if overlap else self._issue(at)
+        return self.model.start_write(issue, address, data, wstrb, overlap=overlap)
+
+    def start_read(self, address, mask=FULL, at=None, overlap=False):
+        issue = at if overlap else self._issue(at)
+        return self.model.start_read(issue, address, mask, overlap=overlap)
+
+    def finish(self, *ops):
+        for op in ops:
+            self.model.complete(op)
+        self.next = max(op.done for op in ops) + 2
+
     def wait_irq(self, limit, at=None):
         op = self.model.wait_irq(self._issue(at), limit)
         return self._after(op, 0)
@@ -231,6 +245,55 @@ def case_workload():
     return model, 3, window
 
 
+def held_until(first, second):
+    """True when `second` was taken only after the response of `first` rose."""
+    return second.ready > first.response
+
+
+def meeting(plan):
+    """Reads and writes issued beside each other on the two channels."""
+
+    # table write and read of one entry in the same cycle
+    write = plan.start_write(table_address(0, 22), 0x2800_0400)
+    read = plan.start_read(table_address(0, 22), at=write.issue, overlap=True)
+    plan.finish(write, read)
+    if read.data != 0x2800_0400 or not held_until(write, read):
+        raise ValueError("table read beside its write at %d gives 0x%08X" % (write.issue, read.data))
+
+    # register read while a table write runs
+    write = plan.start_write(table_address(1, 23), 0x0C00_F400)
+    read = plan.start_read(ID, at=write.issue + 2, overlap=True)
+    plan.finish(write, read)
+    taken_at_once = read.ready == read.valid_cycle and write.ready < read.ready <= write.response
+    if read.data != registers.ID_VALUE or not taken_at_once:
+        raise ValueError("ID read beside the table write at %d was held" % write.issue)
+
+    # table read while a table write runs
+    write = plan.start_write(table_address(2, 24), 0x1000_2000)
+    read = plan.start_read(table_address(2, 24), at=write.issue + 2, overlap=True)
+    plan.finish(write, read)
+    if read.data != 0x1000_2000 or not held_until(write, read):
+        raise ValueError("table read at %d was not held behind the write" % read.issue)
+
+    # table write while a table read runs
+    read = plan.start_read(table_address(0, 22))
+    write = plan.start_write(table_address(0, 22), 0x2000_0000, at=read.issue + 2, overlap=True)
+    plan.finish(read, write)
+    if read.data != 0x2800_0400 or not held_until(read, write):
+        raise ValueError("table write at %d was not held behind the read" % write.issue)
+    plan.read(table_address(0, 22), expect=0x2000_0000)
+
+    # register write and read of one register at the same edge
+    old = plan.model.registers.values["LOOP_GAIN"]
+    write = plan.start_write(LOOP_GAIN, 0x2345_6789)
+    read = plan.start_read(LOOP_GAIN, at=write.issue, overlap=True)
+    plan.finish(write, read)
+    if read.data != old or read.handshake != write.handshake:
+        raise ValueError("LOOP_GAIN read beside its write at %d gives 0x%08X" % (write.issue, read.data))
+    plan.read(LOOP_GAIN, expect=0x2345_6789)
+    plan.write(LOOP_GAIN, old)
+
+
 def case_host():
     rng = np.random.default_rng(12)
     gap_start = 2400
@@ -299,6 +362,9 @@ def case_host():
     plan.read(table_address(1, 40))
     plan.write(table_address(0, 511), 0x3F00_0000)
     plan.read(table_address(0, 511))
+
+    # reads and writes that meet
+    meeting(plan)
 
     # rotator increment changes
     plan.write(ROT_INC1, 64)

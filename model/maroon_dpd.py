@@ -37,13 +37,20 @@ class AxiOp:
     resp: int = 0
     mask: int = 0
     limit: int = 0
-    handshake: int = None
-    done: int = None
+    overlap: bool = False     # issued without waiting for the other channel
+    wanted: int = 0xFFFFFFFF  # read data bits that the case compares
+    handshake: int = None     # absolute edge
+    done: int = None          # absolute edge of the response handshake
+    memory: bool = False
+    host: bool = False
+    valid_cycle: int = None   # control cycle in which the master raises its valids
+    ready: int = None         # control edge that raises the ready
+    response: int = None      # control edge that raises bvalid or rvalid
 
     def word(self):
         return ((self.issue & 0xFFFFFFFF) << 96) | (self.kind << 92) | (self.check << 88) | (self.resp << 86) \
-            | (self.wstrb << 80) | ((self.address & 0xFFFF) << 64) | ((self.data & 0xFFFFFFFF) << 32) \
-            | (self.mask & 0xFFFFFFFF)
+            | (int(self.overlap) << 84) | (self.wstrb << 80) | ((self.address & 0xFFFF) << 64) \
+            | ((self.data & 0xFFFFFFFF) << 32) | (self.mask & 0xFFFFFFFF)
 
 
 @dataclass
@@ -108,7 +115,10 @@ class MaroonDpd:
         self.log = []
 
         self.last_done = -2
-        self.active = None
+        self.channels = {WRITE: None, READ: None}
+        self.channel_done = {WRITE: -2, READ: -2}
+        self.channel_free = {WRITE: 0, READ: 0}
+        self.waiting = None
         self._core_reset(0)
 
     # EVENTS
@@ -163,8 +173,10 @@ class MaroonDpd:
         self.fb_popped = None
         self.fb_input = None
         self.fb_sync_edges = 0
-        if self.active is not None:
+        if self.outstanding():
             raise ValueError("AXI operation in flight at the core reset of cycle %d" % cycle)
+        self.channels = {WRITE: None, READ: None}
+        self.channel_free = {WRITE: 0, READ: 0}
 
     def core_running(self, cycle):
         return cycle >= self.core_zero
@@ -323,29 +335,7 @@ class MaroonDpd:
     def _ctrl_edge(self, edge, out, underflow):
         """Control edge at absolute edge `edge`, with the core outputs of the cycle before it."""
         status = self._status(out, underflow)
-        clear = 0
-        underflow_clear = 0
-        op = self.active
-
-        if op is not None and op.kind in (WRITE, READ):
-            if op.handshake is None and edge == op.issue + 4:
-                op.handshake = edge
-                if op.kind == WRITE:
-                    clear, underflow_clear = self._write_handshake(op, status)
-                else:
-                    self._read_handshake(op, status)
-            elif op.handshake is not None and op.done is None and getattr(op, "host", False):
-                if out["host_ack_toggle"] == self.host_req_toggle:
-                    error = out["host_error"]
-                    op.resp = registers.SLVERR if error else registers.OKAY
-                    if op.kind == READ:
-                        data = 0 if error else out["host_rdata"]
-                        if data is None:
-                            op.mask = 0
-                            data = 0
-                        op.data = data
-                    op.done = edge + 2
-                    self.active = None
+        clear, underflow_clear = self._slave_edge(edge, out, status)
 
         raised = 0
         for index in range(7):
@@ -357,9 +347,91 @@ class MaroonDpd:
         self.irq = self.registers.irq()
         self.underflow_clear = underflow_clear
 
-        if op is not None and op.kind == WAIT_IRQ and self.irq:
+        op = self.waiting
+        if op is not None and self.irq:
             op.done = edge
-            self.active = None
+            self.waiting = None
+
+    # AXI SLAVE
+    #
+    # Control edge t is absolute edge 2 t + 2, the end of control cycle t, which spans absolute cycles 2 t and
+    # 2 t + 1. The timing functions of registers count in these control cycles and edges.
+
+    def _memory_free(self, other, t):
+        """First control cycle in which a table or snapshot access may be taken beside `other`, None while
+        the other channel's table or snapshot access runs."""
+        if other is None or not other.memory or other.ready is None or other.ready >= t:
+            return 0
+        if other.response is None:
+            return None
+        return registers.memory_free_cycle(other.response)
+
+    def _may_start(self, op, t, memory_free):
+        if op is None or op.ready is not None:
+            return False
+        if not op.memory:
+            memory_free = 0
+        if memory_free is None:
+            return False
+        free = max(self.channel_free[op.kind], memory_free)
+        return registers.ready_edge(op.valid_cycle, free) <= t
+
+    def _respond(self, op, t):
+        op.response = t
+        op.done = 2 * registers.response_handshake_edge(t, 0) + 2
+        self.channel_done[op.kind] = op.done
+        self.last_done = max(self.last_done, op.done)
+
+    def _slave_edge(self, edge, out, status):
+        t = edge // 2 - 1
+        clear = 0
+        underflow_clear = 0
+
+        # channels whose response has been taken
+        for kind, op in self.channels.items():
+            if op is not None and op.response is not None and op.response < t:
+                self.channels[kind] = None
+                taken = registers.response_handshake_edge(op.response, 0)
+                self.channel_free[kind] = registers.channel_free_cycle(taken)
+        write = self.channels[WRITE]
+        read = self.channels[READ]
+
+        # answers of the core
+        for op in (write, read):
+            if op is not None and op.host and op.response is None and op.handshake < edge:
+                if out["host_ack_toggle"] == self.host_req_toggle:
+                    error = out["host_error"]
+                    op.resp = registers.SLVERR if error else registers.OKAY
+                    if op.kind == READ:
+                        data = 0 if error else out["host_rdata"]
+                        if data is None:
+                            op.mask = 0
+                            data = 0
+                        op.data = data
+                    self._respond(op, t)
+
+        # one table or snapshot access at a time, the write first when both wait
+        write_start = self._may_start(write, t, self._memory_free(read, t))
+        read_free = self._memory_free(write, t)
+        if write_start and write.memory:
+            read_free = None
+        read_start = self._may_start(read, t, read_free)
+
+        # handshakes, the read first, since it returns the value from before a write at the same edge
+        if read is not None and read.ready is not None and read.handshake is None:
+            if registers.handshake_edge(read.ready) == t:
+                read.handshake = edge
+                self._read_handshake(read, status)
+        if write is not None and write.ready is not None and write.handshake is None:
+            if registers.handshake_edge(write.ready) == t:
+                write.handshake = edge
+                clear, underflow_clear = self._write_handshake(write, status)
+
+        if write_start:
+            write.ready = t
+        if read_start:
+            read.ready = t
+        return clear, underflow_clear
 
     def _write_handshake(self, op, status):
         address = op.address & 0xFFFC
@@ -387,8 +459,7 @@ class MaroonDpd:
                     underflow_clear = 1
                 if address in (0x2C, 0x30, 0x34) and response == registers.OKAY:
                     self.rot_history.append((op.handshake, self.registers.configuration()["rot_inc"]))
-        op.done = op.handshake + 4
-        self.active = None
+        self._respond(op, registers.register_response_edge(op.handshake // 2 - 1))
         return clear, underflow_clear
 
     def _read_handshake(self, op, status):
@@ -403,8 +474,7 @@ class MaroonDpd:
             value, response = self.registers.read_value(address, status)
             op.resp = response
             op.data = value if response == registers.OKAY else 0
-        op.done = op.handshake + 4
-        self.active = None
+        self._respond(op, registers.register_response_edge(op.handshake // 2 - 1))
 
     def _host_request(self, op, write, data):
         op.host = True
@@ -421,40 +491,83 @@ class MaroonDpd:
 
     # AXI OPERATIONS
 
-    def _start(self, op):
+    def issue(self, op):
+        """Runs the model to the issue cycle of `op` and hands it to the master without waiting for it.
+
+        An operation with `overlap` set needs only its own channel to be free, every other one needs the
+        operations before it to be complete.
+        """
         if op.issue % 2:
             raise ValueError("issue cycle %d is not a ctrl_clk cycle" % op.issue)
-        if op.issue < self.last_done + 2:
-            raise ValueError("operation at %d issued before the one before it completed at %d"
-                             % (op.issue, self.last_done))
         if op.issue < self.cycle:
             raise ValueError("operation at %d lies in the past (model at %d)" % (op.issue, self.cycle))
+        if self.ops and op.issue < self.ops[-1].issue:
+            raise ValueError("operation at %d issued before the one before it, at %d" % (op.issue, self.ops[-1].issue))
+        if op.overlap and op.kind not in (WRITE, READ):
+            raise ValueError("only a write or a read can overlap")
         self.run_until(op.issue)
+
+        if op.overlap:
+            running = self.channels[op.kind]
+            if self.waiting is not None or (running is not None and running.done is None):
+                raise ValueError("operation at %d issued while its channel is busy" % op.issue)
+            if op.issue < self.channel_done[op.kind] + 2:
+                raise ValueError("operation at %d issued before its channel completed at %d"
+                                 % (op.issue, self.channel_done[op.kind]))
+        else:
+            if self.outstanding():
+                raise ValueError("operation at %d issued before the ones before it completed" % op.issue)
+            if op.issue < self.last_done + 2:
+                raise ValueError("operation at %d issued before the one before it completed at %d"
+                                 % (op.issue, self.last_done))
         if not self.ctrl_running(op.issue) or any(
                 event.kind == CORE_RESET and op.issue <= event.cycle <= op.issue + 16 for event in self.events[1:]):
             raise ValueError("operation at %d meets a control reset" % op.issue)
-        self.active = op
+
         self.ops.append(op)
-        if op.kind == WAIT_IRQ and self.irq_trace[-1]:
-            op.done = op.issue
-            self.active = None
+        if op.kind in (WRITE, READ):
+            op.memory = registers.is_memory_address(op.address)
+            op.valid_cycle = op.issue // 2
+            self.channels[op.kind] = op
+        elif op.kind == WAIT_IRQ:
+            if self.irq_trace[-1]:
+                op.done = op.issue
+                self.last_done = max(self.last_done, op.done)
+            else:
+                self.waiting = op
+        return op
+
+    def outstanding(self):
+        return self.waiting is not None or any(op is not None and op.done is None for op in self.channels.values())
+
+    def complete(self, op):
+        """Runs the model until `op` has completed."""
         limit = op.issue + (op.limit if op.kind == WAIT_IRQ else 100000)
-        while self.active is op:
+        while op.done is None:
             if self.cycle > limit:
                 raise ValueError("irq not high within %d cycles of %d" % (op.limit, op.issue))
             self.run_until(self.cycle + 1)
-        self.last_done = op.done
+        self.last_done = max(self.last_done, op.done)
+        if op.kind == READ:
+            if op.resp == registers.OKAY:
+                op.mask &= op.wanted
+            op.data &= op.mask
         return op
 
-    def write(self, issue, address, data, wstrb=0xF, check=1):
-        return self._start(AxiOp(WRITE, issue, address, data, wstrb, check=check))
+    def _start(self, op):
+        return self.complete(self.issue(op))
 
-    def read(self, issue, address, mask=0xFFFFFFFF):
-        op = self._start(AxiOp(READ, issue, address, check=3, mask=0xFFFFFFFF))
-        if op.resp == registers.OKAY:
-            op.mask &= mask
-        op.data &= op.mask
-        return op
+    def write(self, issue, address, data, wstrb=0xF, check=1, overlap=False):
+        return self._start(AxiOp(WRITE, issue, address, data, wstrb, check=check, overlap=overlap))
+
+    def read(self, issue, address, mask=0xFFFFFFFF, overlap=False):
+        return self._start(AxiOp(READ, issue, address, check=3, mask=0xFFFFFFFF, wanted=mask, overlap=overlap))
+
+    def start_write(self, issue, address, data, wstrb=0xF, overlap=False):
+        return self.issue(AxiOp(WRITE, issue, address, data, wstrb, overlap=overlap))
+
+    def start_read(self, issue, address, mask=0xFFFFFFFF, overlap=False):
+        return self.issue(AxiOp(READ, issue, address, check=3, mask=0xFFFFFFFF, wanted=mask, overlap=overlap))
 
     def wait_irq(self, issue, limit):
         return self._start(AxiOp(WAIT_IRQ, issue, data=limit, check=0, wstrb=0, limit=limit))
@@ -464,7 +577,7 @@ class MaroonDpd:
         if self.irq_trace[issue]:
             raise ValueError("irq is high at %d" % issue)
         op = AxiOp(IRQ_LOW, issue, check=0, wstrb=0)
-        if op.issue < self.last_done + 2:
+        if self.outstanding() or op.issue < self.last_done + 2:
             raise ValueError("operation at %d issued before the one before it completed" % op.issue)
         op.done = issue
         self.ops.append(op)

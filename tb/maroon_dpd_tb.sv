@@ -160,14 +160,16 @@ module maroon_dpd_tb;
     integer       stop_end [0:MAX_EVENTS-1];     // first fb edge that runs again
 
     // AXI MASTER
-    localparam IDLE = 0;
-    localparam WRITING = 1;
-    localparam READING = 2;
-    localparam WAITING = 3;
     integer       next_operation;
-    integer       active;
-    integer       active_index;
-    logic [127:0] active_operation;
+    logic         write_busy;                    // from the issue until the response
+    integer       write_index;
+    logic [127:0] write_operation;
+    logic         read_busy;
+    integer       read_index;
+    logic [127:0] read_operation;
+    logic         waiting;                       // an interrupt operation runs
+    integer       wait_index;
+    logic [127:0] wait_operation;
     logic         aw_pending;
     logic         w_pending;
     logic         ar_pending;
@@ -198,6 +200,26 @@ module maroon_dpd_tb;
 
     function integer op_of(input logic [127:0] operation);
         op_of = operation[95:92];
+    endfunction
+
+    function logic overlap_of(input logic [127:0] operation);
+        overlap_of = (operation[85:84] == 2'b01);
+    endfunction
+
+    function logic all_idle();
+        all_idle = !write_busy && !read_busy && !waiting;
+    endfunction
+
+    // Running operation named in a late report
+    function integer blocking_index(input logic [127:0] operation);
+        if (waiting)
+            blocking_index = wait_index;
+        else if (op_of(operation) == OP_READ && read_busy)
+            blocking_index = read_index;
+        else if (write_busy)
+            blocking_index = write_index;
+        else
+            blocking_index = read_index;
     endfunction
 
     task automatic finish_run();
@@ -299,9 +321,9 @@ module maroon_dpd_tb;
         if (fb_words > 0)
             $readmemh({case_folder, "fb.hex"}, feedback, 0, fb_words - 1);
         if (operation_count > 0) begin
-            operations[operation_count - 1] = {42'd0, 2'b11, 84'd0};
+            operations[operation_count - 1] = {32'd0, 4'hF, 92'd0};
             $readmemh({case_folder, "axi.hex"}, operations, 0, operation_count - 1);
-            if (operations[operation_count - 1][85:84] !== 2'b00)
+            if (operations[operation_count - 1][95:92] === 4'hF)
                 case_error($sformatf("axi.hex has fewer than %0d lines", operation_count));
         end
         if (event_count > 0) begin
@@ -320,6 +342,10 @@ module maroon_dpd_tb;
                 case_error($sformatf("AXI operation %0d has op %0d", i, op_of(operations[i])));
             if (op_of(operations[i]) <= OP_READ && issue_of(operations[i]) % 2 != 0)
                 case_error($sformatf("AXI operation %0d issues in odd cycle %0d", i, issue_of(operations[i])));
+            if (operations[i][85:84] > 1 || (overlap_of(operations[i]) && op_of(operations[i]) > OP_READ))
+                case_error($sformatf("AXI operation %0d has overlap field %0d", i, operations[i][85:84]));
+            if (i > 0 && issue_of(operations[i]) < issue_of(operations[i - 1]))
+                case_error($sformatf("AXI operation %0d issues before the one before it", i));
         end
 
         // Reset schedule
@@ -397,6 +423,8 @@ module maroon_dpd_tb;
     // INPUTS OF CYCLE K
     task automatic drive_cycle(input integer k);
         logic [127:0] operation;
+        logic started;
+        logic free;
 
         rst_n = core_reset_high[k];
         fb_rst_n = fb_reset_high[k];
@@ -404,35 +432,47 @@ module maroon_dpd_tb;
 
         // Master in reset
         if (!core_reset_high[k]) begin
-            if (active == WRITING || active == READING)
-                $display("note: cycle %0d AXI operation %0d lost at reset", k, active_index);
-            if (active != WAITING)
-                active = IDLE;
+            if (write_busy)
+                $display("note: cycle %0d AXI operation %0d lost at reset", k, write_index);
+            if (read_busy)
+                $display("note: cycle %0d AXI operation %0d lost at reset", k, read_index);
+            write_busy = 0;
+            read_busy = 0;
             aw_pending = 0;
             w_pending = 0;
             ar_pending = 0;
         end
 
         // Bus operation start
-        if (core_reset_high[k] && k % 2 == 0 && next_operation < operation_count) begin
+        // An operation with the overlap flag needs only its own channel free, so two can start in one cycle.
+        started = 1;
+        while (started && core_reset_high[k] && k % 2 == 0 && next_operation < operation_count) begin
             operation = operations[next_operation];
+            started = 0;
             if (op_of(operation) <= OP_READ && issue_of(operation) <= k) begin
-                if (active == IDLE) begin
-                    active_index = next_operation;
-                    active_operation = operation;
-                    next_operation = next_operation + 1;
+                if (overlap_of(operation))
+                    free = !waiting && (op_of(operation) == OP_WRITE ? !write_busy : !read_busy);
+                else
+                    free = all_idle();
+                if (free) begin
+                    started = 1;
                     if (op_of(operation) == OP_WRITE) begin
-                        active = WRITING;
+                        write_busy = 1;
+                        write_index = next_operation;
+                        write_operation = operation;
                         aw_pending = 1;
                         w_pending = 1;
                     end else begin
-                        active = READING;
+                        read_busy = 1;
+                        read_index = next_operation;
+                        read_operation = operation;
                         ar_pending = 1;
                     end
+                    next_operation = next_operation + 1;
                 end else if (!late_reported[next_operation]) begin
                     late_reported[next_operation] = 1;
                     mismatch($sformatf("cycle %0d AXI operation late: operation %0d due at cycle %0d while operation %0d runs",
-                                       k, next_operation, issue_of(operation), active_index));
+                                       k, next_operation, issue_of(operation), blocking_index(operation)));
                 end
             end
         end
@@ -440,10 +480,10 @@ module maroon_dpd_tb;
         s_axi_awvalid = aw_pending;
         s_axi_wvalid = w_pending;
         s_axi_arvalid = ar_pending;
-        s_axi_awaddr = aw_pending ? active_operation[79:64] : 16'd0;
-        s_axi_wdata = w_pending ? active_operation[63:32] : 32'd0;
-        s_axi_wstrb = w_pending ? active_operation[83:80] : 4'd0;
-        s_axi_araddr = ar_pending ? active_operation[79:64] : 16'd0;
+        s_axi_awaddr = aw_pending ? write_operation[79:64] : 16'd0;
+        s_axi_wdata = w_pending ? write_operation[63:32] : 32'd0;
+        s_axi_wstrb = w_pending ? write_operation[83:80] : 4'd0;
+        s_axi_araddr = ar_pending ? read_operation[79:64] : 16'd0;
     endtask
 
     // AXI HANDSHAKES AT THE CTRL_CLK EDGE AFTER CYCLE K
@@ -452,10 +492,6 @@ module maroon_dpd_tb;
         logic [3:0] check;
         logic [31:0] mask;
 
-        operation = active_operation;
-        check = operation[91:88];
-        mask = operation[31:0];
-
         if (s_axi_awready !== s_axi_wready)
             mismatch($sformatf("cycle %0d s_axi_awready 0b%b and s_axi_wready 0b%b differ", k, s_axi_awready, s_axi_wready));
 
@@ -463,12 +499,14 @@ module maroon_dpd_tb;
         if (s_axi_bvalid === 1'b1) begin
             if (s_axi_bresp !== RESP_OKAY && s_axi_bresp !== RESP_SLVERR)
                 mismatch($sformatf("cycle %0d s_axi_bresp 0b%b is neither OKAY nor SLVERR", k, s_axi_bresp));
-            if (active != WRITING || aw_pending || w_pending) begin
+            operation = write_operation;
+            check = operation[91:88];
+            if (!write_busy || aw_pending || w_pending) begin
                 mismatch($sformatf("cycle %0d s_axi_bvalid without an accepted write", k));
             end else begin
                 if (check[0])
-                    compare(k, $sformatf("s_axi_bresp of operation %0d", active_index), operation[87:86], s_axi_bresp);
-                active = IDLE;
+                    compare(k, $sformatf("s_axi_bresp of operation %0d", write_index), operation[87:86], s_axi_bresp);
+                write_busy = 0;
             end
         end
 
@@ -478,15 +516,18 @@ module maroon_dpd_tb;
                 mismatch($sformatf("cycle %0d s_axi_rresp 0b%b is neither OKAY nor SLVERR", k, s_axi_rresp));
             if (s_axi_rresp === RESP_SLVERR && s_axi_rdata !== 32'd0)
                 mismatch($sformatf("cycle %0d s_axi_rdata expected 0x0 with SLVERR actual 0x%0h", k, s_axi_rdata));
-            if (active != READING || ar_pending) begin
+            operation = read_operation;
+            check = operation[91:88];
+            mask = operation[31:0];
+            if (!read_busy || ar_pending) begin
                 mismatch($sformatf("cycle %0d s_axi_rvalid without an accepted read", k));
             end else begin
                 if (check[0])
-                    compare(k, $sformatf("s_axi_rresp of operation %0d", active_index), operation[87:86], s_axi_rresp);
+                    compare(k, $sformatf("s_axi_rresp of operation %0d", read_index), operation[87:86], s_axi_rresp);
                 if (check[1])
-                    compare(k, $sformatf("s_axi_rdata of operation %0d at 0x%h", active_index, operation[79:64]),
+                    compare(k, $sformatf("s_axi_rdata of operation %0d at 0x%h", read_index, operation[79:64]),
                             operation[63:32] & mask, s_axi_rdata & mask);
-                active = IDLE;
+                read_busy = 0;
             end
         end
 
@@ -507,15 +548,15 @@ module maroon_dpd_tb;
         logic finished_now;
 
         finished_now = 0;
-        if (active == WAITING) begin
-            limit = active_operation[63:32];
+        if (waiting) begin
+            limit = wait_operation[63:32];
             if (irq === 1'b1) begin
-                active = IDLE;
+                waiting = 0;
                 finished_now = 1;
             end else if (k - wait_start >= limit) begin
                 mismatch($sformatf("cycle %0d irq expected high within %0d cycles of cycle %0d, operation %0d",
-                                   k, limit, wait_start, active_index));
-                active = IDLE;
+                                   k, limit, wait_start, wait_index));
+                waiting = 0;
                 finished_now = 1;
             end
         end
@@ -525,22 +566,22 @@ module maroon_dpd_tb;
             operation = operations[next_operation];
             started = 0;
             if (op_of(operation) >= OP_WAIT_IRQ && issue_of(operation) <= k) begin
-                if (active == IDLE) begin
+                if (all_idle()) begin
                     started = 1;
-                    active_index = next_operation;
-                    active_operation = operation;
+                    wait_index = next_operation;
+                    wait_operation = operation;
                     next_operation = next_operation + 1;
                     if (op_of(operation) == OP_IRQ_LOW)
-                        compare(k, $sformatf("irq of operation %0d", active_index), 32'd0, irq);
+                        compare(k, $sformatf("irq of operation %0d", wait_index), 32'd0, irq);
                     else if (irq !== 1'b1) begin
-                        active = WAITING;
+                        waiting = 1;
                         wait_start = k;
                     end
-                    finished_now = (active == IDLE);
+                    finished_now = !waiting;
                 end else if (!late_reported[next_operation]) begin
                     late_reported[next_operation] = 1;
                     mismatch($sformatf("cycle %0d AXI operation late: operation %0d due at cycle %0d while operation %0d runs",
-                                       k, next_operation, issue_of(operation), active_index));
+                                       k, next_operation, issue_of(operation), blocking_index(operation)));
                 end
             end
         end
@@ -551,7 +592,7 @@ module maroon_dpd_tb;
             if (op_of(operation) <= OP_READ && issue_of(operation) <= k && !late_reported[next_operation]) begin
                 late_reported[next_operation] = 1;
                 mismatch($sformatf("cycle %0d AXI operation late: operation %0d due at cycle %0d while operation %0d runs",
-                                   k, next_operation, issue_of(operation), active_index));
+                                   k, next_operation, issue_of(operation), wait_index));
             end
         end
     endtask
@@ -676,8 +717,12 @@ module maroon_dpd_tb;
         if (finished)
             return;
 
-        if (active != IDLE)
-            mismatch($sformatf("AXI operation %0d not complete at the end of the run", active_index));
+        if (write_busy)
+            mismatch($sformatf("AXI operation %0d not complete at the end of the run", write_index));
+        if (read_busy)
+            mismatch($sformatf("AXI operation %0d not complete at the end of the run", read_index));
+        if (waiting)
+            mismatch($sformatf("AXI operation %0d not complete at the end of the run", wait_index));
         if (next_operation < operation_count)
             mismatch($sformatf("AXI operation %0d never started, due at cycle %0d", next_operation,
                                issue_of(operations[next_operation])));
@@ -728,9 +773,15 @@ module maroon_dpd_tb;
         mismatches = 0;
         loaded = 0;
         next_operation = 0;
-        active = IDLE;
-        active_index = 0;
-        active_operation = 128'd0;
+        write_busy = 0;
+        write_index = 0;
+        write_operation = 128'd0;
+        read_busy = 0;
+        read_index = 0;
+        read_operation = 128'd0;
+        waiting = 0;
+        wait_index = 0;
+        wait_operation = 128'd0;
         aw_pending = 0;
         w_pending = 0;
         ar_pending = 0;
