@@ -21,17 +21,17 @@ a point of 48%. The floorplan stage computes the outline from the measured
 area on every run and writes the figures to ``reports/floorplan.txt``.
 
 ===============================  ==========================
-item                             value (first full netlist)
+item                             value (``place-03``)    
 ===============================  ==========================
-scan-inserted cell area A        674,434 um\ :sup:`2`
-die                              2,160.0 x 1,440.0 um
-core                             2,149.6 x 1,428.0 um
-free area (core less macros)     1,400,335 um\ :sup:`2`
+scan-inserted cell area A        699,104 um\ :sup:`2`
+die                              2,178.0 x 1,452.0 um
+core                             2,167.5 x 1,438.9 um
+free area (core less macros)     1,449,536 um\ :sup:`2`
 utilization                      48.2%
 arrangement                      unturned rows
 ===============================  ==========================
 
-The first full netlist has 103,748 cells (7,239 flops), well above the planned 36,000, and its area sets this
+The netlist of ``place-03`` has 105,332 cells (7,510 flops), well above the planned 36,000, and its area sets this
 outline. The
 outline is fixed at RTL freeze, so these figures are the current estimate and not the frozen one.
 

@@ -183,19 +183,19 @@ Size and tap count
 The plan estimated 36,000 cells for three taps. The first full netlists are far larger, because every
 multiplier of the filters, the rotator, the predistorter and the LMS is built as a Booth array with
 Kogge-Stone adders to meet the slow corner, and about 7,200 flops carry an asynchronous reset and a scan
-mux. The flow's synthesis, on the same RTL with only ``TAPS`` changed, gives:
+mux. The flow's synthesis of commit ``9b4758e``, with only ``TAPS`` changed, gives:
 
 =====  =====================  ======
 TAPS   synthesized cells      macros
 =====  =====================  ======
-2      92,375                 6
-3      103,748                8
-4      112,673                10
+2      93,076                 6
+3      105,332                8
+4      115,806                10
 =====  =====================  ======
 
 No tap count brings the block near 36,000 cells; a tap costs about 10,000 cells, so the estimate was low
 in every unit rather than in the taps. We keep the planned three taps and eight macros. Two taps would save a
-tenth of the cells and two macros but give up a tap of amplifier memory, and four taps would exceed 1.5 times
+ninth of the cells and two macros but give up a tap of amplifier memory, and four taps would exceed 1.5 times
 the planned 72,000 cells of the sign-off limits. The placed count and the scan-inserted area of the chosen
 netlist are in ``runs/``.
 

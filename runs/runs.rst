@@ -49,3 +49,13 @@ area without macros.
      - not run
      - 767,185 (131,464 cells)
      - RTL changes on the four units with failing paths
+   * - ``place-03``
+     - ``9b4758e``
+     - detailed placement
+     - +0.283
+     - 0
+     - +0.275
+     - not run
+     - not run
+     - 761,074 (128,414 cells)
+     - placed timing met at ss; the flow goes on to the clock tree and routing

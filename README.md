@@ -13,29 +13,36 @@ built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macro
 
 ## Status
 
-Figures below come from commit `ec7633c` unless a row names another; the run of each is in `runs/`.
-The design is **not signed off**. It is placed but has no clock tree, routing or GDS yet.
+Flow figures come from run `place-03` on commit `9b4758e`; bench, coverage and mutant figures from commit
+`020ac76`. Each run is recorded in `runs/`. The design is **not signed off**: it is placed, with ideal clocks,
+and has no clock tree, routing or GDS yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | placed WNS -1.146 ns, TNS -88.9 ns (ideal clocks) | `place-02` |
-| control clock | 40.96 MHz | placed WNS +4.250 ns | `place-02` |
-| feedback clock | 40.96 MHz, asynchronous | placed WNS +10.051 ns | `place-02` |
-| hold at ff_n40C_1v95 | no violation | +0.068 ns (placed, ideal clocks) | `place-02` |
+| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | placed WNS +0.283 ns, TNS 0 (ideal clocks, 5% OCV, 0.37 ns uncertainty) | `place-03` |
+| control clock | 40.96 MHz | placed WNS +4.877 ns | `place-03` |
+| feedback clock | 40.96 MHz, asynchronous | placed WNS +13.131 ns | `place-03` |
+| hold at ff_n40C_1v95 | no violation | +0.275 ns (placed, ideal clocks) | `place-03` |
 | DAC throughput | 2 cycles a sample | 2.000 | bench `test=workload` |
 | ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | bench `test=workload` |
-| predistorter latency | at most 14 core cycles | 12 (by construction, checked cycle by cycle against the model) | bench, all runs |
+| predistorter latency | at most 14 core cycles | 12 (pipeline of the specification, compared cycle by cycle with the model) | bench, all runs |
 | DAC output during table updates | equals the reference model cycle for cycle | equal in all 11 runs | bench |
-| starting utilization | 48% | 48.16% | `place-02` |
-| outline | 1.5 : 1 | 2,160.0 x 1,440.0 um | `place-02` |
-| cells | about 36,000 placed (estimate); 72,000 planned in the limits file | 103,748 synthesized, 131,464 placed | `place-02` |
-| static IR drop | within 3% per rail | not run (estimate in `doc/floorplan.rst`) | |
-| 512x32 views | none read by any stage | none (own check) | `check-no-512` |
+| starting utilization | 48% | 48.23% | `place-03` |
+| outline | 1.5 : 1 | 2,178.0 x 1,452.0 um, unturned rows | `place-03` |
+| cells | about 36,000 placed (estimate); 72,000 planned in the limits file | 105,332 synthesized, 128,414 placed | `place-03` |
+| static IR drop | within 3% per rail | not run (an estimate is in `doc/floorplan.rst`) | |
+| 512x32 views | none read by any stage | none found (own check) | `check-no-512` |
 | coverage | 90% lines and branches | 99.9% lines, 98.4% branches | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | caught at the bars; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff --only mutants` |
 
-Open: placed timing on core_clk (the paths are named in `runs/place-02.rst`), the clock trees,
-routing, GDS, the hand-off views, the full sign-off run and every check that needs a routed database.
+Open:
+- Clock trees, routing, antenna repair, GDS, the hand-off views (LEF, Liberty, netlist, SPEF, SDC), the full
+  `signoff run` and every check that needs a routed database (gatesim, equivalence, crossings, power, IR, DRC, LVS).
+- The scan shift simulation and the four-state reset simulation. Icarus cannot elaborate the kit's 256x32
+  macro model, so the four-state run needs a way round that.
+- The cell count is about three times the plan's 36,000 estimate at every tap count (`doc/specification.rst`,
+  Size and tap count); three taps are kept.
+- CI takes about 32 minutes against an aim of 20, most of it in timing-driven placement.
 
 ## Use
 
