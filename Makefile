@@ -98,6 +98,35 @@ $(STAMPS)/place.md5: FORCE
 $(DESIGN_DIR)/5_place.odb: $(STAMPS)/place.md5 $(DESIGN_DIR)/4_pdn.odb
 	$(call run_stage,$(OPENROAD) flow/place.tcl,5_place)
 
+# CLOCK TREES AND TIMING REPAIR
+.PHONY: cts route finish
+
+cts: $(DESIGN_DIR)/6_cts.odb
+
+$(STAMPS)/cts.md5: FORCE
+	$(call update_stamp,flow/cts.tcl flow/platform.tcl $(FUNC_SDC))
+
+$(DESIGN_DIR)/6_cts.odb: $(STAMPS)/cts.md5 $(DESIGN_DIR)/5_place.odb
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,6_cts)
+
+# ROUTING, ANTENNAS AND FILL
+route: $(DESIGN_DIR)/7_route.odb
+
+$(STAMPS)/route.md5: FORCE
+	$(call update_stamp,flow/route.tcl flow/platform.tcl $(FUNC_SDC))
+
+$(DESIGN_DIR)/7_route.odb: $(STAMPS)/route.md5 $(DESIGN_DIR)/6_cts.odb
+	$(call run_stage,$(OPENROAD) flow/route.tcl,7_route)
+
+# FINAL DATABASE, NETLIST AND GDS
+finish: $(DESIGN_DIR)/8_final.gds
+
+$(STAMPS)/finish.md5: FORCE
+	$(call update_stamp,flow/finish.tcl flow/platform.tcl flow/layout_image.py)
+
+$(DESIGN_DIR)/8_final.gds: $(STAMPS)/finish.md5 $(DESIGN_DIR)/7_route.odb
+	$(call run_stage,$(OPENROAD) flow/finish.tcl,8_finish)
+
 # FLOW CHECKS
 check-floorplan: $(DESIGN_DIR)/5_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

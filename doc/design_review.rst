@@ -63,7 +63,7 @@ First review
      - About 235 register signals cannot cross the north row through a 20 um gap.
      - serious
      - The register file sits in the channel; only the AXI bus crosses, over one widened gap.
-     - global route (not yet run)
+     - global route ``route-01``: fails, 3,920 overflowing edges beside the AXI gap; open
    * - 10
      - Port-1 tie-off pins lie on three sides of each macro.
      - minor

@@ -59,3 +59,13 @@ area without macros.
      - not run
      - 761,074 (128,414 cells)
      - placed timing met at ss; the flow goes on to the clock tree and routing
+   * - ``route-01``
+     - ``9b4758e`` with the stage scripts
+     - global route, stopped
+     - +0.069 after the tree
+     - 0
+     - +0.022
+     - 4,990 edges (five iterations)
+     - not run
+     - not measured
+     - the AXI gap in the north row is too narrow; widen it before detailed routing

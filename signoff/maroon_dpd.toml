@@ -4,8 +4,8 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
 synth = "build/maroon_dpd/1_synth.v"
-odb = "build/maroon_dpd/6_final.odb"
-gds = "build/maroon_dpd/6_final.gds"
+odb = "build/maroon_dpd/8_final.odb"
+gds = "build/maroon_dpd/8_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,152 @@
+source flow/platform.tcl
+set out $::env(DESIGN_DIR)
+set reports $out/reports
+set sdc constraints/maroon_dpd_func.sdc
+
+read_db $out/5_place.odb
+set block [ord::get_db_block]
+read_sdc $sdc
+set_wire_parasitics
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# CLOCK TREES
+# The tree builder puts the macros and the clock gates on a tree of their own
+# and delays that tree toward the registers' arrival, so the table macros are
+# not clocked ahead of the flops that address them.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 60 \
+    -repair_clock_nets
+report_cts -out_file $reports/cts_tree.rpt
+
+# CLOCK PORT BUFFERS
+# A port drives its tree's roots at the middle of their sinks, over up to a
+# millimetre of wire, and its slew then passes the SDC's 1.0 ns limit. A
+# buffer beside each port takes that wire.
+foreach clock {core_clk fb_clk} {
+    set port_box [[$block findBTerm $clock] getBBox]
+    set x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    set x [expr {min(max($x, 10.0), [ord::dbu_to_microns [[$block getDieArea] xMax]] - 10.0)}]
+    insert_buffer -net [get_nets $clock] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+        -buffer_name ${clock}_port_buffer -net_name ${clock}_port
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CONTROL CLOCK ROOT DELAY
+# Every register field crosses from ctrl_clk into core_clk in one core cycle,
+# so the ctrl_clk tree is lengthened at its root until its mean arrival
+# reaches that of core_clk at the slow corner. A chain of clock buffers is
+# used rather than delay cells, so that the added delay scales with the
+# trees across corners. The chain stands in one spot, so its nets need no
+# new wire estimate while it grows.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set core_arrival [mean_clock_arrival core_clk $slow_corner]
+set ctrl_arrival [mean_clock_arrival ctrl_clk $slow_corner]
+set ctrl_tree_arrival $ctrl_arrival
+set port_box [[$block findBTerm ctrl_clk] getBBox]
+set chain_x [ord::dbu_to_microns [$port_box xMin]]
+set chain_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 20.0}]
+set delay_cells 0
+set step 0.0
+while {$delay_cells < 40 && $core_arrival - $ctrl_arrival > max(0.05, $step / 2)} {
+    insert_buffer -net [get_nets ctrl_clk] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location [list $chain_x $chain_y] \
+        -buffer_name ctrl_clk_delay_$delay_cells -net_name ctrl_clk_delay
+    incr delay_cells
+    set longer [mean_clock_arrival ctrl_clk $slow_corner]
+    set step [expr {$longer - $ctrl_arrival}]
+    set ctrl_arrival $longer
+}
+detailed_placement
+estimate_parasitics -placement
+set balance [open $reports/cts_balance.txt w]
+puts $balance [format "core_clk mean arrival %.3f ns at %s" [mean_clock_arrival core_clk $slow_corner] $slow_corner]
+puts $balance [format "ctrl_clk mean arrival %.3f ns at %s, %.3f ns before %d delay cells" \
+    [mean_clock_arrival ctrl_clk $slow_corner] $slow_corner $ctrl_tree_arrival $delay_cells]
+close $balance
+
+# TEST NETS
+# The functional SDC holds the test inputs by case analysis, which keeps
+# electrical repair off their nets, and scan_en reaches every flop. They are
+# released here for one repair, and the SDC read below holds them again.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+repair_design -slew_margin 20 -cap_margin 20
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the registers' mean arrival, which the SDC
+# finds once the tree exists.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at ss and hold at ff in one
+# pass each.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/cts_check.rpt
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+proc report_clock {channel clock corner path_delay} {
+    tee -quiet -variable worst [list report_checks -path_delay $path_delay -scenes $corner -path_group $clock \
+        -group_path_count 1 -format end -digits 3]
+    tee -quiet -variable failing [list report_checks -path_delay $path_delay -scenes $corner -path_group $clock \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format end -digits 3]
+    set wns ""
+    foreach line [split $worst "\n"] {
+        if {[regexp {(-?\d+\.\d+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            set wns $slack
+        }
+    }
+    set tns 0.0
+    set count 0
+    foreach line [split $failing "\n"] {
+        if {[regexp {(-?\d+\.\d+)\s+\(VIOLATED\)\s*$} $line -> slack]} {
+            set tns [expr {$tns + $slack}]
+            incr count
+        }
+    }
+    set check [expr {$path_delay eq "max" ? "setup" : "hold"}]
+    puts $channel [format "%-8s %-5s %-13s wns_ns %7s tns_ns %9.3f failing %d" $clock $check $corner $wns $tns $count]
+}
+
+set summary [open $reports/cts_summary.txt w]
+foreach corner [list $slow_corner $fast_corner] {
+    foreach clock {core_clk ctrl_clk fb_clk} {
+        report_clock $summary $clock $corner max
+        report_clock $summary $clock $corner min
+    }
+}
+foreach corner [list $slow_corner $fast_corner] {
+    foreach clock {core_clk ctrl_clk fb_clk} {
+        puts $summary [format "%-8s %-13s mean_arrival_ns %.3f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+close $summary
+
+foreach corner [list $slow_corner $fast_corner] {
+    report_clock_skew -scenes $corner -digits 3 > $reports/cts_skew_$corner.rpt
+    report_clock_latency -scenes $corner -digits 3 > $reports/cts_latency_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/cts_timing_ss.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $reports/cts_hold_ff.rpt
+report_design_area > $reports/cts_area.rpt
+
+write_db $out/6_cts.odb

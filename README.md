@@ -36,7 +36,11 @@ and has no clock tree, routing or GDS yet.
 | mutants | 26 of 30 and 14 of 20 caught | caught at the bars; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff --only mutants` |
 
 Open:
-- Clock trees, routing, antenna repair, GDS, the hand-off views (LEF, Liberty, netlist, SPEF, SDC), the full
+- Global routing does not converge (`route-01`): the north row of macros leaves only the 90 um AXI gap for
+  everything between the AXI pins and the channel, so the floorplan needs a wider gap or a second one (review
+  row 9). The clock-tree stage runs and closes setup and hold at both corners, but 106 register clock pins are
+  over the 150 ps clock slew limit at the typical corner.
+- Routing, antenna repair, GDS, the hand-off views (LEF, Liberty, netlist, SPEF, SDC), the full
   `signoff run` and every check that needs a routed database (gatesim, equivalence, crossings, power, IR, DRC, LVS).
 - The scan shift simulation and the four-state reset simulation. Icarus cannot elaborate the kit's 256x32
   macro model, so the four-state run needs a way round that.
@@ -53,6 +57,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | command | what it does |
 |---|---|
 | `make place` | kit set-up, synthesis, scan replacement, floorplan, power grid, placement and scan stitching |
+| `make cts`, `make route`, `make finish` | clock trees and timing repair, routing, the final database and GDS (routing does not converge yet) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
