@@ -99,7 +99,7 @@ $(DESIGN_DIR)/5_place.odb: $(STAMPS)/place.md5 $(DESIGN_DIR)/4_pdn.odb
 	$(call run_stage,$(OPENROAD) flow/place.tcl,5_place)
 
 # CLOCK TREES AND TIMING REPAIR
-.PHONY: cts route finish
+.PHONY: cts global-route route finish
 
 cts: $(DESIGN_DIR)/6_cts.odb
 
@@ -109,13 +109,23 @@ $(STAMPS)/cts.md5: FORCE
 $(DESIGN_DIR)/6_cts.odb: $(STAMPS)/cts.md5 $(DESIGN_DIR)/5_place.odb
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,6_cts)
 
-# ROUTING, ANTENNAS AND FILL
+# GLOBAL ROUTING, REPAIR AND ANTENNAS
+# Detailed routing starts only from a global route without overflow.
+global-route: $(DESIGN_DIR)/7_global_route.odb
+
+$(STAMPS)/global_route.md5: FORCE
+	$(call update_stamp,flow/global_route.tcl flow/congestion_image.py flow/platform.tcl $(FUNC_SDC))
+
+$(DESIGN_DIR)/7_global_route.odb: $(STAMPS)/global_route.md5 $(DESIGN_DIR)/6_cts.odb
+	$(call run_stage,$(OPENROAD) flow/global_route.tcl,7_global_route)
+
+# DETAILED ROUTING, ANTENNAS, FILL AND EXTRACTION
 route: $(DESIGN_DIR)/7_route.odb
 
 $(STAMPS)/route.md5: FORCE
 	$(call update_stamp,flow/route.tcl flow/platform.tcl $(FUNC_SDC))
 
-$(DESIGN_DIR)/7_route.odb: $(STAMPS)/route.md5 $(DESIGN_DIR)/6_cts.odb
+$(DESIGN_DIR)/7_route.odb: $(STAMPS)/route.md5 $(DESIGN_DIR)/7_global_route.odb
 	$(call run_stage,$(OPENROAD) flow/route.tcl,7_route)
 
 # FINAL DATABASE, NETLIST AND GDS
@@ -134,7 +144,16 @@ check-floorplan: $(DESIGN_DIR)/5_place.odb
 check-no-512: $(DESIGN_DIR)/5_place.odb
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR)
 
+ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 7_route 8_finish
+
+check-no-512-all: $(DESIGN_DIR)/8_final.gds
+	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR) "$(ALL_STAGES)" build/signoff/$(DESIGN)
+
 ci-flow: check-floorplan check-no-512
+
+# OWN CHECKS AND HAND-OFF VIEWS
+# Each part keeps its targets in a file of its own under mk/.
+include $(sort $(wildcard mk/*.mk))
 
 # VERIFICATION
 .PHONY: model-test cases bench mutants early ci
@@ -155,6 +174,32 @@ mutants:
 
 early: $(DESIGN_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/5_place.odb -j $(THREADS)
+
+# SIGN-OFF
+# The full run builds every stage to GDS and the hand-off views, runs the
+# sign-off command and then our own checks. Each step runs even when an
+# earlier one fails, and the summary counts the steps that passed and failed.
+.PHONY: signoff signoff-run
+
+signoff-run: $(DESIGN_DIR)/8_final.gds
+	@mkdir -p $(REPORTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) 2>&1 | tee $(REPORTS)/signoff_run.log
+
+SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
+	check-floorplan check-no-512-all
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(REPORTS)/signoff_steps.txt; \
+	test $$failed -eq 0
 
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts

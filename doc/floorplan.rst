@@ -62,7 +62,11 @@ enough for arrangement 1, so no macro is turned.
 
 Spare width is shared evenly among the gaps between columns when each gap then gains at least 14 um, and
 otherwise goes to the AXI gap alone. The gap nearest the middle of the die is widened to at least 50 um for the
-AXI bus. The north row stands 30 um below the core edge, and that band lets the AXI wires converge on the gap.
+AXI bus. Both rows stand one halo from the core edge. The plan had the north row 30 um lower, with a band above
+it in which the AXI wires would converge on the gap. In ``place-03`` the placer filled that band and the
+AXI gap with the register file (1,884 and 2,001 cells), whose fields then had to pass the gap to reach the
+channel, and global routing in ``route-01`` overflowed on 3,920 edges around the gap. The band is therefore gone, and the AXI
+pins stand over the gap itself.
 
 Halos and channels
 ~~~~~~~~~~~~~~~~~~
@@ -70,8 +74,10 @@ Halos and channels
 Every macro keeps a 10 um halo, in which rows are cut. Macros stand one halo from the core edge and two halos
 (20 um) from each other, because all four sides of the macro carry pins. A gap between macros is either fully
 covered by halos or at least 14 um wider than them, so no row shorter than the tap distance is left beside a
-macro. Soft placement blockages 30 um deep cover the mouths of the wider gaps, where gap wires meet the channel
-and the north band, to keep the placer from filling them. Repair buffers may still go there.
+macro. Soft placement blockages 30 um deep cover the mouths of the wider gaps, where gap wires meet the channel,
+to keep the placer from filling them. Repair buffers may still go there. A hard placement blockage covers the
+AXI gap between its halos over its whole height, so that the gap carries only the bus and ``ctrl_clk`` and the
+register file sits in the channel below its mouth.
 
 The port-1 pins of each macro lie on three of its sides. Port 1 is deselected, and the flow ties each of its
 inputs with its own tie cell, placed by the tie repair beside the pin it drives.
@@ -97,15 +103,15 @@ the north edge.
      - the channel, 10 um in from its edges (north to south)
    * - north
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``ctrl_clk``, ``irq``, ``s_axi_ar*``, ``s_axi_r*``
-     - centred on the AXI gap, at least 1.25 met2 tracks a pin (west to east)
+     - the AXI gap between its halos (west to east)
 
-The 116 north pins need about 54 um at one met2 track a pin, so their span may reach past a 50 um gap over the
-halos. Only the AXI bus crosses the north row.
+The 116 north pins stand one met2 track apart, and the floorplan stage stops if the gap between the halos is
+narrower than 1.25 met2 tracks a pin. Only the AXI bus and ``ctrl_clk`` cross the north row.
 
 Power grid
 ~~~~~~~~~~
 
-The grid has met1 rails along the rows, met4 straps over the channel, the gaps and the bands, and met5 straps
+The grid has met1 rails along the rows, met4 straps over the channel and the gaps, and met5 straps
 across the whole die and over the macros. Signals use met1 to met4, and met5 carries power only. The met5 straps
 meet each upright macro's met4 ``vccd1`` and ``vssd1`` pins on its east and west sides. Both supplies enter at
 the met5 strap ends on the west and east edges, which are the block's supply pins.

@@ -52,3 +52,31 @@ Test
 Scan shift runs at 25 MHz on all three clocks with ``scan_en`` and ``test_mode`` high. There are eight
 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 hold ``core_clk`` registers, chain 6 the
 ``ctrl_clk`` registers and chain 7 the ``fb_clk`` registers, so no chain changes clock.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set to ``build/maroon_dpd/views/`` from the final database, with a
+generated ``README.txt`` that names the run, the commit and the digest of each file.
+
+=============================  ==============================================================================
+view                           content
+=============================  ==============================================================================
+``maroon_dpd.gds``             the streamed layout, with the standard cells and the 256x32 macro merged
+``maroon_dpd.lef``             abstract, signal pins on met2 and met3 at the die edge, ``VDD`` and ``VSS`` on
+                               met5, met1 to met4 obstructed over the whole outline and met5 apart from the
+                               supply pins
+``maroon_dpd_CORNER.lib``      timing model for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+                               written in an OpenROAD session with only that corner loaded
+``maroon_dpd.v``               final netlist, and ``maroon_dpd_power.v`` with supply pins
+``maroon_dpd_CORNER.spef``     extracted parasitics of each corner
+``maroon_dpd_MODE.sdc``        the constraints of ``func`` and ``shift`` as OpenSTA writes them back
+=============================  ==============================================================================
+
+The timing models carry no derates. OpenSTA sets the 5% OCV and the 10% on the typical-only SRAM aside when it
+writes a model, so the chip's timing run derates the block itself. The models are written without the
+driving cell on the clock ports, which would otherwise add about 110 ps to every arc at the slow corner. Data
+inputs keep the ``buf_2`` driving cell of the budgets. The mode SDCs keep the port budgets as delays referred to
+a register clock pin of the block (``-reference_pin``), so they are read with the block's netlist. The ports
+``scan_en``, ``test_mode`` and ``scan_in`` have no arcs in the functional models, since the functional SDC
+holds them by case analysis.

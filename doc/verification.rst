@@ -240,17 +240,70 @@ to ``models.sv`` in its bench folder, and the direct build reuses that file from
         tb/maroon_dpd_tb.sv
     build/bench/obj/bench +test=host +period_ns=12.207
 
-The four-state run uses Icarus on the same files. Icarus 13 stops at the kit's model of the macro, which
-indexes its memory with a register (``mem[addr0_reg]``) in a way that Icarus cannot bind, so this command does
-not run as it stands::
-
-    iverilog -g2012 -Irtl -o build/bench/icarus.vvp \
-        $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-        $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-        tb/maroon_dpd_tb.sv
-    vvp -n build/bench/icarus.vvp +test=host +period_ns=12.207
-
 Open items of the bench are listed in ``tb/pending``.
+
+Own checks
+----------
+
+The sign-off tool does not measure the targets below, so the project checks them with short scripts of its own.
+``make signoff`` runs each of them after the sign-off command. Each prints one PASS or FAIL line, writes its
+figures to a small report, and fails on a missing input, an unparsed line, a crash or a time-out. Each was run
+once on a bad input made for the purpose, and the table gives what that run printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - target
+     - what it shows
+     - bad input and the failing line
+   * - ``reset-x``
+     - Icarus, RTL, every register unknown at the start. Both resets low together for 100 ns, then every
+       output bit is known in each of 700 core cycles from the third ``ctrl_clk`` edge after ``rst_n`` rises,
+       and the outputs that the reset section names are 0 during reset. Two runs: all inputs 0, and data
+       buses unknown while their valid is low with ``bready`` and ``rready`` high. No output is exempt.
+     - reset of ``s_axi_bvalid`` removed in a copy of ``dpd_axi_regs.v``: ``RESET-X FAIL: idle=low: 700
+       unknown bits after reset, 7 not low in reset``
+   * - ``latency``
+     - Icarus, RTL. The combined sample (``comb_i``, ``comb_q``, the E0 register) reaches ``dac_i`` and
+       ``dac_q`` after N core cycles, measured on ``dpd_predistorter`` with written tables and on the top with
+       unity tables, against the limit of 14. ``FIGURE predistorter_latency_cycles 12``.
+     - two extra slot registers after E11 in a copy of ``dpd_predistorter.v``: ``LATENCY FAIL: 16 cycles is
+       above the limit of 14``
+   * - ``scan-sim``
+     - Icarus, final netlist with the kit's cell models. Traces the eight chains from ``scan_in`` to
+       ``scan_out``, checks that every flop is in one chain, that no chain changes clock or ends on a
+       synchronizer's first stage, and that the order matches the stitching report. Then shifts a random
+       pattern through all chains with ``test_mode`` and ``scan_en`` high and compares each ``scan_out`` bit
+       for bit after exactly its chain's length.
+     - one flop's ``SCD`` cut in a copy of the netlist: ``SCAN SIM FAIL: chain 3: u_rotator.direct[4]$_DFF_PN0_
+       feeds nothing; 676 flops are in no chain``. Two flops swapped: ``chain 3 position 500 is
+       u_rotator.direct[3]$_DFF_PN0_ in the netlist and u_rotator.direct[4]$_DFF_PN0_ in the stitching
+       report``
+   * - ``check-utilization``
+     - scan-inserted cell area of the scan stage's database over the core less each macro with its 10 um
+       halo, within 0.01 of 0.48, and the same figures as the floorplan report.
+     - tolerance of 0.001: ``FAIL utilization 0.4823 ... is more than 0.001 from 0.48``
+   * - ``check-clocks``
+     - one OpenROAD session for each mode and corner with that corner's SPEF. Insertion delay and skew per
+       clock, and the slew at every pin of each tree against the SDC's 1.0 ns, with the sign-off limit of
+       150 ps at register and macro clock pins at the typical corner.
+     - one leaf buffer resized to ``clkbuf_1`` in a copy of a database: ``FAIL clocks func ss_100C_1v60 ...
+       12 pins over limit``
+   * - ``check-no-512``
+     - no stage's platform, script, log, report, final view or sign-off file names the withdrawn 512x32
+       macro.
+     - a copy of the platform with a 512x32 LEF added: ``FAIL platform holds 512x32 views: .../sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef``
+   * - ``latency``, ``reset-x``
+     - a missing input, a time-out of 5 s and a report with an unparsed line each fail as well.
+     -
+
+In shift the scan simulation holds ``rst_n`` and ``fb_rst_n`` low together for eight 40 ns cycles with the
+clocks running and releases them 12 ns after a rising edge, in the cycle of the first ``scan_in`` bit, so the
+first strobes show each flop's reset value. It runs at zero delay and with one waveform on all three clocks,
+so shift timing is left to the shift mode of the timing sign-off. Chains swapped within themselves are found only
+by the comparison with the stitching report of the same placement.
+
 
 Mutants that survive
 --------------------

@@ -21,8 +21,7 @@ clock_tree_synthesis \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 60 \
-    -repair_clock_nets
+    -sink_clustering_max_diameter 60
 report_cts -out_file $reports/cts_tree.rpt
 
 # CLOCK PORT BUFFERS
@@ -37,6 +36,13 @@ foreach clock {core_clk fb_clk} {
     insert_buffer -net [get_nets $clock] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
         -buffer_name ${clock}_port_buffer -net_name ${clock}_port
 }
+
+# LONG CLOCK WIRES
+# The builder leaves some leaf buffers of the gated trees up to 520 um from
+# their sinks and joins the macros' clk0 pins over up to 900 um of wire, which
+# broke the 150 ps clock slew at the typical corner in route-01 (386 ps at a
+# macro). Clock wires are buffered every 200 um.
+repair_clock_nets -max_wire_length 200
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -52,9 +58,19 @@ source /opt/signoff/sdc.tcl
 set core_arrival [mean_clock_arrival core_clk $slow_corner]
 set ctrl_arrival [mean_clock_arrival ctrl_clk $slow_corner]
 set ctrl_tree_arrival $ctrl_arrival
+# The AXI gap holds no cells, so the chain stands in the channel below the
+# gap's mouth, under the ctrl_clk pin.
 set port_box [[$block findBTerm ctrl_clk] getBBox]
 set chain_x [ord::dbu_to_microns [$port_box xMin]]
-set chain_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 20.0}]
+set chain_y [ord::dbu_to_microns [$port_box yMin]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+        if {$macro_bottom > [ord::dbu_to_microns [[$block getDieArea] yMax]] / 2.0} {
+            set chain_y [expr {min($chain_y, $macro_bottom - 15.0)}]
+        }
+    }
+}
 set delay_cells 0
 set step 0.0
 while {$delay_cells < 40 && $core_arrival - $ctrl_arrival > max(0.05, $step / 2)} {
@@ -72,13 +88,6 @@ puts $balance [format "core_clk mean arrival %.3f ns at %s" [mean_clock_arrival 
 puts $balance [format "ctrl_clk mean arrival %.3f ns at %s, %.3f ns before %d delay cells" \
     [mean_clock_arrival ctrl_clk $slow_corner] $slow_corner $ctrl_tree_arrival $delay_cells]
 close $balance
-
-# TEST NETS
-# The functional SDC holds the test inputs by case analysis, which keeps
-# electrical repair off their nets, and scan_en reaches every flop. They are
-# released here for one repair, and the SDC read below holds them again.
-unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-repair_design -slew_margin 20 -cap_margin 20
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean arrival, which the SDC

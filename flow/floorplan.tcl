@@ -95,14 +95,16 @@ set core_height [expr {$core_top - $core_bottom}]
 # ARRANGEMENT
 # Two rows of TAPS + 1 macros with one channel between them. The snapshots
 # stand at the west end and the tap columns follow in tap order. One gap of
-# the north row is widened for the AXI bus, and a band above that row lets its
-# pins converge on the gap. Arrangements are tried in order, and the first
-# that fits the outline is taken.
+# the north row is widened for the AXI bus, and the AXI pins stand over that
+# gap, so the north row stands one halo from the core edge like the south row.
+# A north band with cells drew the register file above the row in route-01,
+# and its fields then jammed the gap. Arrangements are tried in order, and the
+# first that fits the outline is taken.
 set edge_clearance $halo
 set gap [expr {2 * $halo}]
 set axi_gap 50.0
 set turned_gap 75.0
-set north_band 30.0
+set north_band $edge_clearance
 set min_channel [expr {$cell_area / (0.7 * $core_width)}]
 set columns [expr {$taps + 1}]
 
@@ -212,28 +214,43 @@ foreach {inst x y orient} $placements {
 # Halos remove the rows around each macro. Gaps are either fully covered by
 # halos or at least 14 um wide, so no short row is left without a tap.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+# AXI GAP
+# The AXI gap carries the bus and ctrl_clk only, so it has no rows and the
+# register file sits in the channel below its mouth (design review row 9).
+# The global placer ignores a hard blockage there: in the first try it put
+# the AXI port registers at the top of the gap, out of the legalizer's reach.
+set axi_gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [um $gap_left($axi_index)] && [$box xMax] <= [um $gap_right($axi_index)]
+        && [$box yMin] >= [um [expr {$core_top - $north_band - [tcl::mathfunc::max {*}$heights] - $halo}]]} {
+        odb::dbRow_destroy $row
+        incr axi_gap_rows
+    }
+}
+if {!$axi_gap_rows} {
+    error "floorplan: no rows found in the AXI gap"
+}
+
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $halo -halo_width_y $halo
 
 # GAP MOUTHS
 # The placer would fill the mouths of the wider gaps between macros, where
-# the gap's wires meet the channel and the bands, and global routing then
-# overflows there. Soft blockages keep cells out of the mouths and leave room
-# for repair buffers.
+# the gap's wires meet the channel, and global routing then overflows there.
+# Soft blockages keep cells out of the mouths and leave room for repair
+# buffers.
 set mouth_depth 30.0
 set channel_bottom [expr {$south_y + [tcl::mathfunc::max {*}$heights] + $halo}]
 set channel_top [expr {$core_top - $north_band - [tcl::mathfunc::max {*}$heights] - $halo}]
-set band_edge [expr {$core_top - $north_band + $halo}]
 for {set column 0} {$column < $columns - 1} {incr column} {
     set left [expr {$gap_left($column) + $halo}]
     set right [expr {$gap_right($column) - $halo}]
     if {$right - $left < 1.0} {
         continue
     }
-    set mouths [list \
-        $channel_bottom [expr {$channel_bottom - $mouth_depth}] \
-        $channel_top [expr {$channel_top + $mouth_depth}] \
-        $band_edge [expr {$band_edge - $mouth_depth}]]
+    set mouths [list $channel_bottom [expr {$channel_bottom - $mouth_depth}] \
+        $channel_top [expr {$channel_top + $mouth_depth}]]
     foreach {edge inner} $mouths {
         set bottom [tcl::mathfunc::min $edge $inner]
         set top [tcl::mathfunc::max $edge $inner]
@@ -312,11 +329,15 @@ set pin_margin 10.0
 place_edge $west_pins west met3 [expr {$channel_bottom + $pin_margin}] [expr {$channel_top - $pin_margin}] 0.68
 place_edge $east_pins east met3 [expr {$channel_bottom + $pin_margin}] [expr {$channel_top - $pin_margin}] 0.68
 
-# The bus needs about 54 um at one met2 track a pin, so its span may reach a
-# little past the gap over the halos.
-set axi_middle [expr {($gap_left($axi_index) + $gap_right($axi_index)) / 2.0}]
-set axi_span [tcl::mathfunc::max [expr {$gap_right($axi_index) - $gap_left($axi_index)}] [expr {[llength $north_pins] * 0.46 * 1.25}]]
-place_edge $north_pins north met2 [expr {$axi_middle - $axi_span / 2.0}] [expr {$axi_middle + $axi_span / 2.0}] 0.46
+# The bus stands over the AXI gap between the halos. With no north band its
+# wires run straight down the gap, so the pins must fit within it at 1.25
+# met2 tracks a pin or more.
+set axi_left [expr {$gap_left($axi_index) + $halo}]
+set axi_right [expr {$gap_right($axi_index) - $halo}]
+if {$axi_right - $axi_left < [llength $north_pins] * 0.46 * 1.25} {
+    error "floorplan: [llength $north_pins] north pins do not fit over the [expr {$axi_right - $axi_left}] um AXI gap"
+}
+place_edge $north_pins north met2 $axi_left $axi_right 0.46
 
 # SUPPLY CONNECTIONS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power

@@ -38,13 +38,24 @@ global_placement -timing_driven -density 0.62
 source flow/scan_stitch.tcl
 
 # TIES AND ELECTRICAL REPAIR
+# The functional SDC holds the test inputs by case analysis, which would keep
+# electrical repair off their nets, and scan_en reaches every flop (route-01
+# found 188 ns of slew on it). They are released for the repair, and the SDC
+# read again afterwards holds them once more.
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design -slew_margin 20 -cap_margin 20
+read_sdc $sdc
 
 # DETAILED PLACEMENT
-detailed_placement
+# The tie cells of the port-1 pins beside the AXI gap, which has no rows,
+# travel up to about 420 um to the nearest row, beyond the legalizer's
+# default reach.
+if {[catch {detailed_placement -max_displacement {500 500}} message]} {
+    stop $message
+}
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $reports/place_check.rpt} message]} {
     stop $message

@@ -3,54 +3,17 @@ set out $::env(DESIGN_DIR)
 set reports $out/reports
 set sdc constraints/maroon_dpd_func.sdc
 
-read_db $out/6_cts.odb
+read_db $out/7_global_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# ROUTING LAYERS
-# met5 carries only the grid. The lower layers are derated most, since the
-# rails, the cell pins and the SRAM pins crowd met1 and met2 and a tighter
-# estimate there shortens detailed routing.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+read_guides $out/7_route.guide
 
-# GLOBAL ROUTING
-pin_access
-if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt -verbose} message]} {
-    write_db $out/7_route_failed.odb
-    error "route: $message"
-}
-estimate_parasitics -global_routing
-
-# REPAIR AT GLOBAL ROUTE
-# Cells that the repair adds or moves are legalized and their nets routed
-# again incrementally.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-
-# ANTENNAS AT GLOBAL ROUTE
-# The margin leaves room for the detour that detailed routing adds to a long
-# net.
-repair_antennas sky130_fd_sc_hd__diode_2/DIODE -iterations 5 -ratio_margin 30
-check_placement -verbose -report_file_name $reports/route_check_global.rpt
-check_antennas -report_file $reports/route_antennas_global.rpt
-write_guides $out/7_route.guide
-write_db $out/7_global_route.odb
-
-# GLOBAL ROUTE REPORTS
+# REPORTS
 proc report_clock {channel clock corner path_delay} {
     tee -quiet -variable worst [list report_checks -path_delay $path_delay -scenes $corner -path_group $clock \
         -group_path_count 1 -format end -digits 3]
@@ -85,10 +48,6 @@ proc report_slack {file} {
     }
     close $channel
 }
-
-report_slack $reports/route_global_summary.txt
-report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $reports/route_global_timing_ss.rpt
 
 # DETAILED ROUTING
 set route_arguments [list -output_drc $reports/route_drc.rpt -output_maze $out/7_route_maze.log \

@@ -1,0 +1,129 @@
+# HAND-OFF VIEWS
+# The views are written from the outputs of the routing and finishing stages
+# in VIEWS_FROM. They never start the flow, so those outputs must exist. To
+# work on an earlier database, set VIEWS_DB, and set VIEWS_PARASITICS to
+# placement to estimate the wires where no SPEF exists.
+.PHONY: views views-files views-lef views-liberty views-sdc
+
+VIEWS_FROM ?= $(DESIGN_DIR)
+VIEWS_DB ?= $(VIEWS_FROM)/8_final.odb
+VIEWS_PARASITICS ?= spef
+VIEWS_DIR ?= $(DESIGN_DIR)/views
+VIEWS_WORK ?= $(DESIGN_DIR)/views_work
+VIEWS_RUN ?=
+VIEWS_TIMEOUT ?= 3600
+VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES := func shift
+VIEWS_NETLIST := $(VIEWS_FROM)/8_final_power.v
+VIEWS_STAMPS := $(VIEWS_WORK)/stamps
+VIEWS_SPEF = $(if $(filter spef,$(VIEWS_PARASITICS)),$(foreach corner,$(1),$(VIEWS_FROM)/7_route_$(corner).spef))
+
+export VIEWS_FROM VIEWS_DB VIEWS_PARASITICS VIEWS_DIR VIEWS_WORK VIEWS_RUN VIEWS_NETLIST
+
+VIEWS_COPIES := \
+	8_final.gds:maroon_dpd.gds \
+	8_final.v:maroon_dpd.v \
+	8_final_power.v:maroon_dpd_power.v \
+	$(foreach corner,$(VIEWS_CORNERS),7_route_$(corner).spef:maroon_dpd_$(corner).spef)
+
+# SESSIONS
+# Each session runs under a time limit with its log in VIEWS_WORK. A check
+# prints its own PASS or FAIL line, and a session that stops without one gets
+# a FAIL line here.
+define views_session
+@mkdir -p $(VIEWS_WORK)/logs
+@start=$$(date +%s); status=0; \
+	timeout $(VIEWS_TIMEOUT) $(2) > $(VIEWS_WORK)/logs/$(1).log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds s status $$status" >> $(VIEWS_WORK)/times.txt; \
+	if [ $$status -ne 0 ]; then \
+		if ! grep '^FAIL ' $(VIEWS_WORK)/logs/$(1).log; then \
+			grep '^Error' $(VIEWS_WORK)/logs/$(1).log || tail -15 $(VIEWS_WORK)/logs/$(1).log; \
+			if [ $$status -eq 124 ]; then reason="timed out after $(VIEWS_TIMEOUT) s"; else reason="ended with status $$status"; fi; \
+			echo "FAIL $(1): $$reason (log $(VIEWS_WORK)/logs/$(1).log)"; \
+		fi; \
+		exit 1; \
+	fi; \
+	grep '^PASS ' $(VIEWS_WORK)/logs/$(1).log || echo "$(1) done in $$seconds s"
+endef
+
+# A stamp holds the digest of a session's inputs and the parasitics switch,
+# and is rewritten only when they change.
+define views_stamp
+@mkdir -p $(@D)
+@missing=""; for file in $(1); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL $(2): missing$$missing"; exit 1; fi
+@{ md5sum $(1); echo "parasitics $(VIEWS_PARASITICS)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.SECONDARY: $(foreach name,lef $(VIEWS_CORNERS:%=liberty_%) $(VIEWS_MODES:%=sdc_%),$(VIEWS_STAMPS)/$(name).md5)
+
+VIEWS_SCRIPTS := flow/views.tcl $(KIT_DIR)/views.md5 /opt/signoff/sdc.tcl
+VIEWS_OPENROAD := openroad -exit -no_init -threads 2
+
+# COPIED VIEWS
+views-files:
+	@missing=""; \
+	for pair in $(VIEWS_COPIES); do \
+		[ -f $(VIEWS_FROM)/$${pair%%:*} ] || missing="$$missing $(VIEWS_FROM)/$${pair%%:*}"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "FAIL views-files: missing$$missing"; exit 1; fi
+	@mkdir -p $(VIEWS_DIR)
+	@for pair in $(VIEWS_COPIES); do \
+		cp $(VIEWS_FROM)/$${pair%%:*} $(VIEWS_DIR)/$${pair##*:}; \
+	done
+	@echo "views-files: $(words $(VIEWS_COPIES)) files copied from $(VIEWS_FROM)"
+
+# ABSTRACT LEF
+views-lef: $(VIEWS_DIR)/maroon_dpd.lef
+
+$(VIEWS_STAMPS)/lef.md5: FORCE
+	$(call views_stamp,$(VIEWS_DB) $(VIEWS_NETLIST) $(VIEWS_SCRIPTS) flow/views_lef.tcl flow/views_check_lef.tcl,views-lef)
+
+$(VIEWS_DIR)/maroon_dpd.lef: $(VIEWS_STAMPS)/lef.md5
+	$(call views_session,views-lef,$(OPENROAD) flow/views_lef.tcl)
+	$(call views_session,views-check-lef,env VIEWS_CHECKED=$(VIEWS_WORK)/maroon_dpd.lef $(OPENROAD) flow/views_check_lef.tcl)
+	@mkdir -p $(@D)
+	cp $(VIEWS_WORK)/maroon_dpd.lef $@
+
+# TIMING MODELS
+# One target and one session for each corner, so that make -j runs them side
+# by side at two threads each.
+views-liberty: $(VIEWS_WORK)/check_liberty.txt
+
+VIEWS_LIBERTY_INPUTS = $(VIEWS_DB) $(VIEWS_NETLIST) $(call VIEWS_SPEF,$(1)) $(FUNC_SDC) $(VIEWS_SCRIPTS) \
+	flow/views_liberty.tcl flow/views_check_liberty.tcl
+VIEWS_LIBERTY_SET := $(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_DIR)/maroon_dpd_$(corner).lib)
+
+$(VIEWS_STAMPS)/liberty_%.md5: FORCE
+	$(call views_stamp,$(call VIEWS_LIBERTY_INPUTS,$*),views-liberty-$*)
+
+$(VIEWS_DIR)/maroon_dpd_%.lib: $(VIEWS_STAMPS)/liberty_%.md5
+	$(call views_session,views-liberty-$*,env VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views_liberty.tcl)
+	$(call views_session,views-check-liberty-$*,env VIEWS_CHECKED="$* $(VIEWS_WORK)/maroon_dpd_$*.lib" VIEWS_REPORT=$(VIEWS_WORK)/check_liberty_$*.txt $(VIEWS_OPENROAD) flow/views_check_liberty.tcl)
+	@mkdir -p $(@D)
+	cp $(VIEWS_WORK)/maroon_dpd_$*.lib $@
+
+$(VIEWS_WORK)/check_liberty.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/maroon_dpd_$(corner).lib)
+	$(call views_session,views-check-liberty,env VIEWS_CHECKED="$(VIEWS_LIBERTY_SET)" VIEWS_REPORT=$(VIEWS_WORK)/check_liberty.txt $(VIEWS_OPENROAD) flow/views_check_liberty.tcl)
+
+# MODE CONSTRAINTS
+views-sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/maroon_dpd_$(mode).sdc)
+
+VIEWS_SDC_INPUTS = $(VIEWS_DB) $(call VIEWS_SPEF,$(VIEWS_CORNERS)) constraints/$(DESIGN)_$(1).sdc $(VIEWS_SCRIPTS) \
+	flow/platform.tcl flow/views_sdc.tcl flow/views_check_sdc.tcl
+
+$(VIEWS_STAMPS)/sdc_%.md5: FORCE
+	$(call views_stamp,$(call VIEWS_SDC_INPUTS,$*),views-sdc-$*)
+
+$(VIEWS_DIR)/maroon_dpd_%.sdc: $(VIEWS_STAMPS)/sdc_%.md5
+	$(call views_session,views-sdc-$*,env VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
+	$(call views_session,views-check-sdc-$*,env VIEWS_MODE=$* VIEWS_CHECKED=$(VIEWS_WORK)/maroon_dpd_$*.sdc $(OPENROAD) flow/views_check_sdc.tcl)
+	@mkdir -p $(@D)
+	cp $(VIEWS_WORK)/maroon_dpd_$*.sdc $@
+
+# MANIFEST
+views: views-files views-lef views-liberty views-sdc
+	@tclsh flow/views_manifest.tcl
+	@echo "views: hand-off set in $(VIEWS_DIR)"
