@@ -3,13 +3,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := maroon_dpd
+# Results of the placer and router depend on the thread count, so both
+# counts are fixed. The stages after placement run beside no other job.
 THREADS ?= 8
+BACKEND_THREADS ?= 14
 KIT_DIR := build/kit
 DESIGN_DIR := build/$(DESIGN)
 STAMPS := $(DESIGN_DIR)/stamps
 LOGS := $(DESIGN_DIR)/logs
 REPORTS := $(DESIGN_DIR)/reports
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_BACKEND := openroad -exit -no_init -threads $(BACKEND_THREADS)
 
 export KIT_DIR DESIGN_DIR
 export TMPDIR := /tmp
@@ -107,7 +111,7 @@ $(STAMPS)/cts.md5: FORCE
 	$(call update_stamp,flow/cts.tcl flow/platform.tcl $(FUNC_SDC))
 
 $(DESIGN_DIR)/6_cts.odb: $(STAMPS)/cts.md5 $(DESIGN_DIR)/5_place.odb
-	$(call run_stage,$(OPENROAD) flow/cts.tcl,6_cts)
+	$(call run_stage,$(OPENROAD_BACKEND) flow/cts.tcl,6_cts)
 
 # GLOBAL ROUTING, REPAIR AND ANTENNAS
 # Detailed routing starts only from a global route without overflow.
@@ -117,7 +121,7 @@ $(STAMPS)/global_route.md5: FORCE
 	$(call update_stamp,flow/global_route.tcl flow/congestion_image.py flow/platform.tcl $(FUNC_SDC))
 
 $(DESIGN_DIR)/7_global_route.odb: $(STAMPS)/global_route.md5 $(DESIGN_DIR)/6_cts.odb
-	$(call run_stage,$(OPENROAD) flow/global_route.tcl,7_global_route)
+	$(call run_stage,$(OPENROAD_BACKEND) flow/global_route.tcl,7_global_route)
 
 # DETAILED ROUTING, ANTENNAS, FILL AND EXTRACTION
 route: $(DESIGN_DIR)/7_route.odb
@@ -126,7 +130,7 @@ $(STAMPS)/route.md5: FORCE
 	$(call update_stamp,flow/route.tcl flow/platform.tcl $(FUNC_SDC))
 
 $(DESIGN_DIR)/7_route.odb: $(STAMPS)/route.md5 $(DESIGN_DIR)/7_global_route.odb
-	$(call run_stage,$(OPENROAD) flow/route.tcl,7_route)
+	$(call run_stage,$(OPENROAD_BACKEND) flow/route.tcl,7_route)
 
 # FINAL DATABASE, NETLIST AND GDS
 finish: $(DESIGN_DIR)/8_final.gds
@@ -135,7 +139,7 @@ $(STAMPS)/finish.md5: FORCE
 	$(call update_stamp,flow/finish.tcl flow/platform.tcl flow/layout_image.py)
 
 $(DESIGN_DIR)/8_final.gds: $(STAMPS)/finish.md5 $(DESIGN_DIR)/7_route.odb
-	$(call run_stage,$(OPENROAD) flow/finish.tcl,8_finish)
+	$(call run_stage,$(OPENROAD_BACKEND) flow/finish.tcl,8_finish)
 
 # FLOW CHECKS
 check-floorplan: $(DESIGN_DIR)/5_place.odb

@@ -62,8 +62,10 @@ First review
    * - 9
      - About 235 register signals cannot cross the north row through a 20 um gap.
      - serious
-     - The register file sits in the channel; only the AXI bus crosses, over one widened gap.
-     - global route ``route-01``: fails, 3,920 overflowing edges beside the AXI gap; open
+     - The register file sits in the channel; only the AXI bus crosses, over one widened gap. The north band
+       is dropped and the AXI gap has no rows, since the placer filled both with the register file.
+     - global route ``route-01``: failed, 3,920 overflowing edges beside the AXI gap. Global route on
+       ``place-04`` (``groute-04``): no overflow on any layer
    * - 10
      - Port-1 tie-off pins lie on three sides of each macro.
      - minor

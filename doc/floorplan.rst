@@ -32,8 +32,7 @@ arrangement                      unturned rows
 ===============================  ==========================
 
 The netlist of ``place-03`` has 105,332 cells (7,510 flops), well above the planned 36,000, and its area sets this
-outline. The
-outline is fixed at RTL freeze, so these figures are the current estimate and not the frozen one.
+outline. It is the frozen netlist, so this is the frozen outline (RTL freeze in the specification).
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~

@@ -199,6 +199,27 @@ ninth of the cells and two macros but give up a tap of amplifier memory, and fou
 the planned 72,000 cells of the sign-off limits. The placed count and the scan-inserted area of the chosen
 netlist are in ``runs/``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b4758e``. The files under ``rtl/`` have not changed since, and the runs of the
+clock tree (``cts-04``), the netlist simulation, the equivalence checks and the crossing search gave no reason
+for a change. From now on an RTL change needs a reason from a report, a review or a failing test.
+
+The frozen netlist has 105,332 synthesized cells and a scan-inserted cell area of 699,104 um\ :sup:`2`. At
+48% utilization and 1.5 : 1 this gives the outline below, derived in the Outline part of the floorplan
+section. The outline is fixed with the RTL.
+
+=====================  ==================================
+item                   value
+=====================  ==================================
+die width              2,178.0 um
+die height             1,452.0 um
+die area               3,162,456 um\ :sup:`2`
+core                   5.06, 5.44 to 2,172.58, 1,444.32 um
+utilization            48.23%
+=====================  ==================================
+
 Floorplan and clocking
 ----------------------
 

@@ -44,3 +44,24 @@ macros beside the AXI gap (x 700 to 1,300 um, y 1,000 to 1,400 um). The north ro
 everything between the AXI pins and the channel squeezes through the one 90 um gap. This is review row 9 failing:
 the floorplan needs a wider AXI gap or a second one before detailed routing can start. Detailed routing,
 antenna repair, fill, extraction and the GDS of the design have not run.
+
+Checks of the netlist on this database
+--------------------------------------
+
+The clock-tree database of this trial carries the same synthesized netlist as every later run, so the
+sign-off groups that judge the netlist ran on it with a copy of the sign-off configuration naming it as
+``files.odb``, and the own scan simulation ran on its netlist.
+
+============================================  =====================================================
+check                                         result
+============================================  =====================================================
+``signoff --only structure``                  pass, with the two constant outputs and four unread
+                                              inputs listed under ``[[allow]]``
+``signoff --only crossings``                  pass, 7 of 7, with the five ``[[crossing]]`` entries
+``signoff --only macros``                     pass, 7 of 7
+``signoff --only equiv``                      pass, 6 of 6, 44 s
+``signoff --only gatesim``                    pass, 22 of 22, 351 s
+``signoff --only rtl``                        pass, 7 of 7; 1,243 of 23,711 points rest on random
+                                              runs
+``make scan-sim``                             pass, 8 chains, 7,510 flops, 138 s
+============================================  =====================================================

@@ -69,3 +69,23 @@ area without macros.
      - not run
      - not measured
      - the AXI gap in the north row is too narrow; widen it before detailed routing
+   * - ``place-04``
+     - ``c77cca7``
+     - detailed placement
+     - +0.426
+     - 0
+     - +0.237
+     - not run
+     - not run
+     - 767,883 (128,359 cells)
+     - no north band and no rows in the AXI gap; the register file sits in the channel
+   * - ``cts-04``
+     - ``c77cca7``
+     - clock trees and timing repair
+     - +0.044 after the tree
+     - 0
+     - +0.036
+     - not run
+     - not run
+     - not measured
+     - clock wires buffered every 200 um; one register clock pin over 150 ps at tt, from 106

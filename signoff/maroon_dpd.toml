@@ -2,6 +2,9 @@ include = "signoff/maroon_dpd.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "ctrl_clk"]]
 
+# About 140,000 cells on 3.2 mm2: every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/maroon_dpd/1_synth.v"
 odb = "build/maroon_dpd/8_final.odb"

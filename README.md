@@ -13,40 +13,46 @@ built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macro
 
 ## Status
 
-Flow figures come from run `place-03` on commit `9b4758e`; bench, coverage and mutant figures from commit
-`020ac76`. Each run is recorded in `runs/`. The design is **not signed off**: it is placed, with ideal clocks,
-and has no clock tree, routing or GDS yet.
+Flow figures come from runs `place-04` and `cts-04` on commit `c77cca7` (RTL and netlist of `9b4758e`); bench,
+coverage and mutant figures from commit `020ac76`; the netlist checks from sign-off runs of single groups on the
+`route-01` clock-tree database of the same netlist. Each run is recorded in `runs/`. The design is **not signed off**: it
+is placed with clock trees, and has no detailed routing or GDS yet. The RTL is frozen at `9b4758e`, with the
+outline below (`doc/specification.rst`, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | placed WNS +0.283 ns, TNS 0 (ideal clocks, 5% OCV, 0.37 ns uncertainty) | `place-03` |
-| control clock | 40.96 MHz | placed WNS +4.877 ns | `place-03` |
-| feedback clock | 40.96 MHz, asynchronous | placed WNS +13.131 ns | `place-03` |
-| hold at ff_n40C_1v95 | no violation | +0.275 ns (placed, ideal clocks) | `place-03` |
+| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | WNS +0.044 ns, TNS 0 after the tree (placement parasitics, 5% OCV, 0.37 ns uncertainty) | `cts-04` |
+| control clock | 40.96 MHz | WNS +3.548 ns after the tree | `cts-04` |
+| feedback clock | 40.96 MHz, asynchronous | WNS +11.569 ns after the tree | `cts-04` |
+| hold at ff_n40C_1v95 | no violation | +0.036 ns after the tree | `cts-04` |
+| clock slew at tt | at most 150 ps at register clock pins | one pin at 161 ps (placement estimate) | `cts-04`, `check-clocks` |
 | DAC throughput | 2 cycles a sample | 2.000 | bench `test=workload` |
 | ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | bench `test=workload` |
-| predistorter latency | at most 14 core cycles | 12 (pipeline of the specification, compared cycle by cycle with the model) | bench, all runs |
+| predistorter latency | at most 14 core cycles | 12 | `make latency` |
 | DAC output during table updates | equals the reference model cycle for cycle | equal in all 11 runs | bench |
-| starting utilization | 48% | 48.23% | `place-03` |
-| outline | 1.5 : 1 | 2,178.0 x 1,452.0 um, unturned rows | `place-03` |
-| cells | about 36,000 placed (estimate); 72,000 planned in the limits file | 105,332 synthesized, 128,414 placed | `place-03` |
+| starting utilization | 48% | 48.23% | `place-04`, `check-utilization` |
+| outline | 1.5 : 1, fixed at RTL freeze | 2,178.0 x 1,452.0 um (3.162 mm2), unturned rows | `place-04` |
+| cells | about 36,000 (estimate); 72,000 planned in the limits file | 105,332 synthesized, 128,359 placed | `place-04` |
+| no unknown control output after reset | four-state simulation | none in 700 cycles, two input sets | `make reset-x` |
+| scan | eight chains, full scan | 7,510 flops in chains of 1,176/1,177 (core), 227 (ctrl), 224 (fb); flush passes on the `route-01` netlist | `make scan-sim` |
+| gate-level runs, equivalence | sign-off | gatesim 22 of 22, equiv and rtl pass, crossings and structure pass | sign-off groups on `route-01` |
 | static IR drop | within 3% per rail | not run (an estimate is in `doc/floorplan.rst`) | |
-| 512x32 views | none read by any stage | none found (own check) | `check-no-512` |
+| 512x32 views | none read by any stage | none found | `check-no-512` |
 | coverage | 90% lines and branches | 99.9% lines, 98.4% branches | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | caught at the bars; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff --only mutants` |
 
 Open:
-- Global routing does not converge (`route-01`): the north row of macros leaves only the 90 um AXI gap for
-  everything between the AXI pins and the channel, so the floorplan needs a wider gap or a second one (review
-  row 9). The clock-tree stage runs and closes setup and hold at both corners, but 106 register clock pins are
-  over the 150 ps clock slew limit at the typical corner.
-- Routing, antenna repair, GDS, the hand-off views (LEF, Liberty, netlist, SPEF, SDC), the full
-  `signoff run` and every check that needs a routed database (gatesim, equivalence, crossings, power, IR, DRC, LVS).
-- The scan shift simulation and the four-state reset simulation. Icarus cannot elaborate the kit's 256x32
-  macro model, so the four-state run needs a way round that.
+- Global routing of `place-04` is the next run. The plan's north band is gone and the AXI gap has no rows, so
+  only the bus and `ctrl_clk` cross the north row (review row 9); whether that routes without overflow is not
+  yet known.
+- Detailed routing, antenna repair, fill, GDS, the hand-off views, and the full `make signoff` with its
+  pending list. The scripts for all of them are in place (`make signoff`), and the views and own checks ran on
+  the clock-tree trial only.
+- Clock skew after the long clock wires were buffered: 1.42 ns of `core_clk` register skew at tt before
+  routing; sign-off's port-register arrival check is still to be run.
 - The cell count is about three times the plan's 36,000 estimate at every tap count (`doc/specification.rst`,
   Size and tap count); three taps are kept.
-- CI takes about 32 minutes against an aim of 20, most of it in timing-driven placement.
+- CI takes about 36 minutes against an aim of 20, most of it in timing-driven placement.
 
 ## Use
 
@@ -57,7 +63,9 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | command | what it does |
 |---|---|
 | `make place` | kit set-up, synthesis, scan replacement, floorplan, power grid, placement and scan stitching |
-| `make cts`, `make route`, `make finish` | clock trees and timing repair, routing, the final database and GDS (routing does not converge yet) |
+| `make cts`, `make global-route`, `make route`, `make finish` | clock trees and timing repair, global routing with repair and antennas, detailed routing with fill and extraction, the final database and GDS |
+| `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode |
+| `make signoff` | every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml`, and the own checks: `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all` |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -75,8 +83,10 @@ OpenROAD, KLayout, Verilator, Icarus, Python 3 with numpy and pytest, and the sk
 | `tb/` | the self-checking top-level testbench |
 | `model/` | bit-exact reference model, filter design, case generator |
 | `tests/cases/` | generated bench cases (`model/gen_cases.py`) |
+| `tests/scan/`, `tests/reset/`, `tests/latency/` | scan shift simulation, four-state reset simulation, predistorter latency |
+| `mk/` | make targets of the own checks and the hand-off views |
 | `constraints/` | one SDC per mode |
-| `flow/` | kit set-up, synthesis, scan, floorplan, power grid, placement and checks |
+| `flow/` | kit set-up, synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing, views and checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review, verification plan |
 | `runs/` | run table and run records |
