@@ -118,7 +118,7 @@ $(DESIGN_DIR)/6_cts.odb: $(STAMPS)/cts.md5 $(DESIGN_DIR)/5_place.odb
 global-route: $(DESIGN_DIR)/7_global_route.odb
 
 $(STAMPS)/global_route.md5: FORCE
-	$(call update_stamp,flow/global_route.tcl flow/congestion_image.py flow/platform.tcl $(FUNC_SDC))
+	$(call update_stamp,flow/global_route.tcl flow/platform.tcl $(FUNC_SDC))
 
 $(DESIGN_DIR)/7_global_route.odb: $(STAMPS)/global_route.md5 $(DESIGN_DIR)/6_cts.odb
 	$(call run_stage,$(OPENROAD_BACKEND) flow/global_route.tcl,7_global_route)
@@ -208,7 +208,7 @@ signoff:
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts
 # the steps that passed and failed.
-CI_STEPS := model-test bench mutants place early check-floorplan check-no-512
+CI_STEPS := model-test bench mutants reset-x latency place early check-floorplan check-no-512
 
 ci:
 	@passed=0; failed=0; \

@@ -22,20 +22,10 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# CONGESTION PICTURE
-proc congestion_picture {name} {
-    global block reports
-    set die [$block getDieArea]
-    gui::dump_heatmap Routing $reports/$name.csv
-    exec python3 flow/congestion_image.py $reports/$name.csv $reports/$name.png \
-        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]
-}
-
 # GLOBAL ROUTING
-# A route that keeps overflow stops the flow with its congestion picture.
+# A route that keeps overflow stops the flow.
 pin_access
 if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt -verbose} message]} {
-    congestion_picture route_congestion_failed
     write_db $out/7_global_route_failed.odb
     error "global route: $message"
 }
@@ -52,12 +42,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-congestion_picture route_congestion
 
 # ANTENNAS AT GLOBAL ROUTE
 # The margin leaves room for the detour that detailed routing adds to a long
 # net.
-repair_antennas sky130_fd_sc_hd__diode_2/DIODE -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose -report_file_name $reports/route_check_global.rpt
 check_antennas -report_file $reports/route_antennas_global.rpt
 write_guides $out/7_route.guide

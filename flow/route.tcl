@@ -58,7 +58,7 @@ detailed_route {*}$route_arguments
 # Each repair reroutes the nets that got a diode, which can break another
 # net's ratio, so the check and repair run up to three times.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2/DIODE -iterations 5 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/route_antennas.rpt

@@ -89,3 +89,13 @@ area without macros.
      - not run
      - not measured
      - clock wires buffered every 200 um; one register clock pin over 150 ps at tt, from 106
+   * - ``groute-04``
+     - ``c77cca7`` with the stage fixes
+     - global route and repair
+     - +0.001 after repair (-1.204 before)
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - not measured
+     - review row 9 closed; detailed routing can start

@@ -13,18 +13,19 @@ built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macro
 
 ## Status
 
-Flow figures come from runs `place-04` and `cts-04` on commit `c77cca7` (RTL and netlist of `9b4758e`); bench,
+Flow figures come from runs `place-04`, `cts-04` and `groute-04` on commit `c77cca7` (RTL and netlist of `9b4758e`); bench,
 coverage and mutant figures from commit `020ac76`; the netlist checks from sign-off runs of single groups on the
 `route-01` clock-tree database of the same netlist. Each run is recorded in `runs/`. The design is **not signed off**: it
-is placed with clock trees, and has no detailed routing or GDS yet. The RTL is frozen at `9b4758e`, with the
+is placed with clock trees and globally routed, and has no detailed routing or GDS yet. The RTL is frozen at `9b4758e`, with the
 outline below (`doc/specification.rst`, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | WNS +0.044 ns, TNS 0 after the tree (placement parasitics, 5% OCV, 0.37 ns uncertainty) | `cts-04` |
+| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | WNS +0.001 ns, TNS 0 at global route after repair (+0.044 ns after the tree with placement parasitics; 5% OCV, 0.37 ns uncertainty) | `groute-04` |
 | control clock | 40.96 MHz | WNS +3.548 ns after the tree | `cts-04` |
 | feedback clock | 40.96 MHz, asynchronous | WNS +11.569 ns after the tree | `cts-04` |
-| hold at ff_n40C_1v95 | no violation | +0.036 ns after the tree | `cts-04` |
+| hold at ff_n40C_1v95 | no violation | +0.036 ns after the tree, +0.031 ns at global route | `cts-04`, `groute-04` |
+| routing | met1 to met4, no overflow | global route: no overflow, 45.6% of the derated capacity | `groute-04` |
 | clock slew at tt | at most 150 ps at register clock pins | one pin at 161 ps (placement estimate) | `cts-04`, `check-clocks` |
 | DAC throughput | 2 cycles a sample | 2.000 | bench `test=workload` |
 | ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | bench `test=workload` |
@@ -42,9 +43,9 @@ outline below (`doc/specification.rst`, RTL freeze).
 | mutants | 26 of 30 and 14 of 20 caught | caught at the bars; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff --only mutants` |
 
 Open:
-- Global routing of `place-04` is the next run. The plan's north band is gone and the AXI gap has no rows, so
-  only the bus and `ctrl_clk` cross the north row (review row 9); whether that routes without overflow is not
-  yet known.
+- Global routing of `place-04` converges with no overflow (`groute-04`), which closes review row 9, and repair
+  there brings `core_clk` setup from -1.204 ns back to +0.001 ns. Detailed routing of that database is the
+  next run and has not finished.
 - Detailed routing, antenna repair, fill, GDS, the hand-off views, and the full `make signoff` with its
   pending list. The scripts for all of them are in place (`make signoff`), and the views and own checks ran on
   the clock-tree trial only.
@@ -57,7 +58,7 @@ Open:
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's own tests, the bench,
-coverage and mutants under the sign-off command, the flow through detailed placement, the early sign-off
+coverage and mutants under the sign-off command, the four-state reset simulation and the latency check, the flow through detailed placement, the early sign-off
 run on the placed database, and the floorplan and 512x32 checks, and ends with a line `N passed, N failed`.
 
 | command | what it does |
