@@ -29,3 +29,16 @@ Two faults of the stage script stopped the first two tries after the repair: a h
 congestion picture (``GUI-0072``, not populated outside the GUI) and the diode named with its pin
 (``GRT-0069``). Both are fixed; the stage has no congestion picture, and the congestion report is empty
 because nothing overflows.
+
+The third try stopped in the antenna repair. ``repair_antennas`` inserted 4,195 diodes, and the legalization
+inside it failed on eight of them::
+
+    [INFO GRT-0015] Inserted 4195 diodes.
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [INFO DPL-0034] Detailed placement failed on the following 8 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair legalizes with the default reach, which the placement stage had to widen to 500 um for the tie
+cells beside the AXI gap, and the failing diodes are most likely on those same long nets at the macro pins that
+face the gap. This is not yet confirmed, and the stage has not written its database. Detailed routing has not
+started.

@@ -91,11 +91,11 @@ area without macros.
      - clock wires buffered every 200 um; one register clock pin over 150 ps at tt, from 106
    * - ``groute-04``
      - ``c77cca7`` with the stage fixes
-     - global route and repair
+     - global route and repair; stopped in the antenna repair
      - +0.001 after repair (-1.204 before)
      - 0
      - +0.031
      - 0
      - not run
      - not measured
-     - review row 9 closed; detailed routing can start
+     - review row 9 closed; eight antenna diodes fail legalization (DPL-0036) before detailed routing

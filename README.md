@@ -44,8 +44,8 @@ outline below (`doc/specification.rst`, RTL freeze).
 
 Open:
 - Global routing of `place-04` converges with no overflow (`groute-04`), which closes review row 9, and repair
-  there brings `core_clk` setup from -1.204 ns back to +0.001 ns. Detailed routing of that database is the
-  next run and has not finished.
+  there brings `core_clk` setup from -1.204 ns back to +0.001 ns. The stage then stops in its antenna repair:
+  eight of 4,195 diodes fail legalization (DPL-0036), so detailed routing has not started.
 - Detailed routing, antenna repair, fill, GDS, the hand-off views, and the full `make signoff` with its
   pending list. The scripts for all of them are in place (`make signoff`), and the views and own checks ran on
   the clock-tree trial only.
