@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/antennas.tcl
 set out $::env(DESIGN_DIR)
 set reports $out/reports
 set sdc constraints/maroon_dpd_func.sdc
@@ -45,8 +46,13 @@ estimate_parasitics -global_routing
 
 # ANTENNAS AT GLOBAL ROUTE
 # The margin leaves room for the detour that detailed routing adds to a long
-# net.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# net. One round only: in groute-05 the first round put 4,195 diodes, and the
+# second, after 1,733 more, stayed in the incremental global route for 45
+# minutes on one thread. What is left goes to the repair after detailed
+# routing. The database before the repair lets antenna settings be judged
+# without the repair at global route.
+write_db $out/7_global_route_repaired.odb
+repair_antennas_legal $reports/route_antennas_moved_global.rpt 1 30 1 1
 check_placement -verbose -report_file_name $reports/route_check_global.rpt
 check_antennas -report_file $reports/route_antennas_global.rpt
 write_guides $out/7_route.guide

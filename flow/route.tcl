@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/antennas.tcl
 set out $::env(DESIGN_DIR)
 set reports $out/reports
 set sdc constraints/maroon_dpd_func.sdc
@@ -53,12 +54,13 @@ proc report_slack {file} {
 set route_arguments [list -output_drc $reports/route_drc.rpt -output_maze $out/7_route_maze.log \
     -bottom_routing_layer met1 -top_routing_layer met4 -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
+write_db $out/7_route_detailed.odb
 
 # ANTENNAS AFTER DETAILED ROUTING
 # Each repair reroutes the nets that got a diode, which can break another
-# net's ratio, so the check and repair run up to three times.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+# net's ratio, so the check and repair run up to twice.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas_legal $reports/route_antennas_moved_$round.rpt 0 10 1 2
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/route_antennas.rpt

@@ -99,3 +99,13 @@ area without macros.
      - not run
      - not measured
      - review row 9 closed; eight antenna diodes fail legalization (DPL-0036) before detailed routing
+   * - ``groute-05``
+     - ``73bd679`` with ``flow/antennas.tcl``
+     - global route, repair and one antenna round
+     - -0.183 after the diodes (+0.001 before)
+     - -2.001
+     - +0.037
+     - 0
+     - not run
+     - not measured
+     - diodes stranded outside the rows are moved to their driver; one antenna round at global route, the rest after detailed routing
