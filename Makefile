@@ -7,6 +7,7 @@ DESIGN := maroon_dpd
 # counts are fixed. The stages after placement run beside no other job.
 THREADS ?= 8
 BACKEND_THREADS ?= 14
+SIGNOFF_THREADS ?= 12
 KIT_DIR := build/kit
 DESIGN_DIR := build/$(DESIGN)
 STAMPS := $(DESIGN_DIR)/stamps
@@ -123,14 +124,21 @@ $(STAMPS)/global_route.md5: FORCE
 $(DESIGN_DIR)/7_global_route.odb: $(STAMPS)/global_route.md5 $(DESIGN_DIR)/6_cts.odb
 	$(call run_stage,$(OPENROAD_BACKEND) flow/global_route.tcl,7_global_route)
 
-# DETAILED ROUTING, ANTENNAS, FILL AND EXTRACTION
+# DETAILED ROUTING
 route: $(DESIGN_DIR)/7_route.odb
 
 $(STAMPS)/route.md5: FORCE
-	$(call update_stamp,flow/route.tcl flow/antennas.tcl flow/platform.tcl $(FUNC_SDC))
+	$(call update_stamp,flow/route.tcl flow/platform.tcl $(FUNC_SDC))
 
-$(DESIGN_DIR)/7_route.odb: $(STAMPS)/route.md5 $(DESIGN_DIR)/7_global_route.odb
+$(DESIGN_DIR)/7_route_detailed.odb: $(STAMPS)/route.md5 $(DESIGN_DIR)/7_global_route.odb
 	$(call run_stage,$(OPENROAD_BACKEND) flow/route.tcl,7_route)
+
+# ANTENNA CHECK, FILL AND EXTRACTION
+$(STAMPS)/fill.md5: FORCE
+	$(call update_stamp,flow/fill.tcl flow/platform.tcl $(FUNC_SDC))
+
+$(DESIGN_DIR)/7_route.odb: $(STAMPS)/fill.md5 $(DESIGN_DIR)/7_route_detailed.odb
+	$(call run_stage,$(OPENROAD_BACKEND) flow/fill.tcl,7_fill)
 
 # FINAL DATABASE, NETLIST AND GDS
 finish: $(DESIGN_DIR)/8_final.gds
@@ -148,7 +156,7 @@ check-floorplan: $(DESIGN_DIR)/5_place.odb
 check-no-512: $(DESIGN_DIR)/5_place.odb
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR)
 
-ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 7_route 8_finish
+ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 7_route 7_fill 8_finish
 
 check-no-512-all: $(DESIGN_DIR)/8_final.gds
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR) "$(ALL_STAGES)" build/signoff/$(DESIGN)
@@ -187,9 +195,9 @@ early: $(DESIGN_DIR)/5_place.odb
 
 signoff-run: $(DESIGN_DIR)/8_final.gds
 	@mkdir -p $(REPORTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) 2>&1 | tee $(REPORTS)/signoff_run.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
 
-SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
+SIGNOFF_STEPS := finish signoff-run views scan-sim reset-x latency check-utilization check-clocks \
 	check-floorplan check-no-512-all
 
 signoff:

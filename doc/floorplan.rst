@@ -183,6 +183,17 @@ synchronizer's first stage (``sync_stage1`` in ``dpd_sync_2ff`` and ``dpd_reset_
 then drive a port as well as its second stage. The stage writes the order of every chain to
 ``reports/scan_chains.txt``.
 
+Antennas
+~~~~~~~~
+
+The SRAM's LEF gives its pins no gate area, so the kit set-up's run-time copy gives each SRAM input 0.06 um2
+and the antenna checker sees those nets. Diodes (``sky130_fd_sc_hd__diode_2``) are inserted in one round at
+global route, with a ratio margin of 30% for the detour that detailed routing adds, and in one round after
+detailed routing with a margin of 10%. The AXI gap has no rows, so a diode for an SRAM pin at the top of the
+macro row beside it can land where no row lies within the placer's reach. ``flow/antennas.tcl`` then moves
+that diode to the driver of its net, where it protects the same metal, and legalizes it; each such move is
+listed in the stage's report.
+
 Checks
 ~~~~~~
 
