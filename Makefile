@@ -185,7 +185,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants -j $(THREADS) --out build/signoff/mutants
 
 early: $(DESIGN_DIR)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/5_place.odb -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/5_place.odb -j $(THREADS) --out build/signoff/early
 
 # SIGN-OFF
 # The full run builds every stage to GDS and the hand-off views, runs the

@@ -70,7 +70,9 @@ First review
      - Port-1 tie-off pins lie on three sides of each macro.
      - minor
      - Tie cells beside each pin.
-     - placement, ``runs/``
+     - placement, ``runs/``. Open: in ``groute-05`` the ``clk1`` tie of tap 0 bank 0 stands in the
+       channel, 430 um from its pin at the top of the macro beside the row-less AXI gap, and the antenna
+       diodes for that pin cannot be placed beside it
    * - 11
      - The cell estimate leaves out tree, repair and tie cells.
      - minor

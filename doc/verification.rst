@@ -240,7 +240,7 @@ to ``models.sv`` in its bench folder, and the direct build reuses that file from
         tb/maroon_dpd_tb.sv
     build/bench/obj/bench +test=host +period_ns=12.207
 
-Open items of the bench are listed in ``tb/pending``.
+Open items, of the bench and of every other check, are listed in ``signoff/pending``.
 
 Own checks
 ----------

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per flow run that decided something. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
-with 5% OCV and 0.37 ns setup uncertainty, ideal clocks and placement parasitics. Area is the standard-cell
-area without macros.
+with 5% OCV and 0.37 ns setup uncertainty: with ideal clocks and placement parasitics up to ``place-04``,
+propagated clocks from ``cts-04``, global-route parasitics in the ``groute`` runs and extracted parasitics
+from ``route-02``. Area is the standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,23 @@ area without macros.
      - not run
      - not measured
      - diodes stranded outside the rows are moved to their driver; one antenna round at global route, the rest after detailed routing
+   * - ``route-02``
+     - ``a09cb05`` (routing), ``e299c02`` (fill, extraction)
+     - detailed routing, fill, extraction, GDS
+     - -0.168 (``ctrl_clk`` -0.219)
+     - -0.369
+     - -0.069 (``ctrl_clk``)
+     - 0
+     - 2 in the router's count (met2 spacing beside the ``ctrl_clk`` pin), 0 at sign-off
+     - 782,282 (115,295 cells without fill)
+     - the antenna round after detailed routing changes nothing and is dropped; fill is checked before the padding check
+   * - ``signoff-01``
+     - ``e299c02``
+     - whole sign-off run
+     - -0.250 (all clocks)
+     - -0.627
+     - -0.069 func, -2.759 shift
+     - 0
+     - DRC and LVS clean
+     - 782,282
+     - fails antenna, slack, clocks and electrical; every item in ``signoff/pending``; the ports need buffers

@@ -9,48 +9,56 @@ updates the tables by LMS while the forward path keeps reading them. Control is 
 built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macros (three taps), after the
 512x32 macro was withdrawn.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
 ## Status
 
-Flow figures come from runs `place-04`, `cts-04` and `groute-04` on commit `c77cca7` (RTL and netlist of `9b4758e`); bench,
-coverage and mutant figures from commit `020ac76`; the netlist checks from sign-off runs of single groups on the
-`route-01` clock-tree database of the same netlist. Each run is recorded in `runs/`. The design is **not signed off**: it
-is placed with clock trees and globally routed, and has no detailed routing or GDS yet. The RTL is frozen at `9b4758e`, with the
-outline below (`doc/specification.rst`, RTL freeze).
+Flow and sign-off figures come from runs `route-02` and `signoff-01` on commit `e299c02` (RTL and netlist of
+`9b4758e`; placement `place-04`, clock trees `cts-04`, global route `groute-05`). Each run is recorded in `runs/`.
+The design is **not signed off**: it is routed to GDS, and the first whole sign-off run passes DRC, LVS,
+routing, equivalence, gate-level simulation, power and IR drop, but fails `antenna`, `slack`, `clocks` and
+`electrical`. Every item of those four stands in `signoff/pending` with its figure, so a run now ends in
+SIGNOFF OPEN. The RTL is frozen at `9b4758e`, with the outline below (`doc/specification.rst`, RTL freeze).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | WNS +0.001 ns, TNS 0 at global route after repair (+0.044 ns after the tree with placement parasitics; 5% OCV, 0.37 ns uncertainty) | `groute-04` |
-| control clock | 40.96 MHz | WNS +3.548 ns after the tree | `cts-04` |
-| feedback clock | 40.96 MHz, asynchronous | WNS +11.569 ns after the tree | `cts-04` |
-| hold at ff_n40C_1v95 | no violation | +0.036 ns after the tree, +0.031 ns at global route | `cts-04`, `groute-04` |
-| routing | met1 to met4, no overflow | global route: no overflow, 45.6% of the derated capacity | `groute-04` |
-| clock slew at tt | at most 150 ps at register clock pins | one pin at 161 ps (placement estimate) | `cts-04`, `check-clocks` |
-| DAC throughput | 2 cycles a sample | 2.000 | bench `test=workload` |
-| ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | bench `test=workload` |
+| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | setup WNS -0.168 ns on 4 endpoints (flow extraction); over all clocks sign-off reads -0.250 ns on 5 endpoints, TNS -0.627 ns (5% OCV, 0.37 ns uncertainty) | `route-02`, `signoff-01` |
+| control clock | 40.96 MHz | setup WNS -0.219 ns on 1 endpoint (flow extraction), the AXI input path `s_axi_awaddr[13]` to `u_axi_regs.read_address[2]`, -0.250 ns at sign-off | `route-02`, `signoff-01` |
+| feedback clock | 40.96 MHz, asynchronous | WNS +11.289 ns (flow extraction) | `route-02` |
+| hold at ff_n40C_1v95 | no violation | func -0.069 ns on 6 endpoints; shift -1.037 ns at ff and -2.759 ns at ss on the reset inputs | `signoff-01` |
+| routing | met1 to met4 | 0 router violations, DRC clean (sky130A_mr.drc), LVS clean; 3,414,745 um of wire | `route-02`, `signoff-01` |
+| antennas | no violation | 226 nets over a ratio, worst 797.5 against 400 | `signoff-01` |
+| clock slew at tt | at most 150 ps at every clock pin | sign-off: one register pin at 164 ps; own check: that pin and four SRAM `clk0` pins, worst 223 ps | `signoff-01`, `check-clocks` |
+| port register skew | 0.5 ns (func), 1.2 ns (shift) | 0.974 ns at ss, 1.313 ns in shift | `signoff-01` |
+| slew and capacitance | Liberty and SDC limits | 403 pins over 1.0 ns of slew at ss, 9 ports over capacitance; 92 ports without a buffer | `signoff-01` |
+| DAC throughput | 2 cycles a sample | 2.000 | `signoff-01` (bench) |
+| ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | `signoff-01` (bench) |
 | predistorter latency | at most 14 core cycles | 12 | `make latency` |
 | DAC output during table updates | equals the reference model cycle for cycle | equal in all 11 runs | bench |
-| starting utilization | 48% | 48.23% | `place-04`, `check-utilization` |
-| outline | 1.5 : 1, fixed at RTL freeze | 2,178.0 x 1,452.0 um (3.162 mm2), unturned rows | `place-04` |
-| cells | about 36,000 (estimate); 72,000 planned in the limits file | 105,332 synthesized, 128,359 placed | `place-04` |
+| starting utilization | 48% | 48.23% of the free area; 55.59% with the final cell area | `check-utilization` on `route-02` |
+| outline | 1.5 : 1, fixed at RTL freeze | 2,178.0 x 1,452.0 um (3.162 mm2), unturned rows | `signoff-01` |
+| cells | about 36,000 (estimate); 72,000 planned in the limits file | 105,324 synthesized, 115,295 placed without fill (4,195 of them diodes) | `signoff-01` |
+| power | on the workload | 137.1 mW, 60.8 mW of it in the SRAMs (their stated figure) | `signoff-01` |
+| static IR drop | within 3% per rail | 0.043% (0.77 mV) | `signoff-01` |
 | no unknown control output after reset | four-state simulation | none in 700 cycles, two input sets | `make reset-x` |
-| scan | eight chains, full scan | 7,510 flops in chains of 1,176/1,177 (core), 227 (ctrl), 224 (fb); flush passes on the `route-01` netlist | `make scan-sim` |
-| gate-level runs, equivalence | sign-off | gatesim 22 of 22, equiv and rtl pass, crossings and structure pass | sign-off groups on `route-01` |
-| static IR drop | within 3% per rail | not run (an estimate is in `doc/floorplan.rst`) | |
-| 512x32 views | none read by any stage | none found | `check-no-512` |
-| coverage | 90% lines and branches | 99.9% lines, 98.4% branches | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | caught at the bars; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff --only mutants` |
+| scan | eight chains, full scan | 7,510 flops in chains of 1,176/1,177 (core), 227 (ctrl), 224 (fb); all eight flush on the final netlist (201 s) | `make scan-sim` on `route-02` |
+| gate-level runs, equivalence | sign-off | gatesim 22 of 22, equiv and rtl pass, crossings and structure pass | `signoff-01` |
+| 512x32 views | none read by any stage | none found in the kit set-up, any stage of `route-02` or the sign-off folder | `check-no-512-all` |
+| coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `signoff-01` |
+| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff-01` |
 
-Open:
-- Global routing of `place-04` converges with no overflow (`groute-04`), which closes review row 9, and repair
-  there brings `core_clk` setup from -1.204 ns back to +0.001 ns. The stage then stops in its antenna repair:
-  eight of 4,195 diodes fail legalization (DPL-0036), so detailed routing has not started.
-- Detailed routing, antenna repair, fill, GDS, the hand-off views, and the full `make signoff` with its
-  pending list. The scripts for all of them are in place (`make signoff`), and the views and own checks ran on
-  the clock-tree trial only.
-- Clock skew after the long clock wires were buffered: 1.42 ns of `core_clk` register skew at tt before
-  routing; sign-off's port-register arrival check is still to be run.
+Open (the first five with their rows in `signoff/pending`):
+- Port buffers: the flow inserts none, so the AXI inputs drive their logic from the north edge down the
+  row-less AXI gap. That gives the slew, capacitance and port-buffer misses, many of the antenna diodes and
+  the worst setup path. The next placement buffers every data port beside its pin, with a few rows at the top
+  of the AXI gap for the AXI buffers and for the diodes of the SRAM pins there.
+- Antennas: 226 nets; the repair after detailed routing skips nets that already carry diodes.
+- Shift-mode reset paths: `rst_n` and `fb_rst_n` are each referenced to one clock but reach synchronisers of
+  two; hold and removal miss by up to 2.76 ns.
+- Clock trees: `core_clk` port-register skew of 0.97 ns at ss after the clock-wire buffering, `ctrl_clk`
+  arriving 0.78 ns after `core_clk` at ss, five clock pins over 150 ps at tt (four of them SRAM `clk0`;
+  `check-clocks` has its own row).
+- Functional setup (-0.250 ns) and hold (-0.069 ns): no ECO round has run on the routed database.
 - The cell count is about three times the plan's 36,000 estimate at every tap count (`doc/specification.rst`,
   Size and tap count); three taps are kept.
 - CI takes about 36 minutes against an aim of 20, most of it in timing-driven placement.
