@@ -140,6 +140,17 @@ $(STAMPS)/fill.md5: FORCE
 $(DESIGN_DIR)/7_route.odb: $(STAMPS)/fill.md5 $(DESIGN_DIR)/7_route_detailed.odb
 	$(call run_stage,$(OPENROAD_BACKEND) flow/fill.tcl,7_fill)
 
+# TIMING ECO ON THE ROUTED DATABASE
+# Not yet part of the chain to GDS: finish still reads 7_route.odb.
+.PHONY: eco
+eco: $(DESIGN_DIR)/7_eco.odb
+
+$(STAMPS)/eco.md5: FORCE
+	$(call update_stamp,flow/eco.tcl flow/platform.tcl $(FUNC_SDC))
+
+$(DESIGN_DIR)/7_eco.odb: $(STAMPS)/eco.md5 $(DESIGN_DIR)/7_route.odb
+	$(call run_stage,$(OPENROAD_BACKEND) flow/eco.tcl,7_eco)
+
 # FINAL DATABASE, NETLIST AND GDS
 finish: $(DESIGN_DIR)/8_final.gds
 

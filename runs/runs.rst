@@ -130,3 +130,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - DRC and LVS clean
      - 782,282
      - fails antenna, slack, clocks and electrical; every item in ``signoff/pending``; the ports need buffers
+   * - ``eco-01``
+     - ``8542b18`` with ``flow/eco.tcl``
+     - ECO repair on the routed database; incremental detailed route stopped (DRT-1231)
+     - +0.083 in the repair's count, not routed
+     - not measured
+     - +0.037 in the repair's count, not routed
+     - not run
+     - not run
+     - 18 cells changed
+     - one ECO round repairs setup and hold with 5 resizes and 13 buffers; the router needs the access-point fix
