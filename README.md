@@ -58,7 +58,9 @@ Open (the first five with their rows in `signoff/pending`):
 - Clock trees: `core_clk` port-register skew of 0.97 ns at ss after the clock-wire buffering, `ctrl_clk`
   arriving 0.78 ns after `core_clk` at ss, five clock pins over 150 ps at tt (four of them SRAM `clk0`;
   `check-clocks` has its own row).
-- Functional setup (-0.250 ns) and hold (-0.069 ns): no ECO round has run on the routed database.
+- Functional setup (-0.250 ns) and hold (-0.069 ns): the first ECO round (`eco-01`) repairs both in the
+  resizer's count with 5 resizes and 13 hold buffers, but its detailed route stops on a pin without an access
+  point (DRT-1231), so no ECO database exists yet.
 - The cell count is about three times the plan's 36,000 estimate at every tap count (`doc/specification.rst`,
   Size and tap count); three taps are kept.
 - CI takes about 36 minutes against an aim of 20, most of it in timing-driven placement.
