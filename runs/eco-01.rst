@@ -17,6 +17,11 @@ The incremental detailed route then stopped in its first iteration::
 
     [ERROR DRT-1231] Pin u_interp5.sum_low\[31\]$_DFF_PN0_/RESET_B does not have access point
 
+A third try also gave new wires to the nets of every cell within 3 um of a changed one (272 cells, 594
+nets). The repair was the same, and the router stopped on the same pin in the same iteration, so the cause is
+that pin's access, not the old wires; the change was taken out again. The next step is to find which new or
+resized cell stands over that pin's access and to keep new cells off such sites (padding, or legalization
+with the router's pin access in view).
+
 No ECO database was written, and none of these figures comes from extracted parasitics of a routed result
-or from sign-off. The next try destroys the wires of the nets on pins that the router reports without an
-access point as well, and routes again.
+or from sign-off.
