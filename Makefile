@@ -109,10 +109,12 @@ $(DESIGN_DIR)/5_place.odb: $(STAMPS)/place.md5 $(DESIGN_DIR)/4_pdn.odb
 cts: $(DESIGN_DIR)/6_cts.odb
 
 $(STAMPS)/cts.md5: FORCE
-	$(call update_stamp,flow/cts.tcl flow/platform.tcl $(FUNC_SDC))
+	$(call update_stamp,flow/cts.tcl flow/cts_shift.tcl flow/platform.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
+# The tree and the functional repair, then hold repair in shift.
 $(DESIGN_DIR)/6_cts.odb: $(STAMPS)/cts.md5 $(DESIGN_DIR)/5_place.odb
 	$(call run_stage,$(OPENROAD_BACKEND) flow/cts.tcl,6_cts)
+	$(call run_stage,$(OPENROAD_BACKEND) flow/cts_shift.tcl,6_cts_shift)
 
 # GLOBAL ROUTING, REPAIR AND ANTENNAS
 # Detailed routing starts only from a global route without overflow.
@@ -167,7 +169,7 @@ check-floorplan: $(DESIGN_DIR)/5_place.odb
 check-no-512: $(DESIGN_DIR)/5_place.odb
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR)
 
-ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 7_global_route 7_route 7_fill 8_finish
+ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 6_cts_shift 7_global_route 7_route 7_fill 8_finish
 
 check-no-512-all: $(DESIGN_DIR)/8_final.gds
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR) "$(ALL_STAGES)" build/signoff/$(DESIGN)

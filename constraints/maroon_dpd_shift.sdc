@@ -20,6 +20,13 @@ set_clock_uncertainty -hold 0.20 -from [get_clocks ctrl_clk] -to [get_clocks cor
 # Shift holds scan_en high, and test_mode hands the resets to the tester.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts, so no register is
+# reset in this mode; the function mode times their assertion and release.
+# Timed as inputs here, each reset reached registers of a second clock from
+# the budget of the first: signoff-01 found removal at -0.795 ns on the
+# ctrl_clk synchronizer and hold at -2.759 ns on a core_clk one.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports fb_rst_n] ;# as above
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -42,10 +49,8 @@ set_max_transition 1.0 [current_design]
 source /opt/signoff/sdc.tcl
 
 # CORE PORTS
-# In shift the resets go straight to the flops through the test bypass, so
-# they are timed like any other tester input.
 set core_reference [at_mean_arrival core_clk]
-set core_inputs [get_ports {ens*_valid ens*_i[*] ens*_q[*] rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_inputs [get_ports {ens*_valid ens*_i[*] ens*_q[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_outputs [get_ports {ens*_ready dac_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$core_reference -max 12.0 $core_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_inputs
@@ -63,8 +68,20 @@ set_output_delay {*}$control_reference -min 0.0 $control_outputs
 
 # FEEDBACK PORTS
 set feedback_reference [at_mean_arrival fb_clk]
-set feedback_inputs [get_ports {fb_i[*] fb_q[*] fb_rst_n scan_in[7]}]
+set feedback_inputs [get_ports {fb_i[*] fb_q[*] scan_in[7]}]
 set_input_delay {*}$feedback_reference -max 12.0 $feedback_inputs
 set_input_delay {*}$feedback_reference -min 0.0 $feedback_inputs
 set_output_delay {*}$feedback_reference -max 12.0 [get_ports scan_out[7]]
 set_output_delay {*}$feedback_reference -min 0.0 [get_ports scan_out[7]]
+
+# FEEDBACK CROSSING
+# In shift every flop loads its scan input and no chain changes clock, so the
+# paths between fb_clk and core_clk, which the tester drives in phase here,
+# carry nothing that a flop takes. They keep the functional bound of one
+# core_clk period, and hold is not checked across them. On the route-02
+# database hold was -2.26 ns at ss on the Gray pointer synchronizer, whose
+# data input the scan multiplexer does not select in shift.
+set_max_delay 12.207 -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks core_clk] ;# as above
+set_max_delay 12.207 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fb_clk] ;# read pointer
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fb_clk] ;# as above

@@ -74,9 +74,10 @@ Every macro keeps a 10 um halo, in which rows are cut. Macros stand one halo fro
 (20 um) from each other, because all four sides of the macro carry pins. A gap between macros is either fully
 covered by halos or at least 14 um wider than them, so no row shorter than the tap distance is left beside a
 macro. Soft placement blockages 30 um deep cover the mouths of the wider gaps, where gap wires meet the channel,
-to keep the placer from filling them. Repair buffers may still go there. A hard placement blockage covers the
-AXI gap between its halos over its whole height, so that the gap carries only the bus and ``ctrl_clk`` and the
-register file sits in the channel below its mouth.
+to keep the placer from filling them. Repair buffers may still go there. The AXI gap has no rows over its
+whole height, so that the gap carries only the bus and ``ctrl_clk`` and the register file sits in the channel
+below its mouth. A hard placement blockage there was tried first: the global placer ignored it and put the AXI
+port registers at the top of the gap, out of the legalizer's reach (``place-04``).
 
 The port-1 pins of each macro lie on three of its sides. Port 1 is deselected, and the flow ties each of its
 inputs with its own tie cell, placed by the tie repair beside the pin it drives.
@@ -106,6 +107,13 @@ the north edge.
 
 The 116 north pins stand one met2 track apart, and the floorplan stage stops if the gap between the halos is
 narrower than 1.25 met2 tracks a pin. Only the AXI bus and ``ctrl_clk`` cross the north row.
+
+Each signal port meets one buffer (``sky130_fd_sc_hd__buf_4``, resized by the repair that follows), inserted
+after the scan chains are stitched. A north pin's buffer stands in the top row of the channel under its pin,
+so the pin drives the wire down the gap and one buffer input, and the buffer drives the logic. Without port
+buffers, ``signoff-01`` found AXI inputs driving logic straight from the pin: 546 fF on ``s_axi_wdata[21]``
+against 199 fF, 4.41 ns of slew and 92 ports with no buffer. Clock ports get their buffers in the clock-tree
+stage.
 
 Power grid
 ~~~~~~~~~~
@@ -157,7 +165,7 @@ Sign-off measures the drop on the routed block with the workload's activity.
 Clock trees
 ~~~~~~~~~~~
 
-Clock tree synthesis is a later stage. The plan for it is fixed here.
+The plan below was fixed with the floorplan; ``flow/cts.tcl`` and ``flow/cts_shift.tcl`` build it.
 
 * ``core_clk`` enters on the west edge in the middle of the channel. Its tree takes every flop of the core
   domain and every macro's ``clk0``, and balances macro and flop arrivals for the table read. Each table read
@@ -168,6 +176,13 @@ Clock tree synthesis is a later stage. The plan for it is fixed here.
   single ``core_clk`` cycle, and the two trees must agree so that those paths need little hold repair.
 * ``fb_clk`` enters on the east edge and has its own tree over the feedback capture.
 * Clock gates (``sdlclkp``) are instantiated in the RTL and their test enable is ``scan_en``.
+* After the trees are built, clock wires longer than 300 um are buffered, since leaf buffers of the gated
+  trees stood up to 520 um from their sinks. The ``ctrl_clk`` delay chain is then grown one ``clkbuf_2`` at a
+  time, with the wires estimated again after each, until its mean arrival is within half a step of
+  ``core_clk``'s at ss_100C_1v60.
+* Timing is repaired in function at the slow and fast corners, and hold once more in shift. In shift each
+  chain link runs from one flop's ``Q`` to the next flop's scan input, and neighbours in a chain can sit on
+  leaves far apart in the tree.
 
 Scan chains
 ~~~~~~~~~~~
@@ -188,8 +203,9 @@ Antennas
 
 The SRAM's LEF gives its pins no gate area, so the kit set-up's run-time copy gives each SRAM input 0.06 um2
 and the antenna checker sees those nets. Diodes (``sky130_fd_sc_hd__diode_2``) are inserted in one round at
-global route, with a ratio margin of 30% for the detour that detailed routing adds, and in one round after
-detailed routing with a margin of 10%. The AXI gap has no rows, so a diode for an SRAM pin at the top of the
+global route, with a ratio margin of 30% for the detour that detailed routing adds. After detailed routing the
+nets are checked and not repaired: a repair round there in ``route-02`` added 1,578 diodes and left the same
+226 nets over their ratio, since the repair skips a net that already carries diodes. The AXI gap has no rows, so a diode for an SRAM pin at the top of the
 macro row beside it can land where no row lies within the placer's reach. ``flow/antennas.tcl`` then moves
 that diode to the driver of its net, where it protects the same metal, and legalizes it; each such move is
 listed in the stage's report.

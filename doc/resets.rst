@@ -1,6 +1,7 @@
 Both resets are active low and assert asynchronously. Each is released through a two-stage synchronizer
 (``dpd_reset_sync``) in every domain that it clears. With ``test_mode`` high the synchronizers are bypassed
-and the reset pins act directly, so a tester controls reset in scan shift and capture.
+and the reset pins act directly, so a tester controls reset in capture. While it shifts, the tester holds both
+resets released, and the shift constraints hold them high.
 
 ======================  ===============================================================================
 reset                   what it clears

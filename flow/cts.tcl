@@ -41,8 +41,13 @@ foreach clock {core_clk fb_clk} {
 # The builder leaves some leaf buffers of the gated trees up to 520 um from
 # their sinks and joins the macros' clk0 pins over up to 900 um of wire, which
 # broke the 150 ps clock slew at the typical corner in route-01 (386 ps at a
-# macro). Clock wires are buffered every 200 um.
-repair_clock_nets -max_wire_length 200
+# macro). Clock wires are buffered every 300 um. At 200 um (route-02) the
+# buffers put the core_clk register skew at 2.44 ns at ss after routing and
+# half the port registers more than 0.5 ns from the mean arrival. On the
+# place-04 database, with placement parasitics at tt, 200 um gave 1.42 ns of
+# register skew and one clock pin over 150 ps, 300 um 0.98 ns and four pins,
+# 450 um 0.62 ns and twelve pins.
+repair_clock_nets -max_wire_length 300
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -51,8 +56,9 @@ estimate_parasitics -placement
 # so the ctrl_clk tree is lengthened at its root until its mean arrival
 # reaches that of core_clk at the slow corner. A chain of clock buffers is
 # used rather than delay cells, so that the added delay scales with the
-# trees across corners. The chain stands in one spot, so its nets need no
-# new wire estimate while it grows.
+# trees across corners. The wires are estimated again after each cell: the
+# port's net keeps the estimate of the tree's root net otherwise, and with
+# 300 um clock wires the chain then stopped 0.72 ns short of core_clk.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set core_arrival [mean_clock_arrival core_clk $slow_corner]
@@ -73,20 +79,40 @@ foreach inst [$block getInsts] {
 }
 set delay_cells 0
 set step 0.0
-while {$delay_cells < 40 && $core_arrival - $ctrl_arrival > max(0.05, $step / 2)} {
-    insert_buffer -net [get_nets ctrl_clk] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location [list $chain_x $chain_y] \
-        -buffer_name ctrl_clk_delay_$delay_cells -net_name ctrl_clk_delay
-    incr delay_cells
-    set longer [mean_clock_arrival ctrl_clk $slow_corner]
-    set step [expr {$longer - $ctrl_arrival}]
-    set ctrl_arrival $longer
+set chain_steps {}
+set core_before_chain $core_arrival
+# Legalizing the chain moves its arrival: on the place-04 database the chain
+# reached core_clk within 0.04 ns and was 0.68 ns short once legalized. The
+# chain therefore grows again after each legalization, up to three passes.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    while {$delay_cells < 40 && $core_arrival - $ctrl_arrival > max(0.05, $step / 2)} {
+        insert_buffer -net [get_nets ctrl_clk] -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location [list $chain_x $chain_y] \
+            -buffer_name ctrl_clk_delay_$delay_cells -net_name ctrl_clk_delay
+        incr delay_cells
+        estimate_parasitics -placement
+        set longer [mean_clock_arrival ctrl_clk $slow_corner]
+        set step [expr {$longer - $ctrl_arrival}]
+        set ctrl_arrival $longer
+        lappend chain_steps [format "pass %d, delay cell %d: ctrl_clk mean arrival %.3f ns, step %.3f ns" \
+            $pass $delay_cells $ctrl_arrival $step]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set core_arrival [mean_clock_arrival core_clk $slow_corner]
+    set ctrl_arrival [mean_clock_arrival ctrl_clk $slow_corner]
+    lappend chain_steps [format "pass %d, legalized: core_clk %.3f ns, ctrl_clk %.3f ns" $pass $core_arrival $ctrl_arrival]
+    if {$core_arrival - $ctrl_arrival <= max(0.05, $step / 2)} {
+        break
+    }
 }
-detailed_placement
-estimate_parasitics -placement
 set balance [open $reports/cts_balance.txt w]
 puts $balance [format "core_clk mean arrival %.3f ns at %s" [mean_clock_arrival core_clk $slow_corner] $slow_corner]
 puts $balance [format "ctrl_clk mean arrival %.3f ns at %s, %.3f ns before %d delay cells" \
     [mean_clock_arrival ctrl_clk $slow_corner] $slow_corner $ctrl_tree_arrival $delay_cells]
+puts $balance [format "core_clk mean arrival %.3f ns at %s before the chain" $core_before_chain $slow_corner]
+foreach line $chain_steps {
+    puts $balance $line
+}
 close $balance
 
 # CONSTRAINTS AFTER THE TREE
@@ -158,4 +184,4 @@ report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format f
     -digits 3 > $reports/cts_hold_ff.rpt
 report_design_area > $reports/cts_area.rpt
 
-write_db $out/6_cts.odb
+write_db $out/6_cts_func.odb
