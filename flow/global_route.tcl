@@ -34,7 +34,14 @@ estimate_parasitics -global_routing
 
 # REPAIR AT GLOBAL ROUTE
 # Cells that the repair adds or moves are legalized and their nets routed
-# again incrementally.
+# again incrementally. The repair works on placement parasitics: with
+# global-route parasitics the resizer routes each net it changes at once,
+# and in the first full run from a clean checkout that stopped the stage in
+# its first iteration with
+#   [ERROR GRT-0183] Net clknet_0_u_axi_regs.config_clk: heap underflow during
+#   3D maze routing.
+# The reports below use the global-route parasitics.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
