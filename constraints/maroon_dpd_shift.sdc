@@ -76,12 +76,11 @@ set_output_delay {*}$feedback_reference -min 0.0 [get_ports scan_out[7]]
 
 # FEEDBACK CROSSING
 # In shift every flop loads its scan input and no chain changes clock, so the
-# paths between fb_clk and core_clk, which the tester drives in phase here,
+# paths from fb_clk into core_clk, which the tester drives in phase here,
 # carry nothing that a flop takes. They keep the functional bound of one
 # core_clk period, and hold is not checked across them. On the route-02
 # database hold was -2.26 ns at ss on the Gray pointer synchronizer, whose
-# data input the scan multiplexer does not select in shift.
+# data input the scan multiplexer does not select in shift. With the resets
+# held, no path runs from core_clk into fb_clk in this mode.
 set_max_delay 12.207 -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks core_clk] ;# as above
-set_max_delay 12.207 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fb_clk] ;# read pointer
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fb_clk] ;# as above
