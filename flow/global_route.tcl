@@ -32,32 +32,25 @@ if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt -
 }
 estimate_parasitics -global_routing
 
-# REPAIR AT GLOBAL ROUTE
-# Cells that the repair adds or moves are legalized and their nets routed
-# again incrementally. The repair works on placement parasitics: with
-# global-route parasitics the resizer routes each net it changes at once,
-# and in the first full run from a clean checkout that stopped the stage in
-# its first iteration with
+# NO REPAIR AT GLOBAL ROUTE
+# The clock-tree stage repairs timing on placement parasitics, and this stage
+# repairs nothing; the repair moves to an ECO stage on the routed database.
+# Both ways of repairing here failed in the first full run from a clean
+# checkout. On global-route parasitics the resizer routes each net it
+# changes at once, and stopped in its first iteration with
 #   [ERROR GRT-0183] Net clknet_0_u_axi_regs.config_clk: heap underflow during
 #   3D maze routing.
-# The reports below use the global-route parasitics.
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-
+# On placement parasitics, the legalization between the incremental global
+# routes crashed the router (a segmentation fault in
+# grt::GlobalRouter::addDirtyNet, called from dbInst::setLocation).
 
 # ANTENNAS AT GLOBAL ROUTE
 # The margin leaves room for the detour that detailed routing adds to a long
 # net. One round only: in groute-05 the first round put 4,195 diodes, and the
 # second, after 1,733 more, stayed in the incremental global route for 45
-# minutes on one thread. What is left goes to the repair after detailed
-# routing. The database before the repair lets antenna settings be judged
-# without the repair at global route.
+# minutes on one thread. What is left is checked after detailed routing.
+# The database before the diodes lets antenna settings be judged without
+# them.
 write_db $out/7_global_route_repaired.odb
 repair_antennas_legal $reports/route_antennas_moved_global.rpt 1 30 1 1
 check_placement -verbose -report_file_name $reports/route_check_global.rpt
