@@ -32,17 +32,25 @@ if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt -
 }
 estimate_parasitics -global_routing
 
-# NO REPAIR AT GLOBAL ROUTE
-# The clock-tree stage repairs timing on placement parasitics, and this stage
-# repairs nothing; the repair moves to an ECO stage on the routed database.
-# Both ways of repairing here failed in the first full run from a clean
-# checkout. On global-route parasitics the resizer routes each net it
-# changes at once, and stopped in its first iteration with
+# REPAIR AT GLOBAL ROUTE
+# Cells that the repair adds or moves are legalized and their nets routed
+# again incrementally. On full-01's placement, with the north port buffers
+# stacked at the mouth of the AXI gap, this repair stopped in its first
+# iteration with
 #   [ERROR GRT-0183] Net clknet_0_u_axi_regs.config_clk: heap underflow during
 #   3D maze routing.
-# On placement parasitics, the legalization between the incremental global
-# routes crashed the router (a segmentation fault in
-# grt::GlobalRouter::addDirtyNet, called from dbInst::setLocation).
+# and a repair on placement parasitics instead crashed the router in the
+# legalization between the incremental routes (addDirtyNet). With the port
+# buffers placed by the global placer (spread-01) this repair ran, and took
+# core_clk setup at ss from -1.414 ns to +0.001 ns.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
 
 # ANTENNAS AT GLOBAL ROUTE
 # The margin leaves room for the detour that detailed routing adds to a long

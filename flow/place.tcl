@@ -30,6 +30,32 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__pro
 # on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# PORT BUFFERS
+# Every signal port meets one buffer, so the port sees its own wire and one
+# pin. Without them, signoff-01 found the AXI inputs driving logic straight
+# across the AXI gap: 546 fF on s_axi_wdata[21] against 199 fF, 4.41 ns of
+# slew, and 92 ports with no buffer. They go in before global placement, so
+# that the placer spreads them. In full-01 they came after it, the 106
+# buffers of the north pins were stacked in the top channel rows under the
+# 76 um AXI gap, and the incremental global route after the antenna diodes
+# ran for over 90 minutes there, giving up the non-default rule of 21 clock
+# nets; placed by the placer (spread-01), that route took two minutes. The scan
+# chains' ports are left to the stitching below.
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        incr port_buffers
+    }
+}
+if {!$port_buffers} {
+    stop "buffer_ports inserted no buffer"
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_placement -timing_driven -density 0.62
@@ -37,56 +63,34 @@ global_placement -timing_driven -density 0.62
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# PORT BUFFERS
-# Every signal port meets one buffer, so the port sees its own wire and one
-# pin. Without them, signoff-01 found the AXI inputs driving logic straight
-# across the AXI gap: 546 fF on s_axi_wdata[21] against 199 fF, 4.41 ns of
-# slew, and 92 ports with no buffer. The buffers come after the scan chains,
-# whose scan_in ports have no load before stitching. The resizer puts each
-# buffer at its pin. The AXI gap has no rows, so the buffers of the north pins
-# move to the top row of the channel under their pin, where repair sees them
-# and the legalizer finds sites; the west and east pins stand one margin from
-# a row.
-set halo 10.0
-set row_height [expr {[ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] yMax]] \
-    - [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] yMin]]}]
-set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set north_bottom $die_top
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
-        if {$bottom > $die_top / 2.0} {
-            set north_bottom [expr {min($north_bottom, $bottom)}]
-        }
-    }
-}
-set channel_row [expr {$north_bottom - $halo - $row_height}]
-set existing [dict create]
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-}
-buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-set port_buffers 0
-set moved_buffers 0
-foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
+# SCAN INPUT BUFFERS
+# A scan_in port had no load before stitching, so buffer_ports left it
+# alone; the chain now starts at a buffer beside its pin.
+set scan_in_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_in*" [$bterm getName]]} {
         continue
     }
-    incr port_buffers
-    lassign [$inst getLocation] x y
-    if {[ord::dbu_to_microns $y] > $channel_row} {
-        $inst setLocation $x [ord::microns_to_dbu $channel_row]
-        incr moved_buffers
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__buf_4" && [[$iterm getMTerm] getName] eq "A"} {
+            set buffered 1
+        }
     }
+    if {$buffered} {
+        continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list 10 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name scan_in_buffer_$scan_in_buffers -net_name scan_in_buffered
+    incr scan_in_buffers
 }
 set buffer_report [open $reports/place_port_buffers.txt w]
 puts $buffer_report "port_buffers $port_buffers"
-puts $buffer_report "moved_to_channel_row $moved_buffers"
-puts $buffer_report [format "channel_row_um %.2f" $channel_row]
+puts $buffer_report "scan_in_buffers $scan_in_buffers"
 close $buffer_report
-if {!$port_buffers} {
-    stop "buffer_ports inserted no buffer"
-}
 
 # TIES AND ELECTRICAL REPAIR
 # The functional SDC holds the test inputs by case analysis, which would keep

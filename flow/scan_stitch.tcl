@@ -137,7 +137,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         error "scan: chain $chain has no flops"
     }
 
+    # A port buffer on scan_in starts the chain at its output.
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach iterm [$previous getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A" && [string match *__buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer_out [[$iterm getInst] findITerm X]
+            if {[$buffer_out getNet] eq "NULL"} {
+                $buffer_out connect [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+            }
+            set previous [$buffer_out getNet]
+            break
+        }
+    }
     foreach inst $flops {
         set scd [$inst findITerm SCD]
         $scd disconnect
