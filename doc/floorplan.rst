@@ -109,11 +109,14 @@ The 116 north pins stand one met2 track apart, and the floorplan stage stops if 
 narrower than 1.25 met2 tracks a pin. Only the AXI bus and ``ctrl_clk`` cross the north row.
 
 Each signal port meets one buffer (``sky130_fd_sc_hd__buf_4``, resized by the repair that follows), inserted
-after the scan chains are stitched. A north pin's buffer stands in the top row of the channel under its pin,
-so the pin drives the wire down the gap and one buffer input, and the buffer drives the logic. Without port
-buffers, ``signoff-01`` found AXI inputs driving logic straight from the pin: 546 fF on ``s_axi_wdata[21]``
-against 199 fF, 4.41 ns of slew and 92 ports with no buffer. Clock ports get their buffers in the clock-tree
-stage.
+before global placement so that the placer spreads the buffers with their logic. A ``scan_in`` port has no
+load before the chains are stitched, so its chain starts at a buffer added beside its pin after stitching, and
+``scan_out`` keeps the buffer that stitching puts beside the last flop. Without port buffers, ``signoff-01``
+found AXI inputs driving logic straight from the pin: 546 fF on ``s_axi_wdata[21]`` against 199 fF, 4.41 ns
+of slew and 92 ports with no buffer. In ``full-01`` the buffers came after global placement and those of the
+106 north pins were stacked in the top channel rows under the AXI gap; the incremental global route after
+the antenna diodes then ran for over 90 minutes in that spot without ending. Clock ports get their buffers in
+the clock-tree stage.
 
 Power grid
 ~~~~~~~~~~

@@ -140,3 +140,25 @@ from ``route-02``. Area is the standard-cell area without macros.
      - not run
      - 18 cells changed
      - one ECO round repairs setup and hold with 5 resizes and 13 buffers; the router needs the access-point fix
+   * - ``full-01``
+     - ``b50876b`` (placement), ``2b86a85`` (clock trees), ``cf50ef5`` (global route on)
+     - make signoff in a fresh clone; placement, clock trees and shift hold repair; global route stopped twice
+       in its repair (GRT-0183, then a router crash) and runs without it
+     - +0.426 placed (ideal clocks), +0.105 after the tree
+     - 0
+     - +0.036 func at ff; shift +0.077 at ff, +0.284 at ss after 98 buffers
+     - 0 after 21 extra iterations; the incremental route after the diodes stopped after 99 minutes
+     - not run
+     - 769,456 placed (128,584 cells)
+     - port buffers and the shift-mode hold repair in the flow; buffers stacked under the AXI gap stall the route after the diodes
+   * - ``spread-01``
+     - ``cf50ef5`` with port buffers before global placement
+     - placement, clock trees, global route and one antenna round
+     - +0.861 placed (ideal clocks), +0.118 after the tree, -1.414 at global route with no repair
+     - -74.382 at global route
+     - +0.100 func at ff; shift +0.083 at ff
+     - 0 after 22 extra iterations; the route after 3,859 diodes took 2 minutes
+     - not run
+     - 768,154 placed (128,432 cells)
+     - placement inserts the port buffers before global placement; the repair at global route runs again (-0.099 after the diodes)
+

@@ -13,12 +13,24 @@ built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macro
 
 ## Status
 
-Flow and sign-off figures come from runs `route-02` and `signoff-01` on commit `e299c02` (RTL and netlist of
-`9b4758e`; placement `place-04`, clock trees `cts-04`, global route `groute-05`). Each run is recorded in `runs/`.
-The design is **not signed off**: it is routed to GDS, and the first whole sign-off run passes DRC, LVS,
-routing, equivalence, gate-level simulation, power and IR drop, but fails `antenna`, `slack`, `clocks` and
-`electrical`. Every item of those four stands in `signoff/pending` with its figure, so a run now ends in
-SIGNOFF OPEN. The RTL is frozen at `9b4758e`, with the outline below (`doc/specification.rst`, RTL freeze).
+Flow and sign-off figures in the table come from runs `route-02` and `signoff-01` on commit `e299c02` (RTL and
+netlist of `9b4758e`; placement `place-04`, clock trees `cts-04`, global route `groute-05`). Each run is
+recorded in `runs/`. The design is **not signed off**: it is routed to GDS, and the first whole sign-off run
+passes DRC, LVS, routing, equivalence, gate-level simulation, power and IR drop, but fails `antenna`, `slack`,
+`clocks` and `electrical`. Every item of those four stands in `signoff/pending` with its figure, so a run now
+ends in SIGNOFF OPEN. The RTL is frozen at `9b4758e`, with the outline below (`doc/specification.rst`, RTL
+freeze).
+
+Since then (commits `b50876b` to `c5b3b73`) the flow buffers every signal port, buffers clock wires every
+300 um instead of 200 um, repairs hold in scan shift, and the shift SDC holds both resets released. The first
+`make signoff` from a clean checkout (`runs/full-01.rst`) built synthesis, placement and the clock trees with
+these changes, and stopped twice in the repair after global routing on faults of the router (GRT-0183, then
+a crash). Without that repair its global route then ended without overflow, but the
+incremental route after the antenna diodes ran for 99 minutes at the mouth of the AXI gap, where the north
+port buffers stood stacked, and was stopped. With the port buffers placed by the global placer (`spread-01`)
+the same route took two minutes, and the repair at global route ran without fault; placement now inserts them
+that way, and the repair is back. No routed database, sign-off run or
+figure of the table comes from these commits yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,20 +59,24 @@ SIGNOFF OPEN. The RTL is frozen at `9b4758e`, with the outline below (`doc/speci
 | coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `signoff-01` |
 | mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; four survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff-01` |
 
-Open (the first five with their rows in `signoff/pending`):
-- Port buffers: the flow inserts none, so the AXI inputs drive their logic from the north edge down the
-  row-less AXI gap. That gives the slew, capacitance and port-buffer misses, many of the antenna diodes and
-  the worst setup path. The next placement buffers every data port beside its pin, with a few rows at the top
-  of the AXI gap for the AXI buffers and for the diodes of the SRAM pins there.
-- Antennas: 226 nets; the repair after detailed routing skips nets that already carry diodes.
-- Shift-mode reset paths: `rst_n` and `fb_rst_n` are each referenced to one clock but reach synchronisers of
-  two; hold and removal miss by up to 2.76 ns.
-- Clock trees: `core_clk` port-register skew of 0.97 ns at ss after the clock-wire buffering, `ctrl_clk`
-  arriving 0.78 ns after `core_clk` at ss, five clock pins over 150 ps at tt (four of them SRAM `clk0`;
-  `check-clocks` has its own row).
-- Functional setup (-0.250 ns) and hold (-0.069 ns): the first ECO round (`eco-01`) repairs both in the
-  resizer's count with 5 resizes and 13 hold buffers, but its detailed route stops on a pin without an access
-  point (DRT-1231), so no ECO database exists yet.
+Open (the first five with their rows in `signoff/pending`; their figures are those of `signoff-01`):
+- Port buffers: placement puts a `buf_4` on every signal port, before global placement. The slew,
+  capacitance and port-buffer misses, and the worst setup path, are to be measured again on a routed database.
+- Antennas: 226 nets in `signoff-01`. At global route `spread-01` found 1,019 violations, put 122 jumpers and
+  3,859 diodes and left 197 nets over a ratio. The repair after detailed routing skips nets that already
+  carry diodes.
+- Shift mode: the shift SDC now holds both resets released and bounds the `fb_clk` to `core_clk` crossing as in
+  function, and the clock-tree stage repairs hold in shift (5 endpoints, -0.335 ns at ss before, +0.284 ns
+  after). Not yet measured by sign-off.
+- Clock trees: at 300 um the clock-wire buffers gave 0.98 ns of register skew at tt on `place-04` against
+  1.42 ns at 200 um, and four clock pins over 150 ps against one (placement parasitics). The `ctrl_clk` chain
+  still ends 0.26 ns after `core_clk` at ss once legalized.
+- Functional setup (-0.250 ns) and hold (-0.069 ns) in `signoff-01`. On the `spread-01` tree the repair at
+  global route took `core_clk` setup at ss from -1.414 ns to +0.001 ns, and -0.099 ns after the antenna
+  diodes (5 endpoints). The same repair had stopped on GRT-0183 on the `full-01` placement. Timing repair on
+  the routed database is not yet in the chain: the ECO stage (`eco-01`) repairs in the resizer's count, but its
+  detailed route stops on a pin without an access point (DRT-1231).
+- `make signoff` has not yet run to its end from a clean checkout.
 - The cell count is about three times the plan's 36,000 estimate at every tap count (`doc/specification.rst`,
   Size and tap count); three taps are kept.
 - CI takes about 36 minutes against an aim of 20, most of it in timing-driven placement.
@@ -74,7 +90,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | command | what it does |
 |---|---|
 | `make place` | kit set-up, synthesis, scan replacement, floorplan, power grid, placement and scan stitching |
-| `make cts`, `make global-route`, `make route`, `make finish` | clock trees and timing repair, global routing with repair and antennas, detailed routing with fill and extraction, the final database and GDS |
+| `make cts`, `make global-route`, `make route`, `make finish` | clock trees and timing repair (function, then hold in shift), global routing and antennas, detailed routing with fill and extraction, the final database and GDS |
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode |
 | `make signoff` | every stage to GDS, `signoff run signoff/maroon_dpd.toml` (on 12 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the views, and the own checks: `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`; about three hours from a clean checkout by the stage times of `route-02` and `signoff-01`, most of it placement, detailed routing and DRC |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
