@@ -139,4 +139,8 @@ The global-route stage with that repair (as in ``route-02``) then ran on the ``s
 After the antenna round (1,018 violations, 122 jumpers; 210 nets left over a ratio) ``core_clk`` setup at
 ss_100C_1v60 reads -0.099 ns, TNS -0.158 ns on 5 endpoints, and hold +0.083 ns at ff_n40C_1v95.
 
-``flow/place.tcl`` takes the ``spread-01`` order from ``c5b3b73``. On that commit, placement at 8 threads from the ``full-01`` grid gives the ``spread-01`` figures again (+0.861 ns, 128,432 cells), ``flow/check_floorplan.tcl`` passes, and the early sign-off run passes lock, placement, constrained, sdc and exceptions.
+``flow/place.tcl`` takes the ``spread-01`` order from ``c5b3b73``. On that commit, placement at 8 threads from the ``full-01`` grid gives the ``spread-01`` figures again (+0.861 ns, 128,432 cells), ``flow/check_floorplan.tcl`` passes, and the early sign-off run passes lock, placement, constrained, sdc and exceptions. The clock-tree and global-route stages of
+``c5b3b73`` then ran on that placement (10 threads, about 20 minutes) without fault and gave the same figures:
+shift hold +0.477 ns at ss and +0.083 ns at ff after the shift repair, and after the antenna round
+``core_clk`` setup -0.099 ns (TNS -0.158 ns, 5 endpoints) at ss, hold +0.083 ns at ff, 210 nets over an
+antenna ratio.
