@@ -148,7 +148,7 @@ $(DESIGN_DIR)/7_route.odb: $(STAMPS)/fill.md5 $(DESIGN_DIR)/7_route_detailed.odb
 .PHONY: eco
 eco: $(DESIGN_DIR)/7_eco.odb
 
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/stage_reports.tcl flow/platform.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_attempts.sh flow/stage_reports.tcl flow/platform.tcl \
 	$(FUNC_SDC)
 
 $(STAMPS)/eco.md5: FORCE
@@ -156,8 +156,8 @@ $(STAMPS)/eco.md5: FORCE
 
 # The repair, then the detailed route in a new session for each attempt.
 $(DESIGN_DIR)/7_eco.odb: $(STAMPS)/eco.md5 $(DESIGN_DIR)/7_route.odb
-	$(call run_stage,$(OPENROAD_BACKEND) flow/eco.tcl,7_eco)
-	$(call run_stage,bash flow/eco_route.sh $(OPENROAD_BACKEND),7_eco_route)
+	$(call run_stage,bash flow/eco_attempts.sh flow/eco.tcl eco_dont_touch.txt $(OPENROAD_BACKEND),7_eco)
+	$(call run_stage,bash flow/eco_attempts.sh flow/eco_route.tcl eco_rewire.txt $(OPENROAD_BACKEND),7_eco_route)
 
 # FINAL DATABASE, NETLIST AND GDS
 finish: $(DESIGN_DIR)/8_final.gds

@@ -231,11 +231,12 @@ and the antenna checker sees those nets. Diodes (``sky130_fd_sc_hd__diode_2``) a
 global route, with a ratio margin of 30% for the detour that detailed routing adds. The repair gives a gate
 at most ten diodes and leaves a net that needs more over its ratio (GRT-0243), so a cell input still over a
 ratio after the diodes gets a ``buf_4`` beside it, and one more diode round takes the nets that changed
-(``band-01``: 53 nets to 16 at global route). After detailed routing the nets are checked and not repaired.
-A repair round there in ``route-02`` added 1,578 diodes and left the same 226 nets, most of them long met4
-wires into SRAM inputs and port nets, which the buffers at the SRAM pins and the port band now shorten. A
-scripted round on the ``signoff-03`` route (``antloop-01``) added 1,733 diodes, and the incremental detailed
-route then stopped on a pin with no access point (DRT-1231), so it is not in the flow. The AXI gap has no rows, so a diode for an SRAM pin at the top of the
+(``band-01``: 53 nets to 16 at global route). The detailed route moves wires between layers, so the ECO
+stage runs antenna rounds on the routed wires (below). A repair round in ``route-02`` added 1,578 diodes and
+left the same 226 nets, most of them long met4 wires into SRAM inputs and port nets, which the buffers at the
+SRAM pins and the port band now shorten. Scripted rounds on the ``signoff-03`` route (``antloop-01``,
+``eco-02``) added about 1,730 diodes, and their incremental detailed routes stopped on pins without an access
+point (DRT-1231), which the ECO stage now handles in a new session. The AXI gap has no rows, so a diode for an SRAM pin at the top of the
 macro row beside it can land where no row lies within the placer's reach. ``flow/antennas.tcl`` then moves
 that diode to the driver of its net, where it protects the same metal, and legalizes it; each such move is
 listed in the stage's report.
@@ -243,16 +244,30 @@ listed in the stage's report.
 Timing ECO
 ~~~~~~~~~~
 
-The routed and extracted database goes through one round of timing repair before the final database is
-written (``flow/eco.tcl``, ``flow/eco_route.tcl``). The round reads the SPEF of each corner, repairs setup at
-ss_100C_1v60 with a margin of 0.1 ns and hold at ff_n40C_1v95 with a margin of 0.05 ns, and legalizes the new
-and resized cells with every other cell locked. Each net that gains, loses or moves a pin gets a new global
-route in place of its wire, and the detailed router routes those nets again. The router can stop on a pin
-of a net that the repair did not touch (DRT-1231, a pin without an access point in the router's box, first
-seen in ``eco-01``). The stage then destroys that net's wire as well and starts the route again in a new
-session, up to eight times; ``reports/eco_route.txt`` lists each attempt and ``reports/eco_rewire.txt`` the
-nets so treated. Fill, the antenna check and the extraction follow, and ``7_eco.odb`` with its SPEF is the
-routed result that the finishing stage and the hand-off views read.
+The routed and extracted database goes through one round of repair before the final database is written
+(``flow/eco.tcl``, ``flow/eco_route.tcl``, run by ``flow/eco_attempts.sh``). The round reads the SPEF of each
+corner, repairs slew and capacitance (``repair_design``, the margins of the global-route stage), setup at
+ss_100C_1v60 with a margin of 0.1 ns and hold at ff_n40C_1v95 with a margin of 0.05 ns. Legalization then
+moves the new and resized cells and the unchanged cells within 15 um in x and two rows in y of them, with
+every other cell locked, so that an upsized cell in a full region takes room from its neighbours instead of
+moving far from its net (``eco-02``). Each net that gains, loses or moves a pin gets a new global route in
+place of its wire, with five congestion iterations and the remaining overflow left to the detailed router.
+
+The repair can stop on RSZ-0074, when the incremental global route of a net that one of its moves touches
+does not reach all the net's pins (``signoff-03``); that net is then left without parasitics and reads
+optimistic for the rest of the session. The stage keeps that net and its cells out of the repair
+(dont_touch) and starts the repair again from the routed database in a new session, up to eight times;
+``reports/eco_repair.txt`` lists each attempt and ``reports/eco_dont_touch.txt`` the nets so kept.
+
+The detailed router routes the changed nets again. It can stop on a pin of a net that the repair did not
+touch (DRT-1231, first seen in ``eco-01``; in ``eco-02`` on a flop's ``RESET_B`` about 500 um from every
+change). The stage then lists that net, destroys its wire before every detailed route of the next session,
+and starts the route again, up to eight times; ``reports/eco_route.txt`` lists each attempt and
+``reports/eco_rewire.txt`` the nets so treated. The same session then runs up to three antenna rounds on the
+routed wires: check, diodes (``flow/antennas.tcl``), incremental detailed route, check, until no net is over
+a ratio or a round leaves as many as it found; each round's reports are ``reports/eco_antennas_round*.rpt``.
+Fill, the antenna check and the extraction follow, and ``7_eco.odb`` with its SPEF is the routed result that
+the finishing stage and the hand-off views read.
 
 Checks
 ~~~~~~

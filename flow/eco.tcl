@@ -4,7 +4,7 @@ set reports $out/reports
 set sdc constraints/maroon_dpd_func.sdc
 
 # TIMING ECO ON THE ROUTED DATABASE
-# One round: extracted parasitics of each corner, setup and hold repair,
+# One round: extracted parasitics of each corner, slew, capacitance, setup and hold repair,
 # legalization of the new and resized cells only, and new global routes for
 # every net whose pins changed or moved. This script reads 7_route.odb and
 # writes 7_eco_repaired.odb; flow/eco_route.tcl then routes it in detail,
@@ -54,18 +54,116 @@ remove_fillers
 set before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# NETS KEPT OUT OF THE REPAIR
+# A repair stops with RSZ-0074 when the incremental global route of a net
+# that a move touches does not reach all of its pins (signoff-03:
+# u_adapt_engine.u_fb_snapshot.web, a local net of a nand2_8 with nine
+# loads). The stopped repair leaves that net without parasitics, so its
+# timing reads optimistic, and a second repair in the same session is not
+# to be trusted (eco74: -1.155 ns read as +0.035 ns). Each attempt is
+# therefore a session of its own (flow/eco_attempts.sh): the nets listed in
+# eco_dont_touch.txt and the cells on them are kept out of the repair, and
+# on RSZ-0074 the attempt adds the net and exits with status 3.
+set attempt $::env(ECO_ATTEMPT)
+set dont_touch_file $reports/eco_dont_touch.txt
+set channel [open $dont_touch_file]
+set dont_touch [split [string trim [read $channel]] "\n"]
+close $channel
+foreach name $dont_touch {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: $dont_touch_file names $name, which the database does not hold"
+    }
+    set_dont_touch [sta::find_net $name]
+    foreach iterm [$net getITerms] {
+        set_dont_touch [sta::find_instance [[$iterm getInst] getName]]
+    }
+}
+set repair_log [open $reports/eco_repair.txt [expr {$attempt == 1 ? "w" : "a"}]]
+proc repair_or_list {block repair_log dont_touch_file attempt args} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '([^']*)' and\s+net '([^']+)'} \
+              $messages -> pin_name net_name]} {
+        puts $repair_log "attempt $attempt: $args stopped: $message"
+        close $repair_log
+        error "eco: $args stopped: $message"
+    }
+    if {[$block findNet $net_name] eq "NULL"} {
+        error "eco: RSZ-0074 names net $net_name, which the database does not hold"
+    }
+    puts $repair_log "attempt $attempt: $args: RSZ-0074 at $pin_name, net $net_name to be kept out"
+    close $repair_log
+    set channel [open $dont_touch_file a]
+    puts $channel $net_name
+    close $channel
+    exit 3
+}
+# Slew and capacitance first, on the extracted wires (signoff-03: 535 pins
+# over the slew limit at ss, 32 over capacitance, after the placement's and
+# the global route's repairs), then setup and hold.
+repair_or_list $block $repair_log $dont_touch_file $attempt repair_design -slew_margin 10 -cap_margin 10
+repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
+repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+puts $repair_log "attempt $attempt: repaired, [llength $dont_touch] nets kept out"
+close $repair_log
 
-# Legalization moves only the new and resized cells. Cells are locked after
-# the repair, and only those that it left as they were: a cell locked before
-# it keeps that status when resized, and in the first ECO run of the chain a
-# resized xor2_2 then stayed on its neighbour (DPL-0033 after routing).
+# Legalization moves the new and resized cells and the unchanged cells
+# within a small window around them; every other cell is locked. Cells are
+# locked after the repair, and only those that it left as they were: a cell
+# locked before it keeps that status when resized, and in the first ECO run
+# of the chain a resized xor2_2 then stayed on its neighbour (DPL-0033 after
+# routing). With every unchanged cell locked, the upsized cells of a full
+# region found room only far away (eco74c, on the signoff-03 route: 235
+# cells, flops moved up to 150 um from their nets); the neighbours within
+# the window now make room instead. A cell that moves counts as changed below,
+# and its nets get new wires.
+set window_x 15000
+set window_y 5440
+set bins [dict create]
+set bin_size 20000
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" [list $x $y]
+}
+proc near_changed {bins bin_size x y window_x window_y} {
+    set bx [expr {$x / $bin_size}]
+    set by [expr {$y / $bin_size}]
+    for {set i [expr {$bx - 1}]} {$i <= $bx + 1} {incr i} {
+        for {set j [expr {$by - 1}]} {$j <= $by + 1} {incr j} {
+            if {![dict exists $bins "$i,$j"]} {
+                continue
+            }
+            foreach point [dict get $bins "$i,$j"] {
+                lassign $point cx cy
+                if {abs($cx - $x) <= $window_x && abs($cy - $y) <= $window_y} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
 set locked {}
+set freed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
         && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lassign [$inst getLocation] x y
+        if {[near_changed $bins $bin_size $x $y $window_x $window_y]} {
+            incr freed
+            continue
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -111,13 +209,20 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+# The incremental route of the changed nets works against every other net's
+# global route, and the region below the AXI gap stays over capacity at the
+# global router's grid. With the default 50 congestion iterations the maze
+# router ran for over 50 minutes on one thread there (eco74d, 5,616 cells
+# free to move); five iterations and the remaining overflow left to the
+# detailed router, which routes these nets in the next step.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 set channel [open $reports/eco_changes.txt w]
 puts $channel "cells_changed $changed_cells"
+puts $channel "cells_free_to_move $freed"
 puts $channel "nets_rewired [dict size $changed_nets]"
 close $channel
 
 # CHECKPOINT
-# The detailed route runs in sessions of its own (flow/eco_route.sh), which
+# The detailed route runs in sessions of its own (flow/eco_attempts.sh), which
 # read this database.
 write_db $out/7_eco_repaired.odb

@@ -4,13 +4,13 @@ set reports $out/reports
 set sdc constraints/maroon_dpd_func.sdc
 source flow/stage_reports.tcl
 
-# DETAILED ROUTE OF THE ECO, ONE ATTEMPT
+# DETAILED ROUTE OF THE ECO AND ANTENNA ROUNDS, ONE ATTEMPT
 # In eco-01 the router stopped in its first iteration on a pin of a net that
 # the repair had not touched (DRT-1231, u_interp5.sum_low[31] RESET_B): none
 # of that pin's access points lay in the router's box while the net kept its
 # old wire. A second detailed_route in the same session after such a stop
 # found 26,792 violations at 60% of its first iteration, against 375 in a
-# new session, so each attempt is a session of its own (flow/eco_route.sh).
+# new session, so each attempt is a session of its own (flow/eco_attempts.sh).
 # An attempt destroys the wire of every net listed in eco_rewire.txt, whose
 # global route stays in the database, and routes. On DRT-1231 it adds the
 # pin's net to that list and exits with status 3 for the next attempt.
@@ -47,32 +47,73 @@ close $channel
 if {![regexp -line {^cells_changed (\d+)$} $changes -> changed_cells]} {
     error "eco_route: no cells_changed line in $reports/eco_changes.txt"
 }
-set log [open $reports/eco_route.txt a]
-if {$changed_cells == 0} {
-    puts $log "attempt $attempt: no cell changed, no route"
-} else {
+set log [open $reports/eco_route.txt [expr {$attempt == 1 ? "w" : "a"}]]
+
+# One detailed route; on DRT-1231 the pin's net is listed for new wires and
+# the attempt ends with status 3.
+proc route_or_list {block log rewire_file attempt label rewire} {
+    global reports
+    # The listed nets lose their wires before each route, so that the router
+    # routes them whole from their guides in its first iteration. A net of
+    # the list that kept the wires of an earlier route in this session can
+    # be ripped up in a later iteration's box without its pin's access point
+    # (eco74b: the antenna round's route stopped so on a flop's RESET_B).
+    foreach name $rewire {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
     set messages [utl::teeStringEnd]
-    if {$failed} {
-        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $messages -> inst_name term_name]} {
-            puts $log "attempt $attempt: stopped: $message"
-            close $log
-            error "eco_route: detailed route stopped: $message"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco_route: DRT-1231 names $inst_name, which the database does not hold"
-        }
-        set net [[$inst findITerm $term_name] getNet]
-        puts $log "attempt $attempt: DRT-1231 on $inst_name/$term_name, net [$net getName] to be rewired"
-        close $log
-        set channel [open $rewire_file a]
-        puts $channel [$net getName]
-        close $channel
-        exit 3
+    if {!$failed} {
+        return
     }
-    puts $log "attempt $attempt: routed, [llength $rewire] untouched nets rewired"
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $messages -> inst_name term_name]} {
+        puts $log "attempt $attempt: $label stopped: $message"
+        close $log
+        error "eco_route: $label stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco_route: DRT-1231 names $inst_name, which the database does not hold"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    puts $log "attempt $attempt: $label: DRT-1231 on $inst_name/$term_name, net [$net getName] to be rewired"
+    close $log
+    set channel [open $rewire_file a]
+    puts $channel [$net getName]
+    close $channel
+    exit 3
+}
+
+if {$changed_cells == 0} {
+    puts $log "attempt $attempt: no cell changed, no route"
+} else {
+    route_or_list $block $log $rewire_file $attempt "ECO route" $rewire
+    puts $log "attempt $attempt: ECO route done, [llength $rewire] untouched nets rewired"
+}
+
+# ANTENNA ROUNDS ON THE ROUTED WIRES
+# The diodes and long-run buffers of the global route stage are judged on
+# guides; the detailed route moves wires between layers and leaves some nets
+# over a ratio (signoff-03: 202 at global route, 233 after detailed routing).
+# Each round checks, puts diodes in (flow/antennas.tcl), routes again and
+# checks, up to three rounds or until a round leaves as many nets as it found.
+source flow/antennas.tcl
+set violations [check_antennas -report_file $reports/eco_antennas_round0.rpt]
+puts $log "antenna round 0: $violations nets over a ratio"
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+    repair_antennas_legal $reports/eco_antennas_moved_$round.rpt 0 10 1 1
+    route_or_list $block $log $rewire_file $attempt "antenna round $round route" $rewire
+    set remaining [check_antennas -report_file $reports/eco_antennas_round$round.rpt]
+    puts $log "antenna round $round: $remaining nets over a ratio"
+    if {$remaining >= $violations} {
+        set violations $remaining
+        break
+    }
+    set violations $remaining
 }
 close $log
 
