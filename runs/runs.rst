@@ -233,3 +233,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off, 2 in the router's count
      - 782,139 (final)
      - 25 sign-off checks pass; antennas, clocks and port nets as diagnosed in ``band-01`` and ``cts-05``; the ECO's estimates need a fix
+   * - ``eco-02``
+     - scratch copies of ``6c48bb4`` to ``35bbe5e``
+     - ECO repair and ECO route on the ``signoff-03`` route (probes)
+     - +0.087 (the repair's own count, ``eco74c``)
+     - not reported
+     - no violation (repair's count)
+     - left to the detailed router
+     - 2 in the router's count after the ECO route (``eco74b``)
+     - not reported
+     - ``repair_design`` first in the ECO, neighbours free to move in its legalization, five congestion iterations, RSZ-0074 and DRT-1231 handled in new sessions, antenna rounds after the ECO route
