@@ -148,15 +148,21 @@ $(DESIGN_DIR)/7_route.odb: $(STAMPS)/fill.md5 $(DESIGN_DIR)/7_route_detailed.odb
 .PHONY: eco
 eco: $(DESIGN_DIR)/7_eco.odb
 
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/eco_attempts.sh flow/stage_reports.tcl flow/platform.tcl \
-	$(FUNC_SDC)
+ECO_REPAIR_INPUTS := flow/eco.tcl flow/eco_attempts.sh flow/platform.tcl $(FUNC_SDC)
+ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_attempts.sh flow/access_straddle.tcl flow/antennas.tcl \
+	flow/stage_reports.tcl flow/platform.tcl $(FUNC_SDC)
 
-$(STAMPS)/eco.md5: FORCE
-	$(call update_stamp,$(ECO_INPUTS))
+$(STAMPS)/eco_repair.md5: FORCE
+	$(call update_stamp,$(ECO_REPAIR_INPUTS))
 
-# The repair, then the detailed route in a new session for each attempt.
-$(DESIGN_DIR)/7_eco.odb: $(STAMPS)/eco.md5 $(DESIGN_DIR)/7_route.odb
+$(STAMPS)/eco_route.md5: FORCE
+	$(call update_stamp,$(ECO_ROUTE_INPUTS))
+
+# The repair, then the detailed route, each in a new session for each attempt.
+$(DESIGN_DIR)/7_eco_repaired.odb: $(STAMPS)/eco_repair.md5 $(DESIGN_DIR)/7_route.odb
 	$(call run_stage,bash flow/eco_attempts.sh flow/eco.tcl eco_dont_touch.txt $(OPENROAD_BACKEND),7_eco)
+
+$(DESIGN_DIR)/7_eco.odb: $(STAMPS)/eco_route.md5 $(DESIGN_DIR)/7_eco_repaired.odb
 	$(call run_stage,bash flow/eco_attempts.sh flow/eco_route.tcl eco_rewire.txt $(OPENROAD_BACKEND),7_eco_route)
 
 # FINAL DATABASE, NETLIST AND GDS

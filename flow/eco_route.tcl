@@ -41,6 +41,23 @@ foreach name $rewire {
     }
 }
 
+# Nets whose pins a router box cuts without an access point on one side
+# (flow/access_straddle.tcl) lose their wires too, so that the router routes
+# them whole in its first iteration instead of stopping on DRT-1231 where it
+# takes them from the database's wires.
+source flow/access_straddle.tcl
+set straddle [access_straddle_nets $block $reports/eco_access_straddle.txt]
+foreach name $straddle {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+        error "eco_route: $name has no global route to route it by"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
 set channel [open $reports/eco_changes.txt]
 set changes [read $channel]
 close $channel
@@ -88,11 +105,11 @@ proc route_or_list {block log rewire_file attempt label rewire} {
     exit 3
 }
 
-if {$changed_cells == 0} {
-    puts $log "attempt $attempt: no cell changed, no route"
+if {$changed_cells == 0 && [llength $straddle] == 0 && [llength $rewire] == 0} {
+    puts $log "attempt $attempt: no cell changed and no net rewired, no route"
 } else {
     route_or_list $block $log $rewire_file $attempt "ECO route" $rewire
-    puts $log "attempt $attempt: ECO route done, [llength $rewire] untouched nets rewired"
+    puts $log "attempt $attempt: ECO route done, [llength $straddle] nets with pins cut by a router box and [llength $rewire] listed nets rewired"
 }
 
 # ANTENNA ROUNDS ON THE ROUTED WIRES
