@@ -259,9 +259,12 @@ optimistic for the rest of the session. The stage keeps that net and its cells o
 (dont_touch) and starts the repair again from the routed database in a new session, up to eight times;
 ``reports/eco_repair.txt`` lists each attempt and ``reports/eco_dont_touch.txt`` the nets so kept.
 
-The detailed router routes the changed nets again. It can stop on a pin of a net that the repair did not
+The detailed router routes the changed nets again. It stopped on pins of nets that the repair did not
 touch (DRT-1231, first seen in ``eco-01``; in ``eco-02`` on a flop's ``RESET_B`` about 500 um from every
-change). The stage then lists that net, destroys its wire before every detailed route of the next session,
+change): a router box that takes a sliver of a pin's met1 shape and none of its access points. Such pins
+are found before the route (``flow/access_straddle.tcl``, ``reports/eco_access_straddle.txt``) and their nets
+lose their wires, so that the router routes them whole in its first iteration. Should the router still stop
+on DRT-1231, the stage lists that net, destroys its wire before every detailed route of the next session,
 and starts the route again, up to eight times; ``reports/eco_route.txt`` lists each attempt and
 ``reports/eco_rewire.txt`` the nets so treated. The same session then runs up to three antenna rounds on the
 routed wires: check, diodes (``flow/antennas.tcl``), incremental detailed route, check, until no net is over

@@ -57,6 +57,20 @@ GRT-0243, the nets that already carry diodes), and its route stopped at the 4th 
 wires of every listed net before each detailed route of a session, so that a listed net is routed whole
 from its guides in the first iteration of every route.
 
-Not found: why the router, working on a box, loses the access points of an untouched flop's ``RESET_B``. Both
-stops are on ``RESET_B`` of an ``sdfrtp_1``, the only pin of that cell with three access points. Until the
-cause is known, the stage needs one more session for each such pin, and each session repeats exactly.
+The cause
+~~~~~~~~~
+
+A detailed route of the unchanged ``signoff-03`` route in a new session (no repair, fillers removed) stopped
+the same way in its first iteration, on the same pin: the stop comes from the routed database and the
+router, not from the ECO's changes. The router stops with DRT-1231 when a worker takes a pin whose shape
+reaches into its box but none of whose access points lies in the box. ``RESET_B`` of the ``sdfrtp`` flops
+has two li1 ports joined by a met1 port 3.73 um long, whose ends stand 55 nm beyond the access points; the
+workers' boxes are made of global-route cells of 6.9 um. Where a cell edge falls within those 55 nm, the box
+beyond it holds a sliver of met1 pin and no access point. ``flow/access_straddle.tcl`` lists every pin whose
+shape on a routing layer crosses a cell edge with all its preferred access points on one side. On the
+``signoff-03`` route it lists 994 pins on 362 nets, nearly all ``RESET_B`` with the 55 nm sliver, among them
+both pins that stopped routes here (``x_i_e6[3]`` at the edge at 1,883.700 um, ``sample_in[23]`` at
+669.300 um); on the ``signoff-04`` route, 951 pins on 325 nets, among them both pins that stopped its ECO
+route. Only some of the listed pins stop a route, those that a worker takes with the net's loaded wires;
+a net routed afresh in the session did not stop one. The ECO route now destroys the wires of every listed
+net before its first route, so that the router routes them whole from their guides.
