@@ -107,8 +107,10 @@ the north edge.
 
 The 116 north pins stand one met2 track apart, and the floorplan stage stops if the gap between the halos is
 narrower than 1.25 met2 tracks a pin. Only the AXI bus and ``ctrl_clk`` cross the north row. Each clock pin
-keeps a free track on each side, because the clock net's non-default rule doubles the spacing, and up to
-``signoff-02`` the router counted two met2 spacing violations beside ``ctrl_clk``.
+keeps a free track on each side. It was made for the double spacing of the clock nets' non-default rule,
+beside which the router counted two met2 spacing violations at ``ctrl_clk`` up to ``signoff-03``; the clock
+nets now take the default rule (``flow/cts.tcl``), and the detailed route of ``signoff-04`` ended with no
+violation in the router's count.
 
 Each signal port meets one buffer (``sky130_fd_sc_hd__buf_4``, resized by the repair that follows), inserted
 before global placement so that the placer spreads the buffers with their logic. A ``scan_in`` port has no

@@ -14,7 +14,7 @@ Every signal pin stands on the die edge. West and east pins are met3 rectangles 
 and north pins are met2 rectangles 0.28 um wide and 1.0 um deep. The west and east pins stand within the span
 of the channel between the macro rows (423.8 to 1,026.8 um), 10 um in from its ends, and the north pins stand
 over the gap between the two middle macros of the north row. Each clock pin has an empty pin position on
-either side, because its net carries a non-default rule with double spacing.
+either side.
 
 The table gives pin centres in the database of the floorplan and power grid, ``4_pdn.odb`` of run ``band2``.
 That run is a probe of the floorplan, power-grid and placement stages of commit ``e3a5a4f``, whose
