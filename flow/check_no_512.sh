@@ -65,7 +65,10 @@ if [ -n "$signoff_dir" ]; then
         echo "FAIL sign-off run $signoff_dir has no report"
         failures=$((failures + 1))
     fi
-    found=$(grep -rlIE "$pattern" "$signoff_dir" 2>/dev/null | head -5)
+    # The faults folder holds the planted bad inputs of the own checks, two
+    # of which name the 512x32 macro on purpose ([[fault]] in the sign-off
+    # configuration), so it is left out.
+    found=$(grep -rlIE --exclude-dir=faults "$pattern" "$signoff_dir" 2>/dev/null | head -5)
     if [ -n "$found" ]; then
         echo "FAIL sign-off files name the 512x32 macro: $found"
         failures=$((failures + 1))
