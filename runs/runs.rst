@@ -243,3 +243,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 2 in the router's count after the ECO route (``eco74b``)
      - not reported
      - ``repair_design`` first in the ECO, neighbours free to move in its legalization, five congestion iterations, RSZ-0074 and DRT-1231 handled in new sessions, antenna rounds after the ECO route
+   * - ``signoff-04``
+     - ``976fcb7``, stages through fill from ``6c48bb4``
+     - sign-off after the ECO (one ECO route attempt, antenna rounds)
+     - -0.242 (sign-off)
+     - -0.242
+     - +0.076
+     - 0
+     - 0 at sign-off and in the router's count
+     - 794,976 (final)
+     - antennas, port-register skew and the router's count closed; slack on 2 endpoints, slew and capacitance on nets that the ECO routed again, and 2 clock pins at tt stay open

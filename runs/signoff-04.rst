@@ -83,7 +83,34 @@ electrical, tt and ff          tt 49 slew and 2 capacitance pins; ff 26 and 1
 Own checks
 ----------
 
-OWN_CHECKS
+``make signoff`` ended with ``8 passed, 3 failed``. Passed: finish, views (every view check, ``make views``),
+``scan-sim`` (eight chains of 1,176/1,177 (four each), 227 and 224 flops flush on the final netlist, 126 s),
+``reset-x`` (no unknown bit in 1,400 samples), ``latency`` (12 cycles, limit 14), ``check-utilization``
+(0.4814 of the free area at placement, 0.5647 with the final cell area), ``check-floorplan`` and the
+port-distance report. Failed:
+
+- ``signoff-run``, the sign-off command above.
+- ``check-clocks``: ss and ff pass in both modes; tt fails in both with the two pins above. Mean arrival, skew
+  and worst sink slew in ns at ss: ``core_clk`` 4.175/0.681/0.263, ``ctrl_clk`` 4.436/0.426/0.159, ``fb_clk``
+  2.211/0.543/0.371; at tt 2.355/0.397/0.163, 2.391/0.225/0.097, 1.253/0.308/0.239; at ff 1.562/0.278/0.118,
+  1.542/0.145/0.069, 0.833/0.197/0.168. After routing the ``ctrl_clk`` tree arrives 0.261 ns after
+  ``core_clk``'s mean at ss and 0.020 ns before it at ff; the tree stage had printed +0.025 and -0.089 ns
+  on placement parasitics (``reports/cts_balance.txt``).
+- ``check-no-512-all``: ``FAIL sign-off files name the 512x32 macro:
+  build/signoff/maroon_dpd/faults/final_netlist_names_512x32/build.log.cmd``. That file is the planted bad
+  input of the check's own ``[[fault]]``; the check now leaves the faults folder out (``fe848c3``), and on
+  this run's files it then passes. The kit set-up, the stage logs and the final views name no 512x32 view.
+
+Port distance on ``8_final.odb`` (``flow/port_distance.tcl``, nearest cell of each port's net)::
+
+    edge    ports nearest_max_um port                         farthest_max_um port
+    west       90          155.5 test_mode                             156.5 test_mode
+    east       63           16.6 fb_clk                                 16.6 fb_clk
+    north     112          440.4 ctrl_clk                              481.2 ctrl_clk
+    ports_with_nearest_cell_over_100um 2
+    ports_without_cells 4 s_axi_araddr[0] s_axi_araddr[1] s_axi_awaddr[0] s_axi_awaddr[1]
+
+``signoff-03`` had 503.5 um north and 1,597 um east.
 
 Diagnosis
 ---------
