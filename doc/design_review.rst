@@ -75,7 +75,7 @@ First review
      - minor
      - The bypass bit is taken at E3 and travels with the sample.
      - ``test=host`` compares the DAC output through the initialization. Gate-level runs from an all-ones
-       start, with the macros filled with ones, passed in ``signoff-02`` (22 of 22). A bypass that ends one
+       start, with the macros filled with ones, passed in ``signoff-04`` (24 of 24). A bypass that ends one
        sample early cannot be seen, because the tables then already hold the bypass gain (surviving mutant
        of ``ready_e3``).
      - ``host`` yes, gate-level runs no
@@ -84,7 +84,7 @@ First review
      - serious
      - Pre-adders, 24 cycles of stage 1 and 18 of stage 2 in the frame's slot table.
      - ``test=workload`` matches the model with every ensemble offering a sample in every cycle.
-       ``cycles_per_ensemble_sample`` was 40.000 in ``signoff-02``, where the goals check judges it.
+       ``cycles_per_ensemble_sample`` was 40.000 in ``signoff-04``, where the goals check judges it.
      - the run yes, the goal no
    * - 8
      - 48% cannot hold two rows of four unturned macros for the estimated cell area.
@@ -93,7 +93,7 @@ First review
      - ``place-03`` placed the frozen netlist in unturned rows at 48.23%, so no turned macro and no
        pin-access trial were needed. ``check-floorplan`` holds utilization within half a point of 48%, the
        arrangement and the orientation of every macro on each placement, and ``check-utilization`` gave
-       48.23% in ``signoff-02``.
+       48.14% in ``signoff-04``.
      - ``check-floorplan`` yes, ``check-utilization`` no
    * - 9
      - About 235 register signals cannot cross the north row through a 20 um gap.
@@ -103,9 +103,9 @@ First review
        ``e3a5a4f`` the gap keeps a band of 12 rows under its pins for the port buffers, out of global
        placement.
      - ``route-01`` failed with 3,920 overflowing edges beside the AXI gap. ``groute-04`` and ``signoff-02``
-       routed globally without overflow, both before the port band. With the port band only the probes of
-       ``band-01`` have been routed globally: no overflow, and with clock nets on the default rule
-       (``band2n``, ``band2m``) the repair after global route ran to its end.
+       routed globally without overflow, both before the port band. With the port band and clock nets on the
+       default rule, ``signoff-04`` routed globally without overflow (worst gcell 0.99 of capacity) and in
+       detail with no violation.
      - no
    * - 10
      - Port-1 tie-off pins lie on three sides of each macro.
@@ -124,7 +124,7 @@ First review
      - minor
      - Placed cells are counted after a trial placement.
      - ``place-01`` counted 127,789 cells after scan replacement and ``place-03`` 128,414 placed cells, and
-       the specification now plans 105,000 cells. The size check passed in ``signoff-02``.
+       the specification now plans 105,000 cells. The size check passed in ``signoff-04``.
      - placement counts them, the size check is not in CI
 
 Second review
@@ -151,9 +151,10 @@ Second review
      - Skew between the ``core_clk`` and ``ctrl_clk`` ports is neither budgeted nor visible at chip level, so a 0.4 ns late ``ctrl_clk`` fails core-to-control hold by 0.35 ns.
      - serious
      - The ports may differ by at most 0.15 ns either way. The skew is added to the uncertainty of every path between the two clocks and is a chip requirement in the integration notes.
-     - Setup and hold in both modes at ss_100C_1v60 and ff_n40C_1v95 in ``signoff-02`` (commit ``c54519f``),
-       with 0.52 ns setup and 0.20 ns hold uncertainty between the two clocks. The constraints have not
-       changed since. The integration notes state the requirement.
+     - Setup and hold in both modes at ss_100C_1v60 and ff_n40C_1v95 in ``signoff-04`` (commit ``976fcb7``),
+       with 0.52 ns setup and 0.20 ns hold uncertainty between the two clocks: every path between them
+       meets both; the two setup misses of that run lie inside ``core_clk`` (``u_interp5``). The
+       constraints have not changed since ``signoff-02``. The integration notes state the requirement.
      - no. The early run holds the SDC to the specification's uncertainty, which the skew term exceeds, so
        it would pass without that term.
    * - 14
