@@ -403,8 +403,10 @@ sign-off tool's ``bench`` check.
      - one OpenROAD session for each mode and corner with that corner's SPEF. Insertion delay and skew per
        clock, and the slew at every pin of each tree against the SDC's 1.0 ns, with the sign-off limit of
        150 ps at register and macro clock pins at the typical corner.
-     - the leaf buffer with the most register clock pins swapped for ``clkbuf_1``: ``FAIL clocks func
-       ss_100C_1v60 ... 21 pins over limit``
+     - every clock buffer that drives another clock buffer swapped for ``clkbuf_1`` (543 on the
+       ``signoff-04`` database): ``FAIL clocks func ss_100C_1v60 ... 1519 pins over limit``, run by hand on
+       a copy of that database. The earlier input, the leaf buffer with the most register clock pins, stayed
+       under the limit with leaves of eight sinks, and the release run of ``signoff-05`` failed it
    * - ``check-no-512``
      - no stage's platform, script, log, report, final view or sign-off file names the withdrawn 512x32
        macro.

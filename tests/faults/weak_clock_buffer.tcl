@@ -1,10 +1,12 @@
-# deliberate test bug: the clock buffer that drives the most register clock pins is swapped for the weakest clock buffer
+# deliberate test bug: every clock buffer that drives another clock buffer (the trunks of the trees) is swapped for the weakest clock buffer
+# With leaves of at most eight sinks, one weak leaf buffer stays under the
+# 1.0 ns limit at ss_100C_1v60 (signoff-05's release run), so the trunks are
+# weakened instead; their loads are clkbuf_16 inputs over long wires.
 set database build/maroon_dpd/8_final.odb
 read_db $database
 set block [ord::get_db_block]
 set weak [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
-set chosen ""
-set most 0
+set chosen {}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
         continue
@@ -13,17 +15,20 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
-    set sinks 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
-            incr sinks
+        set load [$iterm getInst]
+        if {$load ne $inst && [string match sky130_fd_sc_hd__clkbuf_* [[$load getMaster] getName]]
+            && [[$iterm getMTerm] getName] eq "A"} {
+            lappend chosen $inst
+            break
         }
     }
-    if {$sinks > $most} {
-        set most $sinks
-        set chosen $inst
-    }
 }
-puts "[$chosen getName] ([[$chosen getMaster] getName], $most clock pins on net [[[$chosen findITerm X] getNet] getName]) becomes clkbuf_1"
-$chosen swapMaster $weak
+if {[llength $chosen] == 0} {
+    error "weak_clock_buffer: no clock buffer drives another"
+}
+foreach inst $chosen {
+    $inst swapMaster $weak
+}
+puts "[llength $chosen] trunk clock buffers become clkbuf_1"
 write_db $database

@@ -30,7 +30,10 @@ coverage, mutants, crossings, power and IR drop; the detailed route and the ECO 
 in the router's count. Open: `slack` (2 endpoints), `electrical` (slew and capacitance on nets that the ECO
 routed again) and two register clock pins at tt under `clocks`, each with its row in `signoff/pending`.
 `signoff-05` (`runs/signoff-05.rst`) ran the sign-off command and the own checks again at `fe848c3`, with the
-hand-off views committed and `signoff/pending` renewed, on the same build.
+hand-off views committed and `signoff/pending` renewed, on the same build: `SIGNOFF OPEN` (28 passed, the
+committed views equal to the build's; open: slack, clocks, electrical), and the release bars fail on those
+open items. Release 1.0 (`doc/release-1.0.rst`) is therefore not signed off. Later commits change only
+documents and run records.
 
 | target | specification | measured | run |
 |---|---|---|---|
