@@ -4,7 +4,8 @@ Release notes, version 1.0
 Version 1.0 of ``maroon_dpd`` is the commit that holds these notes. It is **not signed off**: the sign-off
 command ends in ``SIGNOFF OPEN`` at best, with setup, slew and capacitance, and two clock pins at tt still
 open under ``signoff/pending`` (below), and the release bars (``signoff run signoff/maroon_dpd.toml
---release``) fail on those open items. It is delivered so that chip integration can start from views of a
+--release``) fail on those open items and on one planted fault of ``check-clocks``, whose input was too weak
+for the new clock trees and has been made stronger since (``runs/signoff-05.rst``). It is delivered so that chip integration can start from views of a
 routed, DRC- and LVS-clean block in the frozen outline, knowing what is still open.
 
 Figures

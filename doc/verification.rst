@@ -406,7 +406,8 @@ sign-off tool's ``bench`` check.
      - every clock buffer that drives another clock buffer swapped for ``clkbuf_1`` (543 on the
        ``signoff-04`` database): ``FAIL clocks func ss_100C_1v60 ... 1519 pins over limit``, run by hand on
        a copy of that database. The earlier input, the leaf buffer with the most register clock pins, stayed
-       under the limit with leaves of eight sinks, and the release run of ``signoff-05`` failed it
+       under the limit with leaves of eight sinks, so that the release run of ``signoff-05`` reported the
+       check as passing on it
    * - ``check-no-512``
      - no stage's platform, script, log, report, final view or sign-off file names the withdrawn 512x32
        macro.

@@ -253,3 +253,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off and in the router's count
      - 794,976 (final)
      - antennas, port-register skew and the router's count closed; slack on 2 endpoints, slew and capacitance on nets that the ECO routed again, and 2 clock pins at tt stay open
+   * - ``signoff-05``
+     - ``fe848c3`` on the build of ``signoff-04``
+     - sign-off, release bars and own checks again, views committed
+     - -0.242 (sign-off)
+     - -0.242
+     - +0.076
+     - 0
+     - 0 at sign-off
+     - 794,976 (final)
+     - ``SIGNOFF OPEN`` (28 passed; open: slack, clocks, electrical); the release bars fail on those and on the ``check-clocks`` fault, whose planted input is now stronger

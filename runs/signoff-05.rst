@@ -24,7 +24,21 @@ those of ``signoff-04``, since the database is the same; ``runs/signoff.csv`` is
 Release bars
 ------------
 
-RELEASE_RESULT
+::
+
+    SIGNOFF FAIL maroon_dpd (not signed off): 28 passed; failed: slack, clocks, electrical, faults; not
+    applicable: frozen, levels
+
+Under the release bars an open item fails, so slack, clocks and electrical fail as they are open above. The
+release bars also plant the faults marked ``release = true``; 12 of 13 were caught. The one missed:
+``weak_clock_buffer: the command exited with 0 and did not print 'FAIL clocks func ss_100C_1v60'``. Its
+planted input swapped the leaf buffer with the most register clock pins for ``clkbuf_1``; with leaves of at
+most eight sinks (``cts-05``) that leaf stays under the 1.0 ns limit at ss. The input now swaps every clock
+buffer that drives another clock buffer (``3848a71``); run by hand on a copy of this database it gives
+``FAIL clocks func ss_100C_1v60 ... 1519 pins over limit``, where the unchanged database passes at ss. The
+release bars have not run again since. The run noted that its copies of the project lack 41 built files over
+1 MB, which a fault's ``needs`` adds where it reads them; this fault names the final database, the ss SPEF
+and the ss Liberty file.
 
 Own checks
 ----------

@@ -32,8 +32,9 @@ routed again) and two register clock pins at tt under `clocks`, each with its ro
 `signoff-05` (`runs/signoff-05.rst`) ran the sign-off command and the own checks again at `fe848c3`, with the
 hand-off views committed and `signoff/pending` renewed, on the same build: `SIGNOFF OPEN` (28 passed, the
 committed views equal to the build's; open: slack, clocks, electrical), and the release bars fail on those
-open items. Release 1.0 (`doc/release-1.0.rst`) is therefore not signed off. Later commits change only
-documents and run records.
+open items. Release 1.0 (`doc/release-1.0.rst`) is therefore not signed off. Later commits change documents, run
+records and the planted input of the `check-clocks` fault (`tests/faults/weak_clock_buffer.tcl`), which the
+release run found too weak; no stage input.
 
 | target | specification | measured | run |
 |---|---|---|---|
