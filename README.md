@@ -60,7 +60,7 @@ release run found too weak; no stage input.
 | scan | eight chains, full scan | 7,510 flops in chains of 1,176/1,177 (core), 227 (ctrl), 224 (fb); all eight flush on the final netlist (126 s) | `make scan-sim` in `signoff-04` |
 | gate-level runs, equivalence | sign-off | gatesim 24 of 24, equiv and rtl pass, crossings and structure pass | `signoff-04` |
 | 512x32 views | none read by any stage | none in the kit set-up, the stage logs, the final views or the sign-off files | `check-no-512-all` in `signoff-05` |
-| coverage | 90% lines and branches | 100.0% lines, 99.7% branches | `signoff-04` |
+| coverage | 90% lines and branches | 100.0% lines, 99.7% branches with the extra bench; 99.9% and 98.5% by the design's own bench alone | `signoff-04` |
 | mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff-04` |
 
 Open (with their rows in `signoff/pending`):
