@@ -25,14 +25,15 @@ The design is **not signed off**. The figures in the table come from run `signof
 unchanged by their input digests, from a `make signoff` of `6c48bb4` in a clean clone with an empty `build/`.
 It is the first full run of the RTL fix in the AXI slave (`4beecfa`) and of the port band, the clock trees of
 `cts-05` and the antenna buffers of `band-01`. The sign-off command passes 26 checks, among them DRC, LVS,
-routing, antennas (no net over a ratio), equivalence, RTL against the final netlist, gate-level simulation,
-coverage, mutants, crossings, power and IR drop; the detailed route and the ECO route end with no violation
-in the router's count. Open: `slack` (2 endpoints), `electrical` (slew and capacitance on nets that the ECO
+routing, equivalence, RTL against the final netlist, gate-level simulation, coverage, mutants, crossings,
+power and IR drop. No net is over an antenna ratio and every port register is within its skew limit; the
+`antenna` and `clocks` checks failed there only on their stale rows in `signoff/pending`, removed since. The
+detailed route and the ECO route end with no violation in the router's count. Open: `slack` (2 endpoints), `electrical` (slew and capacitance on nets that the ECO
 routed again) and two register clock pins at tt under `clocks`, each with its row in `signoff/pending`.
 `signoff-05` (`runs/signoff-05.rst`) ran the sign-off command and the own checks again at `fe848c3`, with the
 hand-off views committed and `signoff/pending` renewed, on the same build: `SIGNOFF OPEN` (28 passed, the
 committed views equal to the build's; open: slack, clocks, electrical), and the release bars fail on those
-open items. Release 1.0 (`doc/release-1.0.rst`) is therefore not signed off. Later commits change documents, run
+open items and on the planted fault of `check-clocks`. Release 1.0 (`doc/release-1.0.rst`) is therefore not signed off. Later commits change documents, run
 records and the planted input of the `check-clocks` fault (`tests/faults/weak_clock_buffer.tcl`), which the
 release run found too weak; no stage input.
 
