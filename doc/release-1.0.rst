@@ -69,7 +69,7 @@ Other limits:
 - After routing the ``ctrl_clk`` tree arrives 0.261 ns after ``core_clk``'s mean at ss and 0.020 ns before it
   at ff; the chip must hold the two ports' skew as ``doc/integration.rst`` (Clocks) gives it.
 - The port-1 ties of the tap 2 banks stand about 400 um from their pins (``doc/design_review.rst``, row 10).
-- CI runs for about 31 minutes, most of it in timing-driven placement.
+- CI runs for about 28 minutes, most of it in timing-driven placement.
 - The verification plan's items not covered (``doc/verification.rst``, Not covered): the extra bench's runs
   are judged in CI only through coverage and mutants; metastability is not simulated; ``bready`` and
   ``rready`` are never low while a channel is idle, and no valid is withdrawn; resets shorter than the

@@ -76,7 +76,7 @@ Open (with their rows in `signoff/pending`):
   ff (`check-clocks`); port-register skew passes.
 - The port-1 ties of the tap 2 banks stand about 400 um from their pins, since no row lies beside the
   macros' east side (`doc/design_review.rst`, row 10).
-- CI takes about 31 minutes against an aim of 20 (1,884 s for `.ci/run` on a clean clone of `76ff071`, 9 passed), most of it in timing-driven placement (1,581 s).
+- CI takes about 28 minutes against an aim of 20 (about 1,670 s for `.ci/run` on a clean clone of `ef86942` with an empty HOME, 9 passed, 0 failed), most of it in timing-driven placement (1,376 s).
 
 ## Use
 
