@@ -148,7 +148,7 @@ $(DESIGN_DIR)/7_route.odb: $(STAMPS)/fill.md5 $(DESIGN_DIR)/7_route_detailed.odb
 .PHONY: eco
 eco: $(DESIGN_DIR)/7_eco.odb
 
-ECO_REPAIR_INPUTS := flow/eco.tcl flow/eco_attempts.sh flow/platform.tcl $(FUNC_SDC)
+ECO_REPAIR_INPUTS := flow/eco.tcl flow/eco_fixes.tcl flow/eco_attempts.sh flow/platform.tcl $(FUNC_SDC)
 ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_attempts.sh flow/access_straddle.tcl flow/antennas.tcl \
 	flow/stage_reports.tcl flow/platform.tcl $(FUNC_SDC)
 

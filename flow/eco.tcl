@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/eco_fixes.tcl
 set out $::env(DESIGN_DIR)
 set reports $out/reports
 set sdc constraints/maroon_dpd_func.sdc
@@ -21,7 +22,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
+# clkbuf_1 and buf_1 stay out of the ECO's repairs: in signoff-06 a clkbuf_1
+# that repair_design put in (wire15354) drove 86.9 fF against its 81.5 fF
+# limit at ss once routed, and in eco-03's probe 5 the round without them left
+# no capacitance pin.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*
+    */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met3-met4
 foreach corner $corners {
@@ -138,9 +144,26 @@ proc repair_or_list {block repair_log dont_touch_file attempt args} {
 # Slew and capacitance first, on the extracted wires (signoff-03: 535 pins
 # over the slew limit at ss, 32 over capacitance, after the placement's and
 # the global route's repairs), then setup and hold.
+# repair_design judges its fixes on its own estimate of the wires, so the
+# pins that the extraction still reads over 85% of the limit then get larger
+# drivers or a buffer (flow/eco_fixes.tcl); after the setup and hold repairs,
+# which may size cells down or take buffers out, a second call mends what
+# those undid. The cells of the nets kept out stay out of both.
 repair_or_list $block $repair_log $dont_touch_file $attempt repair_design -slew_margin 10 -cap_margin 10
+set keep_cells [dict create]
+foreach name $dont_touch {
+    foreach iterm [[$block findNet $name] getITerms] {
+        dict set keep_cells [[$iterm getInst] getName] 1
+    }
+}
+set slew_report $reports/${eco_name}_slew_extracted.txt
+file delete $slew_report
+set slew_changes [eco_repair_slew_extracted $block $sdc 15 3 $keep_cells $port_cells {} $slew_report]
+puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split on the extracted slew"
 repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
 repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+set slew_changes [eco_repair_slew_extracted $block $sdc 15 2 $keep_cells $port_cells {} $slew_report]
+puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split after the timing repairs"
 puts $repair_log "attempt $attempt: repaired, [llength $dont_touch] nets kept out"
 close $repair_log
 
@@ -247,12 +270,37 @@ dict for {name net} $changed_nets {
 # router ran for over 50 minutes on one thread there (eco74d, 5,616 cells
 # free to move); five iterations and the remaining overflow left to the
 # detailed router, which routes these nets in the next step.
+set guides_before [dict create]
+dict for {name net} $changed_nets {
+    dict set guides_before $name [eco_guide_length $net]
+}
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
+set boxed [eco_guard_detours $block [dict values $changed_nets] $guides_before $reports/${eco_name}_detours.txt]
 set channel [open $reports/${eco_name}_changes.txt w]
 puts $channel "cells_changed $changed_cells"
 puts $channel "cells_free_to_move $freed"
 puts $channel "nets_rewired [dict size $changed_nets]"
+puts $channel "nets_split_on_extracted_slew $::eco_split_count"
+puts $channel "nets_given_box_guides [llength $boxed]"
 close $channel
+
+# The dont_touch marks served the repair and the legalization only; they
+# are taken off so that no later stage, and no reader of the final
+# database, inherits them.
+set marked 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr marked
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr marked
+    }
+}
+puts "eco: dont_touch taken off $marked cells and nets"
 
 # CHECKPOINT
 # The detailed route runs in sessions of its own (flow/eco_attempts.sh), which
