@@ -275,7 +275,7 @@ dict for {name net} $changed_nets {
     dict set guides_before $name [eco_guide_length $net]
 }
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
-set boxed [eco_guard_detours $block [dict values $changed_nets] $guides_before $reports/${eco_name}_detours.txt]
+set boxed [eco_guard_detours $block [dict values $changed_nets] $guides_before $::eco_new_nets $reports/${eco_name}_detours.txt]
 set channel [open $reports/${eco_name}_changes.txt w]
 puts $channel "cells_changed $changed_cells"
 puts $channel "cells_free_to_move $freed"

@@ -72,9 +72,10 @@ proc eco_next_size {master dont_use} {
 }
 
 set ::eco_split_nets [dict create]
+set ::eco_new_nets [dict create]
 set ::eco_split_count 0
 
-proc eco_split_net {block net_name db_net driver_iterm sta_driver master report_channel pass} {
+proc eco_split_net {block net_name db_net driver_iterm sta_driver master is_port_cell report_channel pass} {
     set db_inst_driver [$driver_iterm getInst]
     set dbu [$block getDbUnitsPerMicron]
     lassign [$driver_iterm getAvgXY] found dx dy
@@ -98,13 +99,23 @@ proc eco_split_net {block net_name db_net driver_iterm sta_driver master report_
     if {$count == 0} {
         return ""
     }
+    # A logic cell at its largest size gets the buffer beside it, so that it
+    # drives a short net and the buffer the whole wire. A buffer at its
+    # largest size, and a port cell, get it halfway to the loads' centre.
     set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, ($dx + $sx / $count) / 2.0))}]
-    set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, ($dy + $sy / $count) / 2.0))}]
     set buffer sky130_fd_sc_hd__buf_8
     if {[regexp {buf_(12|16)$} $master]} {
         set buffer sky130_fd_sc_hd__buf_16
     }
+    if {[regexp {__(clk)?buf_[0-9]+$} $master] || $is_port_cell} {
+        set tx [expr {($dx + $sx / $count) / 2.0}]
+        set ty [expr {($dy + $sy / $count) / 2.0}]
+    } else {
+        set tx $dx
+        set ty $dy
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, $tx))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, $ty))}]
     set name [$db_net getName]
     # insert_buffer refuses a net whose driver is dont_touch (RSZ-3003), as
     # the port cells are: the mark is lifted for the insertion alone, and the
@@ -128,6 +139,9 @@ proc eco_split_net {block net_name db_net driver_iterm sta_driver master report_
         set net [$iterm getNet]
         if {$net ne "NULL"} {
             dict set ::eco_split_nets [$net getName] 1
+            if {[$iterm isInputSignal]} {
+                dict set ::eco_new_nets [$net getName] 1
+            }
         }
     }
     incr ::eco_split_count
@@ -190,7 +204,7 @@ proc eco_repair_slew_extracted {block sdc margin passes keep_cells port_cells do
                 incr changed
                 continue
             }
-            if {[eco_split_net $block $net_name $db_net $driver_iterm $sta_inst $master $channel $pass] ne ""} {
+            if {[eco_split_net $block $net_name $db_net $driver_iterm $sta_inst $master [dict exists $port_cells $inst_name] $channel $pass] ne ""} {
                 incr changed
             } else {
                 puts $channel "pass $pass: $inst_name $master: no larger size and no load to split at (pin $pin_name)"
@@ -219,7 +233,12 @@ proc eco_repair_slew_extracted {block sdc margin passes keep_cells port_cells do
 # each of met1 to met4 over the box of its pins, widened by one global-route
 # cell and snapped to the global-route grid, in which the detailed router
 # finds its own path. 'before' holds each net's guide length in database
-# units before the route. Returns the names of the nets so treated.
+# units before the route. The nets that the slew repair made from a driver
+# to its new buffer ('always', by name) get such guides whatever their
+# length: in the first run with that repair (eco-04) the incremental route
+# gave them guides of about 5,100 um for pins 520 um apart down the AXI gap,
+# and 4.5 to 6.5 ns of slew at ss once routed. Returns the names of the nets
+# so treated.
 proc eco_guide_length {net} {
     set length 0
     foreach guide [$net getGuides] {
@@ -229,7 +248,7 @@ proc eco_guide_length {net} {
     return $length
 }
 
-proc eco_guard_detours {block nets before report} {
+proc eco_guard_detours {block nets before always report} {
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {
         error "eco: the database has no global-route grid"
@@ -253,12 +272,12 @@ proc eco_guard_detours {block nets before report} {
     set treated {}
     foreach net $nets {
         set name [$net getName]
-        if {![dict exists $before $name]} {
-            continue
-        }
-        set old [dict get $before $name]
         set new [eco_guide_length $net]
-        if {$old == 0 || $new <= 1.5 * $old + 50 * $dbu} {
+        set old 0
+        if {[dict exists $before $name]} {
+            set old [dict get $before $name]
+        }
+        if {![dict exists $always $name] && ($old == 0 || $new <= 1.5 * $old + 50 * $dbu)} {
             continue
         }
         set xmin ""
