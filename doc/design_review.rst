@@ -151,9 +151,9 @@ Second review
      - Skew between the ``core_clk`` and ``ctrl_clk`` ports is neither budgeted nor visible at chip level, so a 0.4 ns late ``ctrl_clk`` fails core-to-control hold by 0.35 ns.
      - serious
      - The ports may differ by at most 0.15 ns either way. The skew is added to the uncertainty of every path between the two clocks and is a chip requirement in the integration notes.
-     - Setup and hold in both modes at every corner in ``signoff-06`` (commit ``4ef4fe7``), with 0.52 ns
-       setup and 0.20 ns hold uncertainty between the two clocks: every path meets both (setup +0.120 ns,
-       hold +0.053 ns), with the routed ``ctrl_clk`` tree 0.525 ns after ``core_clk``'s mean at ss. The
+     - Setup and hold in both modes at every corner in ``signoff-08`` (commit ``344b134``), with 0.52 ns
+       setup and 0.20 ns hold uncertainty between the two clocks: every path meets both (setup +0.111 ns,
+       hold +0.070 ns), with the routed ``ctrl_clk`` tree 0.488 ns after ``core_clk``'s mean at ss. The
        constraints have not changed since ``signoff-02``. The integration notes state the requirement.
      - no. The early run holds the SDC to the specification's uncertainty, which the skew term exceeds, so
        it would pass without that term.

@@ -2,30 +2,30 @@ Release notes, version 1.0
 ==========================
 
 Version 1.0 of ``maroon_dpd`` is the commit that holds these notes. It is **not signed off**: the sign-off
-command ends in ``SIGNOFF OPEN`` (29 passed), with slew and capacitance at the slow corner still open under
+command ends in ``SIGNOFF OPEN`` (29 passed), with slew at the slow corner still open under
 ``signoff/pending`` (below), and the release bars (``signoff run signoff/maroon_dpd.toml --release``), under
-which nothing may be open, therefore fail on that class alone (30 passed, every planted fault caught,
-``runs/signoff-07.rst``). It is delivered so that chip integration can start from views of a
+which nothing may be open, therefore fail on that class. They last ran on the build of ``signoff-06``
+(30 passed, failed on ``electrical`` alone, every planted fault caught, ``runs/signoff-07.rst``) and were not
+run on the build of ``signoff-08``. It is delivered so that chip integration can start from views of a
 routed, DRC- and LVS-clean block in the frozen outline that meets setup and hold at every corner, knowing
 what is still open.
 
 Figures
 -------
 
-The figures come from ``signoff-06`` (``runs/signoff-06.rst``): ``make signoff`` of ``4ef4fe7`` (two ECO rounds),
-on a build whose clock trees through the fill came from ``make route`` of ``7a5654d`` and whose earlier stages
-came unchanged from a ``make signoff`` of ``6c48bb4``, each in a clean clone. ``signoff-07``
-(``runs/signoff-07.rst``) ran the sign-off command, the own checks and the release bars again at ``3bd3315``
-and later on the same build, with the views below committed.
+The figures come from ``signoff-08`` (``runs/signoff-08.rst``): ``make signoff`` of ``344b134`` (two ECO
+rounds with slew repair on the extracted wires) on a copy of the build of ``signoff-06``, whose stages
+through the fill it took as built, and the sign-off command and own checks with ``--record`` at ``0b7b52f``
+(views committed), each in a clean clone.
 
 =====================================  ================================================================
 item                                   figure
 =====================================  ================================================================
 outline                                2,178.0 x 1,452.0 um, eight 256x32 SRAM macros, no 512x32 instance
-core clock at ss_100C_1v60             81.92 MHz target; setup +0.120 ns
-hold at ff_n40C_1v95                   +0.053 ns
-clock trees                            every register clock pin at most 113.1 ps at tt; port registers
-                                       within 0.251 ns of their clock's mean arrival
+core clock at ss_100C_1v60             81.92 MHz target; setup +0.111 ns
+hold at ff_n40C_1v95                   +0.070 ns
+clock trees                            every register clock pin at most 113.6 ps at tt; port registers
+                                       within 0.267 ns of their clock's mean arrival
 routing                                met1 to met4; DRC and LVS clean; 0 violations in the router's count
 antennas                               none over a ratio
 power on the workload                  146.4 mW, of it 60.7 mW in the SRAMs
@@ -51,8 +51,8 @@ Delivered views
 - ``flow/kit_setup.py``: the kit set-up that applies the memory release (deletes every 512x32 view and
   repoints the leaf cells).
 
-The committed views are those of ``signoff-06``; the sign-off command's ``rebuilt`` check compares them with
-the views of the build that it judges, and found them equal in ``signoff-07``. ``doc/integration.rst`` gives the pin plan, clocks, port budgets, resets, scan, supplies and
+The committed views are those of ``signoff-08``; the sign-off command's ``rebuilt`` check compares them with
+the views of the build that it judges, and found them equal in ``signoff-08``. ``doc/integration.rst`` gives the pin plan, clocks, port budgets, resets, scan, supplies and
 keep-outs.
 
 Known limits
@@ -60,13 +60,13 @@ Known limits
 
 Open under ``signoff/pending``:
 
-- Slew and capacitance at ss_100C_1v60: 94 pins over 1 ns of slew in each mode (worst 1.670 ns) and 2 pins
-  over capacitance (worst 219.8 fF against 198.7 fF), on nets that the second ECO round's route made longer
-  in the congested spot of the channel and behind a ``clkbuf_1`` that its repair put in. tt and ff pass.
+- Slew at ss_100C_1v60: 6 pins over 1 ns in each mode (worst 1.271 ns), all loads of one net that runs from
+  a placement buffer at the top of the AXI gap to the channel below it. tt and ff pass; no pin is over
+  capacitance.
 
 Other limits:
 
-- After routing the ``ctrl_clk`` tree arrives 0.525 ns after ``core_clk``'s mean at ss and 0.059 ns after it
+- After routing the ``ctrl_clk`` tree arrives 0.488 ns after ``core_clk``'s mean at ss and 0.046 ns after it
   at ff; every path between the two clocks meets setup and hold, and the chip must hold the two ports' skew
   as ``doc/integration.rst`` (Clocks) gives it.
 - The port-1 ties of the tap 2 banks stand about 400 um from their pins (``doc/design_review.rst``, row 10).

@@ -55,4 +55,28 @@ Second form (``344b134``)
 -------------------------
 
 A logic cell at its largest size now gets its buffer beside it, and every net from a driver to a new
-buffer gets box guides. The run is ``signoff-08``.
+buffer gets box guides. ``make signoff`` of ``344b134`` in a clean clone, on a fresh copy of the
+``signoff-06`` build, ten threads; the stages up to fill were taken as built.
+
+First round (``7_eco1``, 139 s; route 5,002 s): 932 cells changed, 7,854 free to move, 1,909 nets rewired;
+the slew step sized up 130 drivers and split 30 nets (8 of them port nets), and 163 nets got box guides
+(every new net among them: ``eco_slew_net15377``, for example, 41.4 um of guides on a pin box of
+20.7 x 27.6 um). The route ended with 0 violations; antennas 54 to 3 to 0. On the round's extraction:
+78 violator lines, worst 1.83 ns (the loads of ``net15346``, below), no capacitance pin; ``core_clk``
+setup +0.088 ns at ss, hold +0.107 ns at ff.
+
+Second round (``7_eco2``, 118 s; route 4,773 s): 99 cells changed, 778 free to move, 209 nets rewired; 16
+drivers sized up, 3 nets split, 42 nets given box guides. 0 router violations; antennas 6 to 1 to 0. On the
+round's extraction: 6 violator lines at ss, worst 1.26 ns, all on one net; no capacitance pin; setup
++0.112 ns at ss (``core_clk``), hold +0.069 ns at ff (``ctrl_clk``), 0 router and antenna violations.
+
+The six pins are the loads of ``net15346`` (``_184532_/B``, ``_184367_/B``, ``_184441_/B``, ``_184514_/B``,
+``_184667_/B`` and a diode): the placement's ``buf_16`` ``wire15347`` in the port band at the top of the AXI
+gap drove them about 450 um below, across some 290 um of the channel; the second round split the net with
+a ``buf_16`` halfway, which the legalization put at the gap's foot. Why a ``buf_16`` there still gives
+1.26 ns was not traced in this session (its output net was not inspected). A buffer for each cluster of
+the loads is the next step; it was not tried.
+
+The two ECO routes took 2 h 43 min together, against 56 min in ``signoff-06``: the rounds now rewire
+more nets (1,909 and 209, against 976 and 211), and each antenna round reran the router's later passes
+slowly (the first round's antenna route stayed at 7 violations for several iterations).

@@ -293,3 +293,23 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off
      - 795,281 (final)
      - ``SIGNOFF OPEN`` (29 passed; open: electrical), own checks 11 of 11; the release bars fail on electrical alone once the ``check-clocks`` fault's input clears the ECO's ``dont_touch`` marks (13 of 13 faults caught)
+   * - ``eco-04``
+     - ``b1e89f8`` (stopped after its first round); ``probe6``, a scratch copy of its scripts on the second round of ``signoff-06``
+     - ECO with slew repair on the extracted wires, first form
+     - -0.363 (flow extraction after round 1); +0.075 (``probe6``)
+     - -0.363
+     - +0.067
+     - left to the detailed router
+     - 0 in the router's count
+     - not reported
+     - buffers that split port nets halfway, at the AXI gap's foot, got incremental global routes of about ten times their pin box (4.5 to 6.5 ns of slew): nets to new buffers now get box guides, and logic drivers their buffer beside them
+   * - ``signoff-08``
+     - ``344b134``, then ``0b7b52f`` (views, pending) on the build of ``signoff-06``
+     - sign-off after two ECO rounds with slew repair on the extracted wires
+     - +0.111 (sign-off)
+     - 0.000
+     - +0.070
+     - 0
+     - 0 at sign-off and in the router's count
+     - 796,186 (final)
+     - ``SIGNOFF OPEN`` (29 passed; open: electrical): 6 slew pins at ss on one net (worst 1.271 ns), from 94 and 2 capacitance pins; the class stays open after three full ECO forms
