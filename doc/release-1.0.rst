@@ -4,9 +4,8 @@ Release notes, version 1.0
 Version 1.0 of ``maroon_dpd`` is the commit that holds these notes. It is **not signed off**: the sign-off
 command ends in ``SIGNOFF OPEN`` (29 passed), with slew at the slow corner still open under
 ``signoff/pending`` (below), and the release bars (``signoff run signoff/maroon_dpd.toml --release``), under
-which nothing may be open, therefore fail on that class. They last ran on the build of ``signoff-06``
-(30 passed, failed on ``electrical`` alone, every planted fault caught, ``runs/signoff-07.rst``) and were not
-run on the build of ``signoff-08``. It is delivered so that chip integration can start from views of a
+which nothing may be open, therefore fail on that class alone (30 passed, every planted fault caught,
+``runs/signoff-08.rst``). It is delivered so that chip integration can start from views of a
 routed, DRC- and LVS-clean block in the frozen outline that meets setup and hold at every corner, knowing
 what is still open.
 

@@ -312,4 +312,4 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0
      - 0 at sign-off and in the router's count
      - 796,186 (final)
-     - ``SIGNOFF OPEN`` (29 passed; open: electrical): 6 slew pins at ss on one net (worst 1.271 ns), from 94 and 2 capacitance pins; the class stays open after three full ECO forms
+     - ``SIGNOFF OPEN`` (29 passed; open: electrical): 6 slew pins at ss on one net (worst 1.271 ns), from 94 and 2 capacitance pins; the class stays open after three full ECO forms; own checks 11 of 11; the release bars fail on electrical alone (13 of 13 faults caught)

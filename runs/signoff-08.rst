@@ -13,7 +13,7 @@ the build of ``signoff-06``:
   ``signoff/pending``. It took every stage and the views as built and ran the sign-off command and the own
   checks.
 
-The release bars (``--release``) were not run on this build.
+The release bars then ran on the same build at ``8768c67`` (this run's ``runs/signoff.csv`` committed).
 
 Stages
 ------
@@ -81,4 +81,13 @@ ns at ss: ``core_clk`` 4.149/0.576/0.179, ``ctrl_clk`` 4.639/0.455/0.153, ``fb_c
 Release bars
 ------------
 
-RELEASE
+``signoff run signoff/maroon_dpd.toml --release -j 10`` in a clean clone of ``8768c67`` on the same build,
+with its own ``--out`` (1,657 s)::
+
+    SIGNOFF FAIL maroon_dpd (not signed off): 30 passed; failed: electrical; not applicable: lock, frozen,
+    levels
+
+Every planted fault was caught (13 of 13, the four release-only faults among them; the ECO now takes its
+``dont_touch`` marks off before it writes its database, as its logs print: 287 cells and nets in each round), ``record``
+compared the figures with ``runs/signoff.csv`` (17 of 17), and only the open ``electrical`` fails the
+release bars.

@@ -27,7 +27,9 @@ of `344b134` (the ECO's slew repair on the extracted wires, `runs/eco-04.rst`) o
 `signoff-06`, whose stages through the fill it took as built by their input digests, stopped once the views
 were built; then, at `0b7b52f` (those views committed, `signoff/pending` renewed), `make signoff
 SIGNOFF_ARGS=--record` in a clean clone on the same build: `SIGNOFF OPEN` (29 passed; open: electrical) and `make signoff` 11 passed, 0 failed.
-The release bars were not run on this build. Later commits change documents only.
+The release bars at `8768c67` (that run's `runs/signoff.csv` committed) on the same build fail on
+`electrical` alone (30 passed, 13 of 13 planted faults caught, `record` 17 of 17). Later commits change
+documents only.
 
 Closed since `signoff-06`: the capacitance pins (2 to 0) and all but 6 of the 94 slew pins at ss. Setup and
 hold, clock trees and port-register skew, antennas, the router's count, DRC, LVS, equivalence, RTL against
