@@ -137,11 +137,9 @@ proc eco_split_net {block net_name db_net driver_iterm sta_driver master is_port
     dict set ::eco_split_nets $name 1
     foreach iterm [$db_inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial]} {
             dict set ::eco_split_nets [$net getName] 1
-            if {[$iterm isInputSignal]} {
-                dict set ::eco_new_nets [$net getName] 1
-            }
+            dict set ::eco_new_nets [$net getName] 1
         }
     }
     incr ::eco_split_count
@@ -233,12 +231,19 @@ proc eco_repair_slew_extracted {block sdc margin passes keep_cells port_cells do
 # each of met1 to met4 over the box of its pins, widened by one global-route
 # cell and snapped to the global-route grid, in which the detailed router
 # finds its own path. 'before' holds each net's guide length in database
-# units before the route. The nets that the slew repair made from a driver
-# to its new buffer ('always', by name) get such guides whatever their
-# length: in the first run with that repair (eco-04) the incremental route
-# gave them guides of about 5,100 um for pins 520 um apart down the AXI gap,
-# and 4.5 to 6.5 ns of slew at ss once routed. Returns the names of the nets
-# so treated.
+# units before the route. Both nets of each split that the slew repair
+# makes ('always', by name) get such guides whatever their length. The net
+# from the driver to its new buffer: in the first run with that repair
+# (eco-04) the incremental route gave them guides of about 5,100 um for pins
+# 520 um apart down the AXI gap, and 4.5 to 6.5 ns of slew at ss once routed.
+# The net from the new buffer to the loads keeps the old net's name, and its
+# guide length before the route is that of the old, longer net: in signoff-08
+# the incremental route gave net15346 (eco_slew_buffer15385, a buf_16 at the
+# foot of the AXI gap, to six nand2_1 and a diode, pins 341 um apart in
+# half-perimeter) 3,464 um of guides, which were not boxed since the old net
+# had run down the gap; routed, it carried 0.49 pF and left 1.25 to 1.27 ns
+# of slew at six pins at ss, the only pins over the limit in that run.
+# Returns the names of the nets so treated.
 proc eco_guide_length {net} {
     set length 0
     foreach guide [$net getGuides] {
