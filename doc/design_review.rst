@@ -75,7 +75,7 @@ First review
      - minor
      - The bypass bit is taken at E3 and travels with the sample.
      - ``test=host`` compares the DAC output through the initialization. Gate-level runs from an all-ones
-       start, with the macros filled with ones, passed in ``signoff-04`` (24 of 24). A bypass that ends one
+       start, with the macros filled with ones, passed in ``signoff-09`` (24 of 24). A bypass that ends one
        sample early cannot be seen, because the tables then already hold the bypass gain (surviving mutant
        of ``ready_e3``).
      - ``host`` yes, gate-level runs no
@@ -84,7 +84,7 @@ First review
      - serious
      - Pre-adders, 24 cycles of stage 1 and 18 of stage 2 in the frame's slot table.
      - ``test=workload`` matches the model with every ensemble offering a sample in every cycle.
-       ``cycles_per_ensemble_sample`` was 40.000 in ``signoff-04``, where the goals check judges it.
+       ``cycles_per_ensemble_sample`` was 40.000 in ``signoff-09``, where the goals check judges it.
      - the run yes, the goal no
    * - 8
      - 48% cannot hold two rows of four unturned macros for the estimated cell area.
@@ -93,7 +93,7 @@ First review
      - ``place-03`` placed the frozen netlist in unturned rows at 48.23%, so no turned macro and no
        pin-access trial were needed. ``check-floorplan`` holds utilization within half a point of 48%, the
        arrangement and the orientation of every macro on each placement, and ``check-utilization`` gave
-       48.14% in ``signoff-04``.
+       48.14% in ``signoff-09``.
      - ``check-floorplan`` yes, ``check-utilization`` no
    * - 9
      - About 235 register signals cannot cross the north row through a 20 um gap.
@@ -105,7 +105,8 @@ First review
      - ``route-01`` failed with 3,920 overflowing edges beside the AXI gap. ``groute-04`` and ``signoff-02``
        routed globally without overflow, both before the port band. With the port band and clock nets on the
        default rule, ``signoff-04`` and ``signoff-06`` routed globally without overflow (worst gcell 0.99 of
-       capacity) and in detail with no violation.
+       capacity) and in detail with no violation; ``signoff-09`` took the route of ``signoff-06`` as built,
+       and its ECO routes ended with no violation.
      - no
    * - 10
      - Port-1 tie-off pins lie on three sides of each macro.
@@ -124,7 +125,7 @@ First review
      - minor
      - Placed cells are counted after a trial placement.
      - ``place-01`` counted 127,789 cells after scan replacement and ``place-03`` 128,414 placed cells, and
-       the specification now plans 105,000 cells. The size check passed in ``signoff-04``.
+       the specification now plans 105,000 cells. The size check passed in ``signoff-09``.
      - placement counts them, the size check is not in CI
 
 Second review
@@ -151,9 +152,9 @@ Second review
      - Skew between the ``core_clk`` and ``ctrl_clk`` ports is neither budgeted nor visible at chip level, so a 0.4 ns late ``ctrl_clk`` fails core-to-control hold by 0.35 ns.
      - serious
      - The ports may differ by at most 0.15 ns either way. The skew is added to the uncertainty of every path between the two clocks and is a chip requirement in the integration notes.
-     - Setup and hold in both modes at every corner in ``signoff-08`` (commit ``344b134``), with 0.52 ns
-       setup and 0.20 ns hold uncertainty between the two clocks: every path meets both (setup +0.111 ns,
-       hold +0.070 ns), with the routed ``ctrl_clk`` tree 0.488 ns after ``core_clk``'s mean at ss. The
+     - Setup and hold in both modes at every corner in ``signoff-09`` (commit ``d2b1c1e``), with 0.52 ns
+       setup and 0.20 ns hold uncertainty between the two clocks: every path meets both (setup +0.107 ns,
+       hold +0.076 ns), with the routed ``ctrl_clk`` tree 0.419 ns after ``core_clk``'s mean at ss. The
        constraints have not changed since ``signoff-02``. The integration notes state the requirement.
      - no. The early run holds the SDC to the specification's uncertainty, which the skew term exceeds, so
        it would pass without that term.

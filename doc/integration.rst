@@ -105,7 +105,7 @@ That is 90 pins on the west edge, 63 on the east edge and 116 on the north edge,
 stand on consecutive met2 tracks, so the chip leaves them on met2 straight to the north before it spreads
 them. The supply pins are described under Power.
 
-The committed abstract (``views/maroon_dpd.lef``, from ``signoff-08``, equal to that of ``signoff-04`` and ``signoff-06``) holds
+The committed abstract (``views/maroon_dpd.lef``, from ``signoff-09``, equal to that of ``signoff-04``, ``signoff-06`` and ``signoff-08``) holds
 these positions; ``ctrl_clk``, for one, stands at 1,089.51 um.
 
 Clocks
@@ -130,11 +130,11 @@ The chip's clock tree must therefore hold the skew between the two ports within 
 run must report it.
 
 Inside the block the ``ctrl_clk`` tree is delayed at its root to match the ``core_clk`` tree. On the extracted
-final database of ``signoff-08`` (sign-off's clock figures) the mean register clock arrival at ss_100C_1v60
-was 4.152 ns for ``core_clk``, 4.640 ns for ``ctrl_clk`` and 2.198 ns for ``fb_clk``, and at ff_n40C_1v95
-1.556, 1.602 and 0.829 ns; the tree stage had matched ``ctrl_clk`` to within +0.025 ns at ss and -0.089 ns at
-ff on placement parasitics, so after routing ``ctrl_clk`` arrives 0.488 ns late at ss (0.525 ns in
-``signoff-06``, 0.261 ns in ``signoff-04``). Setup and
+final database of ``signoff-09`` (``check-clocks``) the mean register clock arrival at ss_100C_1v60
+was 4.150 ns for ``core_clk``, 4.569 ns for ``ctrl_clk`` and 2.198 ns for ``fb_clk``, and at ff_n40C_1v95
+1.555, 1.582 and 0.829 ns; the tree stage had matched ``ctrl_clk`` to within +0.025 ns at ss and -0.089 ns at
+ff on placement parasitics, so after routing ``ctrl_clk`` arrives 0.419 ns late at ss (0.490 ns in
+``signoff-08``, 0.525 ns in ``signoff-06``, 0.261 ns in ``signoff-04``). Setup and
 hold between the two clocks pass at sign-off. The chip times its interfaces with the timing models, which
 carry the insertion delay of the routed block.
 
@@ -176,7 +176,7 @@ In scan shift every port has 12.0 ns in and out of the 40 ns period, on the cloc
 ``scan_out[6]`` on ``ctrl_clk``, and ``scan_in[7]`` and ``scan_out[7]`` on ``fb_clk``.
 
 Sign-off also holds the clock arrival at every port register within 0.5 ns of the clock's mean arrival in
-function and 1.2 ns in shift. In ``signoff-08`` every port register stood within 0.267 ns of its clock's mean
+function and 1.2 ns in shift. In ``signoff-09`` every port register stood within 0.253 ns of its clock's mean
 at every corner.
 
 Latency and throughput
@@ -315,7 +315,7 @@ The block's limit is 3% static drop on each rail, 54 mV of 1.8 V, counted from t
 chip's grid up to the strap ends adds to it and belongs to the chip's share of its own limit. The block assumes
 6 mW for each SRAM macro, 48 mW for the eight. With the logic at its vectorless estimate at placement (626 mW,
 ``doc/floorplan.rst``, Power grid) the met5 drop works out at 18.7 mV (1.04%). Sign-off measured 0.77 mV
-(0.043%) on ``signoff-08`` at the workload's power of 146.4 mW. Note that sign-off feeds each net over its
+(0.043%) on ``signoff-09`` at the workload's power of 146.4 mW. Note that sign-off feeds each net over its
 whole pins, and the pins are the full straps, so that figure leaves out the drop along met5 from the strap
 ends. The floorplan estimate is the one that covers it.
 
@@ -367,26 +367,27 @@ views-commit`` copies them from a build whose checks passed. The sign-off run co
 the views that it has just built, and ``make check-views VIEWS_DIR=views`` runs the view checks again on the
 committed set.
 
-The committed set in ``views/`` was built in ``signoff-08`` from the final database of commit ``344b134``
+The committed set in ``views/`` was built in ``signoff-09`` from the final database of commit ``d2b1c1e``
 (``7_eco.odb`` after the second ECO round and its extracted SPEF; the clock trees through the fill of the
 detailed route from ``7a5654d``, the stages before them from ``6c48bb4``, RTL with the AXI slave change of
-``4beecfa``). That database is not signed off (``README.md``, Status).
+``4beecfa``). That database is signed off: ``SIGNOFF PASS`` in ``signoff-09`` and in the release run of
+version 1.0 (``doc/release-1.0.rst``).
 
 =============================  ============================  ==============================================
 view                           last built                    content
 =============================  ============================  ==============================================
-``maroon_dpd.gds``             ``signoff-08``, ``344b134``   the streamed layout, with the standard cells
+``maroon_dpd.gds``             ``signoff-09``, ``d2b1c1e``   the streamed layout, with the standard cells
                                                              and the 256x32 macro merged
-``maroon_dpd.lef``             ``signoff-08``, ``344b134``   abstract with the pins and obstructions above
-``maroon_dpd_CORNER.lib``      ``signoff-08``, ``344b134``   timing model for each of ss_100C_1v60,
+``maroon_dpd.lef``             ``signoff-09``, ``d2b1c1e``   abstract with the pins and obstructions above
+``maroon_dpd_CORNER.lib``      ``signoff-09``, ``d2b1c1e``   timing model for each of ss_100C_1v60,
                                                              tt_025C_1v80 and ff_n40C_1v95, each written in an
                                                              OpenROAD session with only that corner loaded.
                                                              ``VDD`` and ``VSS`` are pg_pins, and every signal
                                                              pin carries the SDC's 1.0 ns ``max_transition``
-``maroon_dpd.v``               ``signoff-08``, ``344b134``   final netlist, and ``maroon_dpd_power.v`` with
+``maroon_dpd.v``               ``signoff-09``, ``d2b1c1e``   final netlist, and ``maroon_dpd_power.v`` with
                                                              supply pins
-``maroon_dpd_CORNER.spef``     ``signoff-08``, ``344b134``   extracted parasitics of each corner
-``maroon_dpd_MODE.sdc``        ``signoff-08``, ``344b134``   the constraints of ``func`` and ``shift`` as
+``maroon_dpd_CORNER.spef``     ``signoff-09``, ``d2b1c1e``   extracted parasitics of each corner
+``maroon_dpd_MODE.sdc``        ``signoff-09``, ``d2b1c1e``   the constraints of ``func`` and ``shift`` as
                                                              OpenSTA writes them back
 =============================  ============================  ==============================================
 

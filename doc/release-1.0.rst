@@ -1,30 +1,28 @@
 Release notes, version 1.0
 ==========================
 
-Version 1.0 of ``maroon_dpd`` is the commit that holds these notes. It is **not signed off**: the sign-off
-command ends in ``SIGNOFF OPEN`` (29 passed), with slew at the slow corner still open under
-``signoff/pending`` (below), and the release bars (``signoff run signoff/maroon_dpd.toml --release``), under
-which nothing may be open, therefore fail on that class alone (30 passed, every planted fault caught,
-``runs/signoff-08.rst``). It is delivered so that chip integration can start from views of a
-routed, DRC- and LVS-clean block in the frozen outline that meets setup and hold at every corner, knowing
-what is still open.
+Version 1.0 of ``maroon_dpd`` is commit ``1d27736``; the commits after it change documents only (these
+notes, the README and the run records). It is **signed off**: at that commit, in clean clones on the build
+of ``signoff-09``, ``make signoff`` ended in ``SIGNOFF PASS`` with ``signoff/pending`` empty, and
+``signoff run signoff/maroon_dpd.toml --release`` passed (Release run, below).
 
 Figures
 -------
 
-The figures come from ``signoff-08`` (``runs/signoff-08.rst``): ``make signoff`` of ``344b134`` (two ECO
-rounds with slew repair on the extracted wires) on a copy of the build of ``signoff-06``, whose stages
-through the fill it took as built, and the sign-off command and own checks with ``--record`` at ``0b7b52f``
-(views committed), each in a clean clone.
+The figures come from ``signoff-09`` (``runs/signoff-09.rst``): ``make finish views`` of ``d2b1c1e`` (two
+ECO rounds with slew repair on the extracted wires, box guides on both nets of each split) on a copy of the
+build of ``signoff-08``, whose stages through the fill it took as built, and the sign-off command and own
+checks with ``--record`` at ``ca38aea`` (views committed, pending emptied), each in a clean clone.
 
 =====================================  ================================================================
 item                                   figure
 =====================================  ================================================================
 outline                                2,178.0 x 1,452.0 um, eight 256x32 SRAM macros, no 512x32 instance
-core clock at ss_100C_1v60             81.92 MHz target; setup +0.111 ns
-hold at ff_n40C_1v95                   +0.070 ns
-clock trees                            every register clock pin at most 113.6 ps at tt; port registers
-                                       within 0.267 ns of their clock's mean arrival
+core clock at ss_100C_1v60             81.92 MHz target; setup +0.107 ns
+hold at ff_n40C_1v95                   +0.076 ns
+slew and capacitance                   no pin over either limit at any corner in either mode
+clock trees                            every register clock pin at most 113.3 ps at tt; port registers
+                                       within 0.253 ns of their clock's mean arrival
 routing                                met1 to met4; DRC and LVS clean; 0 violations in the router's count
 antennas                               none over a ratio
 power on the workload                  146.4 mW, of it 60.7 mW in the SRAMs
@@ -35,6 +33,22 @@ scan                                   eight chains, 7,510 flops, all flush on t
 verification                           bench 17 of 17, gate-level 24 of 24, coverage 100.0% lines and
                                        99.7% branches, mutants 96.7% and 85.0%
 =====================================  ================================================================
+
+Release run
+-----------
+
+At ``1d27736``, in two clean clones on copies of the build of ``signoff-09`` (``runs/signoff-09.rst``,
+Release 1.0), ten threads each:
+
+- ``make signoff``: ``SIGNOFF PASS maroon_dpd: 31 passed; not applicable: lock, frozen, levels``, with
+  ``record`` 17 of 17 against ``runs/signoff.csv``, and the own checks ``11 passed, 0 failed`` (33 min).
+- ``signoff run signoff/maroon_dpd.toml --release``: ``SIGNOFF PASS maroon_dpd: 31 passed; not applicable:
+  lock, frozen, levels``, every planted fault caught (13 of 13) and ``record`` 17 of 17 (30 min).
+
+Both took every stage as built by its input digests: synthesis to placement were built from an empty
+``build/`` at ``6c48bb4``, the clock trees to the fill at ``7a5654d``, the ECO, finish and views at
+``d2b1c1e``. No ``make signoff`` from an empty ``build/`` has run at ``1d27736``; by the stage times of the
+runs it would take four to five hours.
 
 Delivered views
 ---------------
@@ -50,24 +64,22 @@ Delivered views
 - ``flow/kit_setup.py``: the kit set-up that applies the memory release (deletes every 512x32 view and
   repoints the leaf cells).
 
-The committed views are those of ``signoff-08``; the sign-off command's ``rebuilt`` check compares them with
-the views of the build that it judges, and found them equal in ``signoff-08``. ``doc/integration.rst`` gives the pin plan, clocks, port budgets, resets, scan, supplies and
+The committed views are those of ``signoff-09``; the sign-off command's ``rebuilt`` check compares them with
+the views of the build that it judges, and found them equal in ``signoff-09``. ``doc/integration.rst`` gives the pin plan, clocks, port budgets, resets, scan, supplies and
 keep-outs.
 
 Known limits
 ------------
 
-Open under ``signoff/pending``:
+Nothing is open under ``signoff/pending``. Limits that pass but stand near their bounds, or are not covered:
 
-- Slew at ss_100C_1v60: 6 pins over 1 ns in each mode (worst 1.271 ns), all loads of one net that runs from
-  a placement buffer at the top of the AXI gap to the channel below it. tt and ff pass; no pin is over
-  capacitance.
-
-Other limits:
-
-- After routing the ``ctrl_clk`` tree arrives 0.488 ns after ``core_clk``'s mean at ss and 0.046 ns after it
+- After routing the ``ctrl_clk`` tree arrives 0.419 ns after ``core_clk``'s mean at ss and 0.027 ns after it
   at ff; every path between the two clocks meets setup and hold, and the chip must hold the two ports' skew
   as ``doc/integration.rst`` (Clocks) gives it.
+- Setup at ss keeps 0.107 ns and hold at ff 0.076 ns; the ``ctrl_clk`` port's net has 0.846 ns of slew at
+  ss against the 1.0 ns limit.
+- The rtl check is not a full proof: 1,246 of 23,713 compare points rest on 20,000 random cycles, and
+  equivalence and rtl compare with ``scan_en`` and ``test_mode`` low.
 - The port-1 ties of the tap 2 banks stand about 400 um from their pins (``doc/design_review.rst``, row 10).
 - CI runs for about 27 minutes, most of it in timing-driven placement.
 - The verification plan's items not covered (``doc/verification.rst``, Not covered): the extra bench's runs

@@ -313,3 +313,33 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off and in the router's count
      - 796,186 (final)
      - ``SIGNOFF OPEN`` (29 passed; open: electrical): 6 slew pins at ss on one net (worst 1.271 ns), from 94 and 2 capacitance pins; the class stays open after three full ECO forms; own checks 11 of 11; the release bars fail on electrical alone (13 of 13 faults caught)
+   * - ``eco-05``
+     - ``d2b1c1e``; a probe of the final database of ``signoff-08``
+     - ECO of both rounds with box guides on both nets of each slew split
+     - +0.108 (flow extraction after round 2)
+     - 0.000
+     - +0.065
+     - left to the detailed router
+     - 0 in the router's count
+     - not reported
+     - the six slew pins of ``signoff-08`` were the loads of a split's output net whose incremental global route (3,464 um of guides for 341 um of pins) was not boxed, since its length before the route was the old net's; both nets of each split now get box guides, and the second round's extraction reads no slew or capacitance pin
+   * - ``signoff-09``
+     - ``d2b1c1e``, then ``ca38aea`` (views, pending emptied) on the build of ``signoff-08``
+     - sign-off after two ECO rounds with box guides on both nets of each split
+     - +0.107 (sign-off)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 at sign-off and in the router's count
+     - 796,189 (final)
+     - ``SIGNOFF PASS`` (30 passed) with ``signoff/pending`` empty; own checks 11 of 11; the ECO routes take 78 min (163 in ``signoff-08``)
+   * - ``release-1.0``
+     - ``1d27736`` on the build of ``signoff-09``
+     - ``make signoff`` and the release bars, side by side
+     - +0.107 (sign-off)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 at sign-off and in the router's count
+     - 796,189 (final)
+     - ``SIGNOFF PASS`` in both (31 passed; ``record`` 17 of 17; 13 of 13 faults caught under ``--release``); own checks 11 of 11; version 1.0
