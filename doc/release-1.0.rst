@@ -81,7 +81,7 @@ Nothing is open under ``signoff/pending``. Limits that pass but stand near their
 - The rtl check is not a full proof: 1,246 of 23,713 compare points rest on 20,000 random cycles, and
   equivalence and rtl compare with ``scan_en`` and ``test_mode`` low.
 - The port-1 ties of the tap 2 banks stand about 400 um from their pins (``doc/design_review.rst``, row 10).
-- CI runs for about 27 minutes, most of it in timing-driven placement.
+- CI runs for 27 to 32 minutes, most of it in timing-driven placement.
 - The verification plan's items not covered (``doc/verification.rst``, Not covered): the extra bench's runs
   are judged in CI only through coverage and mutants; metastability is not simulated; ``bready`` and
   ``rready`` are never low while a channel is idle, and no valid is withdrawn; resets shorter than the

@@ -93,3 +93,8 @@ the same build:
 Neither clone sits beside the locked limits, so both report ``lock`` as not applicable; ``signoff run
 signoff/maroon_dpd.toml --only lock`` in the project's working checkout at ``1d27736`` passed (2 of 2
 items).
+
+After ``f7e3ed0`` (documents only since ``1d27736``), ``make signoff`` in a clean clone of it on the same
+build again ended in ``SIGNOFF PASS maroon_dpd: 31 passed; not applicable: lock, frozen, levels`` (``record``
+17 of 17) and ``11 passed, 0 failed`` (32 min 18 s), while ``.ci/run`` ran beside it in another clean clone
+with an empty HOME: ``9 passed, 0 failed`` in 1,898 s.

@@ -80,7 +80,9 @@ Not failing, but noted:
   macros' east side (`doc/design_review.rst`, row 10).
 - The rtl check's comparison is not a full proof: 1,246 of 23,713 compare points rest on 20,000 random
   cycles (sign-off's note), and equivalence is compared with `scan_en` and `test_mode` low.
-- CI takes about 27 minutes against an aim of 20 (1,589 s for `.ci/run` on a clean clone of `01d07d5` with an empty HOME, 9 passed, 0 failed), most of it in timing-driven placement (1,297 s).
+- CI takes 27 to 32 minutes against an aim of 20, most of it in timing-driven placement: `.ci/run` on a clean
+  clone with an empty HOME took 1,589 s at `01d07d5` (placement 1,297 s) and 1,898 s at `f7e3ed0` beside a
+  `make signoff` run (placement 1,561 s), each 9 passed, 0 failed.
 
 ## Use
 
