@@ -37,11 +37,23 @@ define update_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# STAGES
+# The one list of the stages that the rules below run, in order. The checks of
+# the stage logs take their list from it (check-no-512-all and
+# check-no-512-built), a rule that runs a stage not in it stops, and make
+# preflight fails when it names a stage that no rule runs, so a renamed stage
+# cannot leave a check reading an older run's log.
+ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 6_cts_shift 7_global_route 7_route 7_fill 7_eco1 7_eco1_route 7_eco2 7_eco2_route 8_finish
+
+# A stage writes its log and its time afresh: each stage's time is a file of
+# its own in reports/stage_times, so no line of an older run is read with it.
 define run_stage
-@mkdir -p $(LOGS) $(REPORTS)
+$(if $(filter $(2),$(ALL_STAGES)),,$(error stage $(2) is not in ALL_STAGES))
+@mkdir -p $(LOGS) $(REPORTS)/stage_times
+@rm -f $(REPORTS)/stage_times/$(2).txt
 @start=$$(date +%s); \
 	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/stage_times/$(2).txt
 endef
 
 # KIT
@@ -202,10 +214,23 @@ port-distance: $(if $(filter $(DESIGN_DIR)/8_final.odb,$(PORT_DB)),$(DESIGN_DIR)
 check-no-512: $(DESIGN_DIR)/5_place.odb
 	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR)
 
-ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 6_cts_shift 7_global_route 7_route 7_fill 7_eco1 7_eco1_route 7_eco2 7_eco2_route 8_finish
-
 check-no-512-all: $(DESIGN_DIR)/8_final.gds
-	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR) "$(ALL_STAGES)" build/signoff/$(DESIGN)
+	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR) "$(ALL_STAGES)" $(SIGNOFF_OUT)
+
+# The same on the built files as they stand, without the sign-off run and
+# without starting the flow (the planted fault final_netlist_names_512x32).
+.PHONY: check-no-512-built
+check-no-512-built:
+	bash flow/check_no_512.sh $(KIT_DIR) $(DESIGN_DIR) "$(ALL_STAGES)"
+
+# STAGE TIMES
+# The time of each stage as the build holds it, in the order of ALL_STAGES; a
+# stage without a time file is named as such.
+.PHONY: stage-times
+stage-times:
+	@for stage in $(ALL_STAGES); do \
+		cat $(REPORTS)/stage_times/$$stage.txt 2> /dev/null || echo "$$stage no time file"; \
+	done
 
 ci-flow: check-floorplan check-no-512
 
@@ -234,29 +259,65 @@ early: $(DESIGN_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/5_place.odb -j $(THREADS) --out build/signoff/early
 
 # SIGN-OFF
-# The full run builds every stage to GDS and the hand-off views, runs the
-# sign-off command and then our own checks. The views come first, because the
-# sign-off command compares the committed set in views/ with them and plants
-# faults in them. Each step runs even when an earlier one fails, and the
-# summary counts the steps that passed and failed.
-.PHONY: signoff signoff-run
+# The full run first checks that every tool and Python module is present and
+# that the stage list matches the rules (make preflight), and stops at once
+# when not. It then builds every stage to GDS and the hand-off views, and runs
+# the sign-off command with our own checks beside it; the check of the stage
+# logs and the sign-off files comes last, since it reads the sign-off report.
+# The views come before the sign-off command, because it compares the
+# committed set in views/ with them and plants faults in them. Each step runs
+# even when an earlier one fails, and the summary counts the steps that
+# passed and failed. A step's output is in reports/signoff_steps/STEP.log.
+.PHONY: signoff signoff-run preflight
 
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+preflight:
+	bash flow/preflight.sh "$(ALL_STAGES)"
+
+# The sign-off command empties its folder itself; it is removed here as well,
+# so that no report of an older run is left when the command cannot start.
 signoff-run: $(DESIGN_DIR)/8_final.gds
 	@mkdir -p $(REPORTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
+	rm -rf $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
 
-SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
-	check-floorplan check-no-512-all port-distance
+SIGNOFF_FIRST := finish views
+SIGNOFF_BESIDE := scan-sim reset-x latency check-utilization check-clocks check-floorplan port-distance
+SIGNOFF_LAST := check-no-512-all
+SIGNOFF_STEPS := $(SIGNOFF_FIRST) signoff-run $(SIGNOFF_BESIDE) $(SIGNOFF_LAST)
+SIGNOFF_STEP_LOGS := $(REPORTS)/signoff_steps
+
+# One step, its output in its log and shown, and its result as a file.
+define signoff_step
+echo "=== $(1)"; \
+if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_STEP_LOGS)/$(1).log 2>&1; then \
+	echo passed > $(SIGNOFF_STEP_LOGS)/$(1).result; \
+else \
+	echo FAILED > $(SIGNOFF_STEP_LOGS)/$(1).result; \
+fi; \
+cat $(SIGNOFF_STEP_LOGS)/$(1).log; echo "=== $(1) $$(cat $(SIGNOFF_STEP_LOGS)/$(1).result)"
+endef
 
 signoff:
+	@$(MAKE) --no-print-directory preflight || { echo "make signoff: stopped before the first stage, see above"; exit 1; }
+	@rm -rf $(SIGNOFF_STEP_LOGS) && mkdir -p $(SIGNOFF_STEP_LOGS)
+	@for step in $(SIGNOFF_FIRST); do \
+		$(call signoff_step,$$step); \
+	done
+	@( $(call signoff_step,signoff-run) ) > $(SIGNOFF_STEP_LOGS)/beside_signoff-run.out 2>&1 & \
+	for step in $(SIGNOFF_BESIDE); do \
+		$(call signoff_step,$$step); \
+	done; \
+	wait; cat $(SIGNOFF_STEP_LOGS)/beside_signoff-run.out
+	@for step in $(SIGNOFF_LAST); do \
+		$(call signoff_step,$$step); \
+	done
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "=== $$step passed"; \
-		else \
-			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-		fi; \
+		result=$$(cat $(SIGNOFF_STEP_LOGS)/$$step.result 2> /dev/null || echo "FAILED (no result)"); \
+		echo "$$step $$result"; \
+		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(REPORTS)/signoff_steps.txt; \
 	test $$failed -eq 0
@@ -264,7 +325,7 @@ signoff:
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts
 # the steps that passed and failed.
-CI_STEPS := model-test bench mutants reset-x latency place early check-floorplan check-no-512
+CI_STEPS := preflight model-test bench mutants reset-x latency place early check-floorplan check-no-512
 
 ci:
 	@passed=0; failed=0; \

@@ -84,6 +84,9 @@ proc route_or_list {block log rewire_file attempt label rewire} {
             odb::dbWire_destroy $wire
         }
     }
+    # The report of an older route is removed first, so the figures count only
+    # this route's violations.
+    file delete -force $reports/${eco_name}_drc.rpt
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
     set messages [utl::teeStringEnd]

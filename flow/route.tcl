@@ -16,6 +16,9 @@ read_guides $out/7_route.guide
 # DETAILED ROUTING
 set route_arguments [list -output_drc $reports/route_drc.rpt -output_maze $out/7_route_maze.log \
     -drc_report_iter_step 5 -verbose 1]
+# The report of an older run is removed first, so the figures count only this
+# route's violations.
+file delete -force $reports/route_drc.rpt
 detailed_route {*}$route_arguments
 write_db $out/7_route_detailed.odb
 

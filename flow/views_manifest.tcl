@@ -20,15 +20,29 @@ if {$parasitics eq "spef"} {
 }
 
 # CHECK RESULTS
+# The sessions are those that make names in VIEWS_CHECK_SESSIONS; a missing
+# log, or one without a PASS or FAIL line, stops the manifest.
+if {![info exists ::env(VIEWS_CHECK_SESSIONS)] || [llength $::env(VIEWS_CHECK_SESSIONS)] == 0} {
+    error "views manifest: VIEWS_CHECK_SESSIONS names no check session"
+}
 set results {}
-foreach name [lsort [glob -directory $work/logs views-check-*.log]] {
+foreach session $::env(VIEWS_CHECK_SESSIONS) {
+    set name $work/logs/$session.log
+    if {![file exists $name]} {
+        error "views manifest: the log of $session ($name) is missing"
+    }
     set channel [open $name]
+    set found 0
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^(PASS|FAIL) } $line]} {
             lappend results $line
+            incr found
         }
     }
     close $channel
+    if {$found == 0} {
+        error "views manifest: $name has no PASS or FAIL line"
+    }
 }
 
 # MANIFEST

@@ -6,5 +6,7 @@ SCAN_ORDER ?= $(DESIGN_DIR)/reports/scan_chains.txt
 SCAN_SIM_DIR ?= build/scan_sim
 SCAN_SEED ?= 1
 
-scan-sim:
+# The final netlist is built first when it is the one read, so that the check
+# never reads a netlist that an older run left.
+scan-sim: $(if $(filter $(DESIGN_DIR)/8_final.v,$(SCAN_NETLIST)),$(DESIGN_DIR)/8_final.gds)
 	python3 tests/scan/scan_sim.py --netlist $(SCAN_NETLIST) --order $(SCAN_ORDER) --out $(SCAN_SIM_DIR) --seed $(SCAN_SEED)

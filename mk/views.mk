@@ -83,6 +83,7 @@ $(VIEWS_STAMPS)/lef.md5: FORCE
 	$(call views_stamp,$(VIEWS_DB) $(VIEWS_NETLIST) $(VIEWS_SCRIPTS) flow/views_lef.tcl flow/views_check_lef.tcl,views-lef)
 
 $(VIEWS_DIR)/maroon_dpd.lef: $(VIEWS_STAMPS)/lef.md5
+	@rm -f $@ $(VIEWS_WORK)/maroon_dpd.lef
 	$(call views_session,views-lef,$(OPENROAD) flow/views_lef.tcl)
 	$(call views_session,views-check-lef,env VIEWS_CHECKED=$(VIEWS_WORK)/maroon_dpd.lef $(OPENROAD) flow/views_check_lef.tcl)
 	@mkdir -p $(@D)
@@ -101,12 +102,14 @@ $(VIEWS_STAMPS)/liberty_%.md5: FORCE
 	$(call views_stamp,$(call VIEWS_LIBERTY_INPUTS,$*),views-liberty-$*)
 
 $(VIEWS_DIR)/maroon_dpd_%.lib: $(VIEWS_STAMPS)/liberty_%.md5
+	@rm -f $@ $(VIEWS_WORK)/maroon_dpd_$*.lib $(VIEWS_WORK)/liberty_$*_read.sdc
 	$(call views_session,views-liberty-$*,env VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views_liberty.tcl)
 	$(call views_session,views-check-liberty-$*,env VIEWS_CHECKED="$* $(VIEWS_WORK)/maroon_dpd_$*.lib" VIEWS_REPORT=$(VIEWS_WORK)/check_liberty_$*.txt $(VIEWS_OPENROAD) flow/views_check_liberty.tcl)
 	@mkdir -p $(@D)
 	cp $(VIEWS_WORK)/maroon_dpd_$*.lib $@
 
 $(VIEWS_WORK)/check_liberty.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/maroon_dpd_$(corner).lib)
+	@rm -f $@
 	$(call views_session,views-check-liberty,env VIEWS_CHECKED="$(VIEWS_LIBERTY_SET)" VIEWS_REPORT=$(VIEWS_WORK)/check_liberty.txt $(VIEWS_OPENROAD) flow/views_check_liberty.tcl)
 
 # MODE CONSTRAINTS
@@ -119,6 +122,7 @@ $(VIEWS_STAMPS)/sdc_%.md5: FORCE
 	$(call views_stamp,$(call VIEWS_SDC_INPUTS,$*),views-sdc-$*)
 
 $(VIEWS_DIR)/maroon_dpd_%.sdc: $(VIEWS_STAMPS)/sdc_%.md5
+	@rm -f $@ $(VIEWS_WORK)/maroon_dpd_$*.sdc $(VIEWS_WORK)/sdc_$*_committed.txt
 	$(call views_session,views-sdc-$*,env VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl)
 	$(call views_session,views-check-sdc-$*,env VIEWS_MODE=$* VIEWS_CHECKED=$(VIEWS_WORK)/maroon_dpd_$*.sdc $(OPENROAD) flow/views_check_sdc.tcl)
 	$(call views_session,views-check-sdc-netlist-$*,env VIEWS_MODE=$* VIEWS_CHECKED=$(VIEWS_WORK)/maroon_dpd_$*.sdc $(VIEWS_OPENROAD) flow/views_check_sdc_netlist.tcl)
@@ -126,8 +130,13 @@ $(VIEWS_DIR)/maroon_dpd_%.sdc: $(VIEWS_STAMPS)/sdc_%.md5
 	cp $(VIEWS_WORK)/maroon_dpd_$*.sdc $@
 
 # MANIFEST
+# The manifest gives the result of each check session of the set by name, and
+# fails where a session's log is missing, so no log of an older run is read.
+VIEWS_CHECK_SESSIONS := views-check-lef $(VIEWS_CORNERS:%=views-check-liberty-%) views-check-liberty \
+	$(VIEWS_MODES:%=views-check-sdc-%) $(VIEWS_MODES:%=views-check-sdc-netlist-%)
+
 views: views-files views-lef views-liberty views-sdc
-	@tclsh flow/views_manifest.tcl
+	@VIEWS_CHECK_SESSIONS="$(VIEWS_CHECK_SESSIONS)" tclsh flow/views_manifest.tcl
 	@echo "views: hand-off set in $(VIEWS_DIR)"
 
 # CHECKS OF A FINISHED SET

@@ -115,8 +115,10 @@ built = "build/maroon_dpd/views/maroon_dpd_*.sdc"
 
 # OWN CHECKS
 # Each check of our own fails on the bad input planted here. The commands call
-# the scripts on the built files as they stand, since a make target with the
-# flow behind it could rebuild them in the copy.
+# the scripts on the built files as they stand, or make targets without the
+# flow behind them, since a target with the flow behind it could rebuild them
+# in the copy. The stage list of the check of the stage logs is the Makefile's
+# ALL_STAGES (check-no-512-built), so a renamed stage cannot leave it behind.
 [[fault]]
 patch = "tests/faults/dac_i_truncated.patch"
 fails = "bench"
@@ -153,9 +155,19 @@ needs = ["build/maroon_dpd/1_synth.v"]
 [[fault]]
 name = "final_netlist_names_512x32"
 build = "sed -i '0,/sky130_sram_1kbyte_1rw1r_32x256_8 /s//sky130_sram_2kbyte_1rw1r_32x512_8 /' build/maroon_dpd/8_final.v"
-command = "bash flow/check_no_512.sh build/kit build/maroon_dpd '1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 6_cts_shift 7_global_route 7_route 7_fill 7_eco 7_eco_route 8_finish'"
+command = "make --no-print-directory check-no-512-built"
 says = "FAIL final view build/maroon_dpd/8_final.v names the 512x32 macro"
 needs = ["build/maroon_dpd/1_synth.v", "build/maroon_dpd/8_final.v", "build/maroon_dpd/8_final.def", "build/maroon_dpd/8_final.gds"]
+
+[[fault]]
+patch = "tests/faults/tools_module_missing.patch"
+command = "make --no-print-directory preflight"
+says = "PREFLIGHT FAIL: missing Python module maroon_dpd_absent_module"
+
+[[fault]]
+patch = "tests/faults/stage_list_old_eco.patch"
+command = "make --no-print-directory preflight"
+says = "PREFLIGHT FAIL: stage list names 7_eco, which no rule of Makefile runs"
 
 [[fault]]
 name = "scan_cells_lost"
