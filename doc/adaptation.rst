@@ -107,6 +107,12 @@ An ``ABORT`` command ends the running command at slot ca with ``ABORTED``. An ab
 correlation writes no table. An abort during LMS completes every step whose read slot lies before ca, starts no
 other, and raises ``TABLES_CHANGED`` if any entry was written. An abort while idle has no effect.
 
+From release 1.1, ``CONTROL.MUTE`` ends a running command in the same way. The core registers ``MUTE`` at
+every edge, so a ``MUTE`` written at h is seen from edge h+1, and every slot boundary at or after edge h+2
+at which a command is running while ``MUTE`` is seen is a slot ca. The command ends there exactly as an
+``ABORT`` written at h would end it, and a command is ended only once, at the first such slot of either
+kind. ``CAPTURE`` and ``ADAPT`` answer SLVERR while ``MUTE`` is set, so no command starts while muted.
+
 A command counts as running at slot ca if it is running in cycle 2 ca - 1. The wait of automatic mode counts as running,
 and the table initialization does not. The abort replaces any outcome that the command
 would have raised at the same edge, and every abort clears ``SNAPSHOT_VALID``. When the step read in slot

@@ -51,6 +51,25 @@ DAC output
 One 14-bit sample every two cycles, with no back-pressure. ``dac_valid`` is high in the phase-B cycle in
 which a new sample appears, and the sample is held for that cycle and the next.
 
+DAC mute
+--------
+
+From release 1.1, ``CONTROL.MUTE`` silences the amplifier drive without a reset, while the gain tables keep
+their contents. ``MUTE`` is read-write and resets to 0. It is written under the register rules above, so
+it takes effect at the handshake edge h of the write and a write with ``wstrb[0]`` low leaves it unchanged.
+
+* While muted, ``dac_i`` and ``dac_q`` are 0 in every DAC sample. ``dac_valid`` keeps its rate.
+* The forward path, the table reads and the predistorter keep running. When ``MUTE`` clears, the output
+  resumes with the latency of release 1.0 (12 cycles), as if it had never been muted.
+* Mute and unmute act at a DAC sample boundary, so no held sample changes between its two cycles. The
+  first muted (or unmuted) sample is the first DAC sample that starts at or after ``core_clk`` edge h+2.
+  When h starts a phase-B cycle, that sample starts at h+2, and otherwise at h+3.
+* The tables are never adapted from a muted amplifier's output. ``MUTE`` rising while a capture, a
+  correlation, the wait of automatic mode or an LMS adaptation runs ends that command as an ``ABORT``
+  written at h does (specification, adaptation, abort). ``CAPTURE`` or ``ADAPT`` written while ``MUTE`` is
+  set answers SLVERR and has no effect.
+* The table initialization after reset runs whatever ``MUTE`` is, and ``rst_n`` clears ``MUTE``.
+
 AXI4-Lite slave
 ---------------
 
@@ -78,7 +97,7 @@ two's complement fields without sign extension.
 
 Responses: OKAY, or SLVERR for an unmapped address, a table address of a tap at or above ``TAPS``, a write to
 a read-only register or a snapshot, a table or snapshot access while the engine is busy, and the command
-cases below. An access that answers SLVERR has no effect, and a read that answers SLVERR returns 0.
+cases below. From release 1.1, ``CAPTURE`` or ``ADAPT`` while ``MUTE`` is set also answers SLVERR. An access that answers SLVERR has no effect, and a read that answers SLVERR returns 0.
 
 Memory map
 ----------
@@ -88,7 +107,8 @@ address         name               content
 ==============  =================  ==========================================================
 0x0000          ``ID``             read-only 0x4D44_5044, then ``TAPS`` in ``CONFIG``
 0x0004          ``CONFIG``         read-only: [3:0] ``TAPS``
-0x0008          ``CONTROL``        [0] ``AUTO``: a capture chains into an adaptation
+0x0008          ``CONTROL``        [0] ``AUTO``: a capture chains into an adaptation;
+                                   [1] ``MUTE``: the DAC output is 0 (from release 1.1)
 0x000C          ``COMMAND``        write-only: [0] ``CAPTURE``, [1] ``ADAPT``, [2] ``ABORT``
 0x0010          ``STATUS``         see below
 0x0014          ``IRQ_ENABLE``     [14:8] enables for the event bits of ``STATUS``
@@ -155,4 +175,19 @@ several ``COMMAND`` bits in one write                   ``ABORT`` wins; ``CAPTUR
                                                         capture
 ``ROT_INCE`` written                                    used from the next frame that starts two or more
                                                         cycles after the write
+``MUTE`` rising during a capture or the correlation     as ``ABORT`` written at h: ``ABORTED`` at slot ca,
+                                                        tables untouched, snapshots invalid
+``MUTE`` rising during the wait of automatic mode       as ``ABORT``: ``ABORTED``, no adaptation is started
+``MUTE`` rising during LMS                              as ``ABORT``: steps read before slot ca are written,
+                                                        ``ABORTED`` and ``TABLES_CHANGED``
+``MUTE`` rising while idle, or falling                  no command effect; the DAC output follows ``MUTE``
+``MUTE`` with an ``ABORT`` pending or running           the command ends once, with ``ABORTED``, at the
+                                                        earlier of the two slots
+``CAPTURE`` or ``ADAPT`` while ``MUTE`` is set          SLVERR, no effect; a ``COMMAND`` write with
+                                                        ``ABORT`` set is an ``ABORT`` and answers OKAY
+``MUTE`` during the table initialization                the initialization runs to its end; the DAC
+                                                        output is 0 while muted
+host table write while muted                            OKAY, written; the output shows it once unmuted
+``rst_n`` while muted                                   everything restarts unmuted
+``MUTE`` written with ``wstrb[0]`` low                  ``MUTE`` unchanged
 ======================================================  ==============================================

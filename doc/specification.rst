@@ -87,8 +87,8 @@ E8    2n+8         G_Q registered (0 in bypass), x_I G_I and x_Q G_I partial pro
 E9    2n+9         x_I G_I and x_Q G_I summed, -x_Q G_Q and x_I G_Q partial products
 E10   2n+10        complex product of each tap
 E11   2n+11        tap sum S
-E12   2n+12        DAC register, loaded through rounding and saturation. ``dac_valid`` is high in cycle 2n+13
-                   and the sample holds for cycles 2n+13, 2n+14
+E12   2n+12        DAC register, loaded through rounding and saturation, or with 0 while muted. ``dac_valid``
+                   is high in cycle 2n+13 and the sample holds for cycles 2n+13, 2n+14
 ====  ===========  ====================================================================================
 
 The latency from the combined sample to the DAC port is 12 cycles, against the limit of 14. Every multiplier is
@@ -101,6 +101,12 @@ second operand, so its x input is 17 bits wide. The squares I*I and Q*Q are form
 
 Every pipeline register is reset, so the DAC output after reset is fixed from cycle 0 and is 0 until the
 first combined sample arrives. ``dac_valid`` is high in every phase-B cycle from cycle 1 on.
+
+Mute. From release 1.1, ``CONTROL.MUTE`` is registered in the core at every edge, beside the DAC register,
+and the DAC register is loaded with 0 while that copy is set. A ``MUTE`` written at edge h therefore
+reaches the first DAC sample that starts at or after edge h+2, and every stage before E12 runs as without
+it. The same register in the engine ends a running command as an abort does (Adaptation, abort and
+time-out).
 
 Bypass. Until the table initialization ends the predistorter runs in bypass. The bypass bit is the engine's
 ``init_done`` as seen at E3, and it travels with the sample, so no sample that read a table before its
