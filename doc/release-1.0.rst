@@ -1,10 +1,19 @@
 Release notes, version 1.0
 ==========================
 
-Version 1.0 of ``maroon_dpd`` is commit ``1d27736``; the commits after it change documents only (these
-notes, the README and the run records). It is **signed off**: at that commit, in clean clones on the build
-of ``signoff-09``, ``make signoff`` ended in ``SIGNOFF PASS`` with ``signoff/pending`` empty, and
-``signoff run signoff/maroon_dpd.toml --release`` passed (Release run, below).
+Version 1.0 of ``maroon_dpd`` is commit ``1d27736``. It is **not signed off from a clean checkout**.
+``make signoff`` passed at that commit only in clean clones on copies of a long-lived build (Release run,
+below). From an empty ``build/`` it ended in ``SIGNOFF FAIL`` on two planted faults, although every stage
+gave the figures below and the layout passed every design check (``runs/release-1.0-empty.rst``):
+
+- The fault ``final_netlist_names_512x32`` listed the stage logs of the one-round ECO (``7_eco``,
+  ``7_eco_route``), which the two-round flow no longer writes. The long-lived build still held them from
+  older runs, so the entry passed there while reading stale logs.
+- The machine had no pytest, which the fault ``lms_step_sign`` needs, and ``make signoff`` did not check
+  for it before running five hours of stages.
+
+Version 1.0.1 fixes both at their cause and is released from a ``make signoff`` run from an empty
+``build/`` (``doc/release-1.0.1.rst``). The layout and the views are unchanged.
 
 Figures
 -------
@@ -47,8 +56,10 @@ Release 1.0), ten threads each:
 
 Both took every stage as built by its input digests: synthesis to placement were built from an empty
 ``build/`` at ``6c48bb4``, the clock trees to the fill at ``7a5654d``, the ECO, finish and views at
-``d2b1c1e``. No ``make signoff`` from an empty ``build/`` has run at ``1d27736``; by the stage times of the
-runs it would take four to five hours.
+``d2b1c1e``. That build also held the logs of the one-round ECO stages of older runs, which the fault
+``final_netlist_names_512x32`` read. ``make signoff`` from an empty ``build/`` at ``e7893e3`` (documents
+only since ``1d27736``) ended in ``SIGNOFF FAIL`` on ``faults`` after 18,905 s, and so did ``signoff run
+--release`` on that build (12 of 13 faults caught; ``runs/release-1.0-empty.rst``).
 
 Delivered views
 ---------------

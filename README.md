@@ -20,7 +20,15 @@ which `signoff-08` and `signoff-09` took as built; black none, green three quart
 
 ## Status
 
-The design is **signed off** at its targets: `SIGNOFF PASS` (30 passed; not applicable: lock, frozen,
+Version 1.0 (`1d27736`) is **not signed off from a clean checkout**: `make signoff` from an empty `build/`
+ended in `SIGNOFF FAIL` on two planted faults (`runs/release-1.0-empty.rst`). One fault's command read the
+logs of the one-round ECO, which only a long-lived build still held, and the machine lacked pytest, which
+`make signoff` did not check for before its stages. Both are fixed at `2a44033` (one stage list for the rules
+and the checks, `make preflight` before the first stage, no check reading a file of an older run), and
+version 1.0.1 is released from a run from an empty `build/` (`doc/release-1.0.1.rst`). The layout and
+figures below are those of 1.0.
+
+The layout passes every design check at its targets: `SIGNOFF PASS` (30 passed; not applicable: lock, frozen,
 levels, record) in run `signoff-09` (`runs/signoff-09.rst`), with `signoff/pending` empty. The figures in
 the table come from that run: `make finish views` in a clean clone of `d2b1c1e` (box guides on both nets of
 each slew split in the ECO, `runs/eco-05.rst`) on a copy of the build of `signoff-08`, whose stages through
