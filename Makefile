@@ -261,13 +261,11 @@ early: $(DESIGN_DIR)/5_place.odb
 # SIGN-OFF
 # The full run first checks that every tool and Python module is present and
 # that the stage list matches the rules (make preflight), and stops at once
-# when not. It then builds every stage to GDS and the hand-off views, and runs
-# the sign-off command with our own checks beside it; the check of the stage
-# logs and the sign-off files comes last, since it reads the sign-off report.
-# The views come before the sign-off command, because it compares the
-# committed set in views/ with them and plants faults in them. Each step runs
-# even when an earlier one fails, and the summary counts the steps that
-# passed and failed. A step's output is in reports/signoff_steps/STEP.log.
+# when not. It then builds every stage to GDS and the hand-off views, runs the
+# sign-off command and then our own checks. The views come first, because the
+# sign-off command compares the committed set in views/ with them and plants
+# faults in them. Each step runs even when an earlier one fails, and the
+# summary counts the steps that passed and failed.
 .PHONY: signoff signoff-run preflight
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -282,42 +280,21 @@ signoff-run: $(DESIGN_DIR)/8_final.gds
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
 
-SIGNOFF_FIRST := finish views
-SIGNOFF_BESIDE := scan-sim reset-x latency check-utilization check-clocks check-floorplan port-distance
-SIGNOFF_LAST := check-no-512-all
-SIGNOFF_STEPS := $(SIGNOFF_FIRST) signoff-run $(SIGNOFF_BESIDE) $(SIGNOFF_LAST)
-SIGNOFF_STEP_LOGS := $(REPORTS)/signoff_steps
+SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
+	check-floorplan check-no-512-all port-distance
 
-# One step, its output in its log and shown, and its result as a file.
-define signoff_step
-echo "=== $(1)"; \
-if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_STEP_LOGS)/$(1).log 2>&1; then \
-	echo passed > $(SIGNOFF_STEP_LOGS)/$(1).result; \
-else \
-	echo FAILED > $(SIGNOFF_STEP_LOGS)/$(1).result; \
-fi; \
-cat $(SIGNOFF_STEP_LOGS)/$(1).log; echo "=== $(1) $$(cat $(SIGNOFF_STEP_LOGS)/$(1).result)"
-endef
-
+# The steps run one after another, since make sessions side by side would
+# rewrite the same content stamps at once.
 signoff:
 	@$(MAKE) --no-print-directory preflight || { echo "make signoff: stopped before the first stage, see above"; exit 1; }
-	@rm -rf $(SIGNOFF_STEP_LOGS) && mkdir -p $(SIGNOFF_STEP_LOGS)
-	@for step in $(SIGNOFF_FIRST); do \
-		$(call signoff_step,$$step); \
-	done
-	@( $(call signoff_step,signoff-run) ) > $(SIGNOFF_STEP_LOGS)/beside_signoff-run.out 2>&1 & \
-	for step in $(SIGNOFF_BESIDE); do \
-		$(call signoff_step,$$step); \
-	done; \
-	wait; cat $(SIGNOFF_STEP_LOGS)/beside_signoff-run.out
-	@for step in $(SIGNOFF_LAST); do \
-		$(call signoff_step,$$step); \
-	done
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-		result=$$(cat $(SIGNOFF_STEP_LOGS)/$$step.result 2> /dev/null || echo "FAILED (no result)"); \
-		echo "$$step $$result"; \
-		if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(REPORTS)/signoff_steps.txt; \
 	test $$failed -eq 0

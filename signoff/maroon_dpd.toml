@@ -187,7 +187,7 @@ release = true
 [[fault]]
 name = "scan_flop_held_in_reset"
 build = "sed -i '0,/\\.RESET_B([^)]*)/s//.RESET_B(1'\"'\"'b0)/' build/maroon_dpd/8_final.v"
-command = "make scan-sim"
+command = "make --no-print-directory scan-sim-built"
 says = "SCAN SIM FAIL"
 needs = ["build/maroon_dpd/8_final.v"]
 release = true
