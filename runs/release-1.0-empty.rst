@@ -51,7 +51,7 @@ Two planted faults stopped with "the command fails without the fault":
 Fix
 ---
 
-Commit ``2a44033`` (``runs/preflight-01.rst``):
+Commits ``2a44033`` and ``8167ade`` (``runs/preflight-01.rst``):
 
 - One stage list. ``ALL_STAGES`` in the Makefile is the list of the stages that the rules run. A rule
   whose stage is not in it stops make, and ``make preflight`` fails when the list names a stage that no rule
@@ -68,7 +68,8 @@ Commit ``2a44033`` (``runs/preflight-01.rst``):
   missing one, in place of every log in the folder; the sign-off folder is removed before the command
   runs, so ``check-no-512-all`` never reads an older report; the router's DRC reports are removed before
   each detailed route, so the route figures count only that route; ``scan-sim`` builds the final netlist
-  first when it reads it; each stage's time is a file of its own in ``reports/stage_times/``, in place of
+  first when it reads it (the planted fault calls ``scan-sim-built``, which reads the netlist as it stands
+  and never starts the flow in the fault's copy); each stage's time is a file of its own in ``reports/stage_times/``, in place of
   lines appended over every run.
 - Two new planted faults show the new checks failing: a stage list with the one-round ECO names, and a
   tool list that names a module that no machine has.

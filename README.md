@@ -23,7 +23,7 @@ which `signoff-08` and `signoff-09` took as built; black none, green three quart
 Version 1.0 (`1d27736`) is **not signed off from a clean checkout**: `make signoff` from an empty `build/`
 ended in `SIGNOFF FAIL` on two planted faults (`runs/release-1.0-empty.rst`). One fault's command read the
 logs of the one-round ECO, which only a long-lived build still held, and the machine lacked pytest, which
-`make signoff` did not check for before its stages. Both are fixed at `2a44033` (one stage list for the rules
+`make signoff` did not check for before its stages. Both are fixed at `2a44033` and `8167ade` (one stage list for the rules
 and the checks, `make preflight` before the first stage, no check reading a file of an older run), and
 version 1.0.1 is released from a run from an empty `build/` (`doc/release-1.0.1.rst`). The layout and
 figures below are those of 1.0.
