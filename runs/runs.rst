@@ -343,3 +343,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off and in the router's count
      - 796,189 (final)
      - ``SIGNOFF PASS`` in both (31 passed; ``record`` 17 of 17; 13 of 13 faults caught under ``--release``); own checks 11 of 11; version 1.0
+   * - ``release-1.0-empty``
+     - ``e7893e3`` from an empty ``build/``
+     - ``make signoff`` and the release bars on its build
+     - +0.107 (sign-off)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 at sign-off and in the router's count
+     - 796,189 (final)
+     - ``SIGNOFF FAIL`` on ``faults`` in both: a fault read the logs of the one-round ECO, and pytest was missing; every stage as in ``signoff-09``; 18,905 s
