@@ -64,8 +64,8 @@ Each run folder holds the files below, all for ``$readmemh`` with one hex value 
 =====  ======================================================================================
 word   content
 =====  ======================================================================================
-0      N, the number of absolute core cycles to run (at most 65,536)
-1      the number of feedback words in ``fb.hex`` (at most 32,768)
+0      N, the number of absolute core cycles to run (at most 65,536; 131,072 from release 1.1)
+1      the number of feedback words in ``fb.hex`` (at most 32,768; 65,536 from release 1.1)
 2      fb edge offset in core edges, 0 or 1
 3      the number of AXI operations in ``axi.hex`` (at most 1,024)
 4      the number of events in ``evt.hex`` (at most 256)
@@ -322,7 +322,132 @@ register, memory and variable (Verilator's ``+verilator+rand+reset+2`` with seed
 meets a different start state as well as the random contents that the runs write.
 
 All runs together must stay under 40 s in Verilator. In a build at ``-O1`` the twenty runs take about 5 s
-together, and the longest, phase45, has 54,294 cycles.
+together, and the longest, phase45, has 54,294 cycles. With the cases of release 1.1 the longest is abort,
+with 74,204 cycles.
+
+DAC mute
+--------
+
+Release 1.1 adds ``CONTROL.MUTE`` (interface, DAC mute) through the patch ``eco/mute.patch``, which
+changes the model, the case generator and the bench limits with the RTL. The runs below are those of the
+patched copy, whose cases the patched generator writes. Its cases are appended to host, abort, auto and
+resets, because ``design.json`` already holds the twelve runs that the sign-off tool takes for a bench. The
+part of each of those runs that was there before is unchanged cycle for cycle. The axi run and the reset runs
+of the extra bench write ``CONTROL`` with random data, so they mute the DAC at random as well.
+
+The bench needed nothing new for the mute apart from room for longer runs. It compares ``dac_i`` and ``dac_q``
+with the model in every cycle, so the first muted and the first unmuted sample of each ``MUTE`` write, the
+zero output while muted and the output after the unmute, with the tables as the engine left them, are all
+checked exactly. The generator makes sure that a wrong sample shows: at every ``MUTE`` change the two samples
+on either side of the first one that the write reaches are nonzero without the mute.
+
+Where the handshake edge h falls in a DAC sample decides whether the first muted sample starts at h+2 or at
+h+3. host and auto release ``rst_n`` so that every ``ctrl_clk`` edge starts a phase-B cycle (h on a sample
+boundary), abort so that every edge falls in the second cycle of a sample, and resets moves between the two
+with two more resets.
+
+The abort slot ca of a command that ``MUTE`` ends is fixed from both sides where the ports show it. In a
+capture the reference words of slots ca-1 and ca are read back, the first new and the second still from the
+capture before. In LMS the number of steps written shows in the tables and in the DAC output after the unmute,
+and in the decision slot in ``TABLES_CHANGED`` and the correlation results. In the correlation and in the wait
+of automatic mode a ``STATUS`` read beside the ``MUTE`` write bounds it from one side: at h+4 it must not yet
+show ``ABORTED`` (host) and at h+6 it must (abort, auto).
+
+============  ==================================================================================================
+run           cases added for the mute
+============  ==================================================================================================
+host          ``MUTE`` reads back, a write with ``wstrb[0]`` low leaves it clear and leaves it set, and a
+              single-byte write clears it beside ``AUTO``. A mute of 240 cycles. Host writes of the four tap 0
+              entries that the signal uses most, while muted, read back and seen at the DAC once unmuted.
+              ``CAPTURE``, ``ADAPT`` and both together answer SLVERR while muted and change nothing, while a
+              ``COMMAND`` write with no bit, with ``wstrb[0]`` low, ``ABORT``, ``ABORT`` with ``CAPTURE`` and
+              ``ABORT`` with ``ADAPT`` answer OKAY and leave ``SNAPSHOT_VALID``. ``ADAPT`` after the unmute is
+              taken, and ``MUTE`` ends it in the correlation.
+abort         a mute of 240 cycles. ``MUTE`` in slot c0 + 100 of a capture with an ``ABORT`` right after it,
+              and an ``ABORT`` in a capture with ``MUTE`` right after it: each ends with ``ABORTED`` and
+              ``SNAPSHOT_VALID`` clear, and no event follows once it is cleared. ``MUTE`` in the correlation, with the results and tables unchanged. ``MUTE``
+              with ca = a0 + 8192: ``ABORTED`` alone, and ``CORR_LAG`` and ``CORR_COUNTS`` keep the adaptation
+              before, although this search would give other counts. ``MUTE`` with ca = a0 + 8233 and an
+              ``ABORT`` right after it: steps 0 to 20 are written, the last in slot ca, with ``ABORTED`` and
+              ``TABLES_CHANGED``, and the written entries are read back.
+auto          a mute of 240 cycles. ``MUTE`` in slot c0 + 800, in the wait of automatic mode: ``ABORTED``, no
+              adaptation at c0 + 1024, ``SNAPSHOT_VALID`` clear and the tables unchanged. ``MUTE`` in slot
+              c0 + 70 of an automatic capture.
+resets        a mute of 240 cycles. ``rst_n`` while muted, then ``CONTROL`` read as 0 in the first
+              ``ctrl_clk`` cycle after the release and the DAC running unmuted. ``MUTE`` written in the next
+              control cycles, early in the table initialization, which ends on time with the tables as
+              initialized, while commands and table accesses still answer SLVERR. A mute with the release in the other cycle,
+              ``rst_n`` while muted again and a last mute.
+============  ==================================================================================================
+
+The model's tests of the mute are in ``model/test_mute.py`` of the patched copy (``make model-test`` there). Each command phase is run
+twice, ended once by ``MUTE`` and once by an ``ABORT`` written at the same edge, in both release cycles, and
+the two must leave the same events, table writes and results.
+
+Each of the faults below was planted in a scratch copy of the release 1.1 RTL, and the twenty runs were played
+on it. The table gives the runs that failed and the first line of one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - fault
+     - runs that fail
+     - first failing line
+   * - DAC register takes ``MUTE`` one cycle late (first muted sample at h+3 or h+4)
+     - host, auto, resets, resetaxi, resetboth, fifoearly
+     - auto: ``cycle 20710 dac_i expected 0x0 actual 0x837``
+   * - DAC register takes ``MUTE`` from the control register (h+1)
+     - abort, resets, axi, resetaxi, resetboth, fifoearly, fifolate
+     - abort: ``cycle 36759 dac_i expected 0x3ae9 actual 0x0``
+   * - DAC register cleared in every cycle while muted, not at a sample start
+     - the same
+     - abort: ``cycle 36760 dac_i hold expected 0x3ae9 actual 0x0``
+   * - ``E2`` delay line held while muted
+     - host, auto, abort, resets, axi
+     - abort: ``cycle 37021 dac_i expected 0x3f51 actual 0x17f``
+   * - ``MUTE`` ends no command
+     - host, auto, abort
+     - auto: ``cycle 22627 s_axi_rdata of operation 53 at 0x0010 expected 0x2002 actual 0x7``
+   * - ``MUTE`` ends no capture
+     - auto, abort
+     - abort: ``cycle 37923 s_axi_rdata of operation 104 at 0x3190 expected 0xc714c33a actual 0xf9480525``
+   * - ``MUTE`` ends no correlation
+     - host, abort
+     - abort: ``cycle 39381 s_axi_rdata of operation 128 at 0x0010 expected 0x2002 actual 0x7``
+   * - ``MUTE`` ends no wait of automatic mode
+     - auto
+     - ``cycle 22627 s_axi_rdata of operation 53 at 0x0010 expected 0x2002 actual 0x7``
+   * - ``MUTE`` ends no LMS
+     - abort
+     - ``cycle 56428 AXI operation late: operation 145 due at cycle 56428 while operation 144 runs``
+   * - the engine takes ``MUTE`` one cycle late
+     - abort
+     - ``cycle 37923 s_axi_rdata of operation 104 at 0x3190 expected 0xc714c33a actual 0xf9480525``
+   * - the engine takes ``MUTE`` from the control register
+     - host, auto
+     - host: ``cycle 5135 s_axi_rdata of operation 207 at 0x0010 expected 0x2 actual 0x2002``
+   * - ``MUTE`` raises ``ABORTED`` while the engine is idle
+     - host, auto, abort, resets
+     - abort: ``cycle 36771 s_axi_rdata of operation 89 at 0x0010 expected 0x2 actual 0x2002``
+   * - ``MUTE`` counts the table initialization as running
+     - resets
+     - ``cycle 7665 s_axi_rdata of operation 64 at 0x0010 expected 0x1 actual 0x2001``
+   * - an abort by ``MUTE`` keeps ``SNAPSHOT_VALID``
+     - host, auto, abort
+     - abort: ``cycle 39381 s_axi_rdata of operation 128 at 0x0010 expected 0x2002 actual 0x2006``
+   * - an abort by ``MUTE`` raises no ``TABLES_CHANGED``
+     - abort
+     - ``cycle 73713 s_axi_rdata of operation 157 at 0x0010 expected 0x6002 actual 0x2002``
+   * - ``CAPTURE`` taken while muted
+     - host
+     - ``cycle 4923 s_axi_bresp of operation 190 expected 0x2 actual 0x0``
+   * - ``MUTE`` written whatever ``wstrb[0]`` is
+     - host
+     - ``cycle 3844 dac_i expected 0x0 actual 0x2b0e``
+   * - ``MUTE`` without its reset
+     - resets, resetaxi, resetboth, fifoearly, fifolate
+     - resets: ``cycle 7645 s_axi_rdata of operation 62 at 0x0008 expected 0x0 actual 0x2``
 
 Running
 -------
@@ -442,7 +567,8 @@ sign-off tool's ``bench`` check.
        delay on ``ens0_i[0]``: ``FAIL views sdc func: 5 of 30751 pins differ from the committed SDC``
    * - ``model-test``
      - pytest of the reference model: front-end gain, the loop-delay correlation in every quadrant, LMS
-       convergence on a compressing amplifier, table indexing and the port timing of the model.
+       convergence on a compressing amplifier, table indexing and the port timing of the model (in the
+       patched copy of release 1.1 also the DAC mute, ``model/test_mute.py``).
      - ``lms_step_sign.patch``, the in-phase LMS step negated: ``FAILED
        model/test_model.py::test_lms_reduces_the_error_of_a_compressing_amplifier``
    * - ``latency``, ``reset-x``
@@ -511,3 +637,11 @@ Not covered
   simulation covers the chains.
 * ``TAPS`` other than 3, since the bench does not override parameters.
 * Outputs are sampled once a cycle, so a glitch between samples is not seen.
+* A ``MUTE`` write and an ``ABORT`` never take effect in one slot, because the write channel puts at least six
+  cycles between their handshakes. The rule of the earlier slot is run with the second write right after the
+  first, in both orders.
+* In the correlation and in the wait of automatic mode each run bounds the abort slot of ``MUTE`` from one side
+  only (DAC mute, above).
+* ``fb_rst_n`` while muted, and ``MUTE`` with ``fb_clk`` stopped.
+* The mute cases share their runs with earlier cases, so a mute failure is reported under host, abort, auto or
+  resets.
