@@ -1004,7 +1004,7 @@ index b33e2f8..75f5521 100644
      assign cfg_loop_gain_q = loop_gain[15:0];
  
 diff --git a/rtl/dpd_predistorter.v b/rtl/dpd_predistorter.v
-index 0e125dd..4f5cc0f 100644
+index 0e125dd..bbdeabb 100644
 --- a/rtl/dpd_predistorter.v
 +++ b/rtl/dpd_predistorter.v
 @@ -8,6 +8,7 @@ module dpd_predistorter #(
@@ -1015,12 +1015,10 @@ index 0e125dd..4f5cc0f 100644
      input  wire [2*TAPS-1:0]    tbl_csb,
      input  wire [2*TAPS-1:0]    tbl_web,
      input  wire [16*TAPS-1:0]   tbl_addr,
-@@ -431,6 +432,17 @@ module dpd_predistorter #(
+@@ -431,6 +432,15 @@ module dpd_predistorter #(
      wire [13:0] limit_q = rounded_q[18] ? 14'h2000 : 14'h1FFF;
  
      // E12 DAC REGISTER
-+    // The mute is registered next to the DAC register, so the path from the
-+    // control register to it crosses the die alone.
 +    reg dac_mute;
 +
 +    always @(posedge clk or negedge rst_n) begin
@@ -1033,7 +1031,7 @@ index 0e125dd..4f5cc0f 100644
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              dac_valid <= 1'b0;
-@@ -440,8 +452,8 @@ module dpd_predistorter #(
+@@ -440,8 +450,8 @@ module dpd_predistorter #(
          else begin
              dac_valid <= phase_a;
              if (phase_a) begin
