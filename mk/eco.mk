@@ -1,0 +1,108 @@
+# DAC MUTE ECO
+# Release 1.1 adds CONTROL[1] MUTE to the signed-off layout. The released
+# sources stay as they are, so that the stages above still rebuild the frozen
+# database, and eco/mute.patch is applied to a copy of them. Each stage below
+# writes into its own folder under ECO_MUTE_DIR.
+.PHONY: eco-mute-source eco-mute-synth
+
+ECO_MUTE_DIR := build/eco_mute
+ECO_MUTE_SOURCE := $(ECO_MUTE_DIR)/source
+ECO_MUTE_STAMPS := $(ECO_MUTE_DIR)/stamps
+ECO_MUTE_LOGS := $(ECO_MUTE_DIR)/logs
+ECO_MUTE_TIMES := $(ECO_MUTE_DIR)/reports/stage_times
+
+# A stage writes its log and its time afresh, as run_stage does for the flow.
+define eco_mute_stage
+@mkdir -p $(ECO_MUTE_LOGS) $(ECO_MUTE_TIMES)
+@rm -f $(ECO_MUTE_TIMES)/$(2).txt
+@start=$$(date +%s); \
+	( $(1) ) > $(ECO_MUTE_LOGS)/$(2).log 2>&1 || { tail -20 $(ECO_MUTE_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(ECO_MUTE_TIMES)/$(2).txt
+endef
+
+# PATCHED COPY
+# Every file of the checkout but build/ goes into the copy, so that the whole
+# patch applies to the whole copy, and the testbench and model that it will
+# carry need nothing new here. A hunk that does not apply exactly stops the
+# stage.
+eco-mute-source: $(ECO_MUTE_DIR)/reports/source_patch.txt
+
+ECO_MUTE_FILES = $(shell git ls-files --cached --others --exclude-standard)
+
+$(ECO_MUTE_STAMPS)/source.md5: FORCE
+	$(call update_stamp,$(ECO_MUTE_FILES))
+
+$(ECO_MUTE_DIR)/reports/source_patch.txt: $(ECO_MUTE_STAMPS)/source.md5
+	rm -rf $(ECO_MUTE_SOURCE)
+	mkdir -p $(ECO_MUTE_SOURCE) $(@D)
+	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_MUTE_SOURCE)
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_MUTE_SOURCE) < eco/mute.patch | tee $@
+
+# SYNTHESIS OF THE COPY
+# The copy's own flow/synth.tcl runs in the copy, so that it reads the copy's
+# design.json and RTL.
+eco-mute-synth: $(ECO_MUTE_DIR)/synth/1_synth.v
+
+$(ECO_MUTE_STAMPS)/synth.md5: $(ECO_MUTE_DIR)/reports/source_patch.txt FORCE
+	@mkdir -p $(@D)
+	@cd $(ECO_MUTE_SOURCE) && md5sum design.json rtl/* flow/synth.tcl flow/abc_delay.script > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_MUTE_DIR)/synth/1_synth.v: $(ECO_MUTE_STAMPS)/synth.md5 $(KIT_DIR)/views.md5
+	@mkdir -p $(@D)/reports
+	$(call eco_mute_stage,cd $(ECO_MUTE_SOURCE) && KIT_DIR=$(abspath $(KIT_DIR)) DESIGN_DIR=$(abspath $(@D)) yosys -c flow/synth.tcl,synth)
+
+# START DATABASE AND RELEASED SYNTHESIS
+# The patch runs on ECO_MUTE_START, the final database unless set otherwise
+# (the placed database, say, while the stage is worked on). The final
+# database is built first only when it is the one read.
+ECO_MUTE_START ?= $(DESIGN_DIR)/8_final.odb
+ECO_MUTE_RELEASED_NETLIST ?= $(DESIGN_DIR)/1_synth.v
+ECO_MUTE_START_INPUT = $(if $(filter $(DESIGN_DIR)/8_final.odb,$(ECO_MUTE_START)),$(DESIGN_DIR)/8_final.gds,$(ECO_MUTE_START))
+
+# REGISTER COMPARISON
+# The next-state function of every flop, latch, clock gate and macro input in
+# the released synthesis is proved equal to, or different from, its function
+# in the new one. The conflict limit bounds each SAT call of the sweep, and a
+# point that stays undecided stops the stage.
+.PHONY: eco-mute-compare eco-mute-cones eco-mute-patch
+
+ECO_MUTE_CONFLICTS ?= 100000
+
+eco-mute-compare: $(ECO_MUTE_DIR)/compare/summary.txt
+
+$(ECO_MUTE_STAMPS)/compare.md5: $(ECO_MUTE_RELEASED_NETLIST) $(ECO_MUTE_DIR)/synth/1_synth.v FORCE
+	$(call update_stamp,eco/mute_compare.tcl $(ECO_MUTE_RELEASED_NETLIST) $(ECO_MUTE_DIR)/synth/1_synth.v)
+
+$(ECO_MUTE_DIR)/compare/summary.txt: $(ECO_MUTE_STAMPS)/compare.md5 $(KIT_DIR)/views.md5
+	rm -rf $(@D)
+	$(call eco_mute_stage,ECO_RELEASED_NETLIST=$(ECO_MUTE_RELEASED_NETLIST) ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v \
+		ECO_COMPARE_DIR=$(@D) ECO_COMPARE_CONFLICTS=$(ECO_MUTE_CONFLICTS) yosys -c eco/mute_compare.tcl,compare)
+	@cat $@
+
+# FAN-IN CONES
+# The cones of the changed and new pins, read from the new synthesis.
+eco-mute-cones: $(ECO_MUTE_DIR)/cones/cones.txt
+
+$(ECO_MUTE_STAMPS)/cones.md5: $(ECO_MUTE_DIR)/compare/summary.txt FORCE
+	$(call update_stamp,eco/mute_cones.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v $(wildcard $(ECO_MUTE_DIR)/compare/*.txt))
+
+$(ECO_MUTE_DIR)/cones/cones.txt: $(ECO_MUTE_STAMPS)/cones.md5 $(KIT_DIR)/views.md5
+	rm -rf $(@D)
+	$(call eco_mute_stage,ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
+		ECO_CONES_DIR=$(@D) openroad -exit -no_init -threads 1 eco/mute_cones.tcl,cones)
+
+# FUNCTIONAL PATCH
+# The cones are copied into the start database and the gates that no longer
+# drive anything are swept. New cells stand near their connections, not yet
+# legal, and a new flop's scan input is open until the chains are stitched.
+eco-mute-patch: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
+
+$(ECO_MUTE_STAMPS)/patch.md5: $(ECO_MUTE_START_INPUT) $(ECO_MUTE_DIR)/cones/cones.txt FORCE
+	$(call update_stamp,eco/mute_patch.tcl $(ECO_MUTE_START) $(ECO_MUTE_DIR)/cones/cones.txt $(ECO_MUTE_DIR)/compare/state_types.txt)
+
+$(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb: $(ECO_MUTE_STAMPS)/patch.md5
+	rm -rf $(@D)
+	$(call eco_mute_stage,ECO_START_DB=$(ECO_MUTE_START) ECO_CONES_DIR=$(ECO_MUTE_DIR)/cones ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
+		ECO_PATCH_DIR=$(@D) openroad -exit -no_init -threads 2 eco/mute_patch.tcl,patch)
+	@cat $(@D)/summary.txt
