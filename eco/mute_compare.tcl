@@ -219,7 +219,8 @@ for {set index 0} {$index < [llength $literals]} {incr index} {
     }
 }
 if {[llength $open]} {
-    exec yosys-abc -c [join $commands "; "] > $out/solve.log 2>@1
+    write_text $out/solve.abc "[join $commands \n]\n"
+    exec yosys-abc -f $out/solve.abc > $out/solve.log 2>@1
     set answers [regexp -all -inline -line {^(SATISFIABLE|UNSATISFIABLE|UNDECIDED)\M} [read_text $out/solve.log]]
     if {[llength $answers] != 2 * [llength $open]} {
         error "compare: [llength $open] outputs solved, [expr {[llength $answers] / 2}] answers in $out/solve.log"

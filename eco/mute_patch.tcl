@@ -66,28 +66,15 @@ proc unique_name {kind name} {
 
 # NEW STATE CELLS
 # A new flop gets the scan twin that flow/scan.tcl gives, under its
-# synthesized name, with SCE on the scan enable net of an existing scan flop.
+# synthesized name. Its scan enable is connected once it has a position, and
 # SCD stays open until the chains are stitched again.
-set scan_enable ""
-foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
-        set scan_enable [[$inst findITerm SCE] getNet]
-        break
-    }
-}
-if {$scan_enable eq "" || $scan_enable eq "NULL"} {
-    error "patch: no scan flop with a scan enable net in $start"
-}
-
 set added {}
 foreach cell $new_cells {
     lassign $cell name master_name
     if {![regexp {^sky130_fd_sc_hd__(e?df\w+)$} $master_name -> base]} {
         error "patch: new state cell $name is a $master_name, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [find_master sky130_fd_sc_hd__s$base] [unique_name Inst $name]]
-    [$inst findITerm SCE] connect $scan_enable
-    lappend added $inst
+    lappend added [odb::dbInst_create $block [find_master sky130_fd_sc_hd__s$base] [unique_name Inst $name]]
 }
 
 # LEAVES
@@ -124,6 +111,7 @@ proc new_net {} {
 }
 
 set nets [dict create]
+set rewired {}
 dict for {name leaf} $leaves {
     lassign $leaf kind owner pin
     if {$kind eq "port"} {
@@ -132,6 +120,7 @@ dict for {name leaf} $leaves {
             error "patch: input port $owner is not in the database"
         }
         dict set nets $name [after_buffer [$bterm getNet]]
+        lappend rewired [[dict get $nets $name] getName]
         continue
     }
     set inst [find_inst $owner]
@@ -147,6 +136,7 @@ dict for {name leaf} $leaves {
         set net [after_buffer $net]
     }
     dict set nets $name $net
+    lappend rewired [$net getName]
 }
 
 # GATES
@@ -191,6 +181,7 @@ foreach target $targets {
     }
     if {[$iterm getNet] ne "NULL"} {
         lappend dead_nets [$iterm getNet]
+        lappend rewired [[$iterm getNet] getName]
         $iterm disconnect
     }
     $iterm connect [cone_net $net]
@@ -286,6 +277,7 @@ while {[llength $dead_names]} {
             }
         }
         lappend swept [list [$inst getName] [[$inst getMaster] getName]]
+        lappend rewired {*}$touched
         odb::dbInst_destroy $inst
         foreach touched_name $touched {
             set other [$block findNet $touched_name]
@@ -332,7 +324,7 @@ if {$placed} {
             set count 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $scan_enable} {
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                     continue
                 }
                 foreach other [$net getITerms] {
@@ -391,6 +383,37 @@ if {$placed} {
         $inst setLocation $row_x $row_y
         $inst setPlacementStatus PLACED
     }
+}
+
+# SCAN ENABLE
+# A new flop takes the scan enable net of the nearest scan flop, a leaf of the
+# scan enable tree on a placed database.
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCE] getNet] ne "NULL"
+        && ![dict exists $added_names [$inst getName]]} {
+        lappend scan_flops $inst
+    }
+}
+if {![llength $scan_flops]} {
+    error "patch: no scan flop with a scan enable net in $start"
+}
+foreach inst [lrange $added 0 [expr {[llength $new_cells] - 1}]] {
+    set nearest [lindex $scan_flops 0]
+    if {$placed} {
+        lassign [center $inst] x y
+        set best ""
+        foreach flop $scan_flops {
+            lassign [center $flop] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $flop
+            }
+        }
+    }
+    [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+    lappend rewired [[[$nearest findITerm SCE] getNet] getName]
 }
 
 # SUPPLIES
@@ -479,7 +502,17 @@ set new_lines [lmap inst [lrange $added 0 [expr {[llength $new_cells] - 1}]] {
 }]
 set removed_lines [lmap cell [concat $removed $swept] {join $cell " "}]
 
+# The nets of the start database that gained or lost a pin: their wires are
+# the ones that the routing stage renews.
+set rewired_lines {}
+foreach name [lsort -unique $rewired] {
+    if {[$block findNet $name] ne "NULL" && ![string match ${prefix}_net_* $name]} {
+        lappend rewired_lines $name
+    }
+}
+
 write_list $out/cells_added.txt $added_lines
+write_list $out/nets_rewired.txt $rewired_lines
 write_list $out/cells_removed.txt $removed_lines
 write_list $out/registers_changed.txt [lsort $changed_lines]
 write_list $out/registers_new.txt $new_lines
@@ -495,6 +528,7 @@ set summary [list \
     "cells_removed [llength $removed_lines]" \
     "gates_swept [llength $swept]" \
     "nets_added $net_count" \
+    "nets_rewired [llength $rewired_lines]" \
     "first_positions [expr {$placed ? "placed" : "none"}]"]
 write_list $out/summary.txt $summary
 puts "patch: [join $summary {, }]"

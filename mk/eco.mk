@@ -106,3 +106,19 @@ $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb: $(ECO_MUTE_STAMPS)/patch.md5
 	$(call eco_mute_stage,ECO_START_DB=$(ECO_MUTE_START) ECO_CONES_DIR=$(ECO_MUTE_DIR)/cones ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
 		ECO_PATCH_DIR=$(@D) openroad -exit -no_init -threads 2 eco/mute_patch.tcl,patch)
 	@cat $(@D)/summary.txt
+
+# EQUIVALENCE AND RTL CHECKS
+# The sign-off command reads the files that design.json names from the folder
+# where it runs, so it runs in the patched copy, where design.json and the
+# RTL are the patched ones, and signoff/maroon_dpd_mute.toml names the
+# synthesis and the patched database from there.
+.PHONY: eco-mute-logic
+
+ECO_MUTE_SIGNOFF_THREADS ?= 3
+ECO_MUTE_LOGIC := $(ECO_MUTE_DIR)/signoff/logic
+
+eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
+	rm -rf $(ECO_MUTE_LOGIC)
+	mkdir -p $(ECO_MUTE_LOGIC)
+	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --only equiv,rtl -j $(ECO_MUTE_SIGNOFF_THREADS) \
+		--out $(abspath $(ECO_MUTE_LOGIC)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/logic.log
