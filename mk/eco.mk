@@ -85,7 +85,8 @@ $(ECO_MUTE_DIR)/compare/summary.txt: $(ECO_MUTE_STAMPS)/compare.md5 $(KIT_DIR)/v
 eco-mute-cones: $(ECO_MUTE_DIR)/cones/cones.txt
 
 $(ECO_MUTE_STAMPS)/cones.md5: $(ECO_MUTE_DIR)/compare/summary.txt FORCE
-	$(call update_stamp,eco/mute_cones.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v $(wildcard $(ECO_MUTE_DIR)/compare/*.txt))
+	$(call update_stamp,eco/mute_cones.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v \
+		$(addprefix $(ECO_MUTE_DIR)/compare/,changed.txt new.txt removed.txt patched_state_cells.txt))
 
 $(ECO_MUTE_DIR)/cones/cones.txt: $(ECO_MUTE_STAMPS)/cones.md5 $(KIT_DIR)/views.md5
 	rm -rf $(@D)
