@@ -24,7 +24,8 @@ endef
 # Every file of the checkout but build/ goes into the copy, so that the whole
 # patch applies to the whole copy, and the testbench and model that it will
 # carry need nothing new here. A hunk that does not apply exactly stops the
-# stage, and so does a patch that the sources already hold.
+# stage, and so does a patch that the sources already hold. The bench cases
+# are then generated again from the patched model (tests/cases/README.rst).
 eco-mute-source: $(ECO_MUTE_DIR)/reports/source_patch.txt
 
 ECO_MUTE_FILES = $(shell git ls-files --cached --others --exclude-standard)
@@ -36,7 +37,10 @@ $(ECO_MUTE_DIR)/reports/source_patch.txt: $(ECO_MUTE_STAMPS)/source.md5
 	rm -rf $(ECO_MUTE_SOURCE)
 	mkdir -p $(ECO_MUTE_SOURCE) $(@D)
 	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_MUTE_SOURCE)
-	patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_MUTE_SOURCE) < eco/mute.patch | tee $@
+	patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_MUTE_SOURCE) < eco/mute.patch > $@.new
+	cd $(ECO_MUTE_SOURCE) && python3 model/gen_cases.py >> $(abspath $@).new
+	mv $@.new $@
+	@cat $@
 
 # SYNTHESIS OF THE COPY
 # The copy's own flow/synth.tcl runs in the copy, so that it reads the copy's
