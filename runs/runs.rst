@@ -353,3 +353,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off and in the router's count
      - 796,189 (final)
      - ``SIGNOFF FAIL`` on ``faults`` in both: a fault read the logs of the one-round ECO, and pytest was missing; every stage as in ``signoff-09``; 18,905 s
+   * - ``release-1.0.1``
+     - ``8167ade`` from an empty ``build/``
+     - ``make signoff SIGNOFF_ARGS=--release``, then the release bars again on its build
+     - +0.107 (sign-off)
+     - 0.000
+     - +0.076
+     - 0
+     - 0 at sign-off and in the router's count
+     - 796,189 (final)
+     - ``SIGNOFF PASS`` (32 passed; 15 of 15 faults caught; ``record`` 17 of 17); own checks 11 of 11; 14,634 s; version 1.0.1

@@ -9,7 +9,7 @@ updates the tables by LMS while the forward path keeps reading them. Control is 
 built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macros (three taps), after the
 512x32 macro was withdrawn.
 
-Routed layout of `signoff-09` (`runs/layout_routed.png`):
+Routed layout of `release-1.0.1`, the same as that of `signoff-09` (`runs/layout_routed.png`):
 
 ![routed layout](runs/layout_routed.png)
 
@@ -20,26 +20,25 @@ which `signoff-08` and `signoff-09` took as built; black none, green three quart
 
 ## Status
 
-Version 1.0 (`1d27736`) is **not signed off from a clean checkout**: `make signoff` from an empty `build/`
+Version 1.0.1 (`8167ade`) is **signed off from a clean checkout**. `make signoff SIGNOFF_ARGS=--release` in
+a clean clone with an empty `build/` built every stage and the views, and ended in `SIGNOFF PASS` (32 passed;
+not applicable: frozen, levels; 15 of 15 planted faults caught, `record` 17 of 17, `rebuilt` 6 of 6) with
+the own checks 11 passed, 0 failed, in 4 h 4 min on ten threads (`runs/release-1.0.1.rst`,
+`doc/release-1.0.1.rst`); `signoff run signoff/maroon_dpd.toml --release` on its build passed again. The
+figures in the table come from that run. Every stage gave the counts of
+`signoff-09`, and the layout and the committed views are those of version 1.0.
+
+Version 1.0 (`1d27736`) was not signed off from a clean checkout: `make signoff` from an empty `build/`
 ended in `SIGNOFF FAIL` on two planted faults (`runs/release-1.0-empty.rst`). One fault's command read the
 logs of the one-round ECO, which only a long-lived build still held, and the machine lacked pytest, which
-`make signoff` did not check for before its stages. Both are fixed at `2a44033` and `8167ade` (one stage list for the rules
-and the checks, `make preflight` before the first stage, no check reading a file of an older run), and
-version 1.0.1 is released from a run from an empty `build/` (`doc/release-1.0.1.rst`). The layout and
-figures below are those of 1.0.
+`make signoff` did not check for before its stages. Both are fixed at `2a44033` and `8167ade`: one stage
+list for the rules and the checks, `make preflight` before the first stage (`runs/preflight-01.rst`), and
+no check reading a file of an older run.
 
-The layout passes every design check at its targets: `SIGNOFF PASS` (30 passed; not applicable: lock, frozen,
-levels, record) in run `signoff-09` (`runs/signoff-09.rst`), with `signoff/pending` empty. The figures in
-the table come from that run: `make finish views` in a clean clone of `d2b1c1e` (box guides on both nets of
-each slew split in the ECO, `runs/eco-05.rst`) on a copy of the build of `signoff-08`, whose stages through
-the fill it took as built by their input digests; then, at `ca38aea` (those views committed, the pending row
-removed), `make signoff SIGNOFF_ARGS=--record` in a clean clone on the same build: `SIGNOFF PASS` and `make
-signoff` 11 passed, 0 failed. Release 1.0 is `1d27736` (that run's `runs/signoff.csv` committed): in clean
-clones of it on copies of the same build, `make signoff` ended in `SIGNOFF PASS` (31 passed, `record` 17 of
-17, own checks 11 of 11) and `signoff run signoff/maroon_dpd.toml --release` in `SIGNOFF PASS` (31 passed,
-13 of 13 planted faults caught; `doc/release-1.0.rst`). Later commits change documents only. No `make signoff` from an
-empty `build/` has run at these commits: synthesis to placement were built from empty at `6c48bb4`, the trees
-to the fill at `7a5654d`, and each later run took them as built, since their input digests are unchanged.
+Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 layout) is open. Its
+specification (`doc/interface.rst`, DAC mute), the patch with the RTL, model and bench (`eco/mute.patch`,
+runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`) are in. The ECO has not yet been
+run to a routed, signed-off database, and `make signoff` does not yet run its configuration.
 
 Closed since `signoff-08`: `electrical` (6 slew pins at ss, all loads of `net15346`, to none). The second ECO
 round's slew repair had split that net with a `buf_16`, which the legalization put beside its loads, but the net from the new buffer
@@ -52,30 +51,30 @@ Open: nothing under sign-off. The notes below list what passes but stands near a
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | setup +0.107 ns at sign-off (5% OCV, 0.37 ns uncertainty) | `signoff-09` |
-| control clock | 40.96 MHz | setup WNS +3.142 ns (flow extraction after the ECO) | `signoff-09` |
-| feedback clock | 40.96 MHz, asynchronous | setup WNS +11.844 ns (flow extraction after the ECO) | `signoff-09` |
-| hold at ff_n40C_1v95 | no violation | +0.076 ns at sign-off | `signoff-09` |
-| routing | met1 to met4 | 0 violations at sign-off and in the router's count, DRC clean (sky130A_mr.drc), LVS clean; 3,399,962 um of wire, 795,524 vias | `signoff-09` |
-| antennas | no violation | none at sign-off (47 nets after the first ECO route, 6 after the second, 0 after the diode rounds) | `signoff-09` |
-| clock slew at tt | at most 150 ps at every clock pin | 113.3 ps at most over 7,510 register pins (`u_rotator.direct[14]`); `check-clocks` passes at every corner in both modes | `signoff-09`, `check-clocks` |
-| port register skew | 0.5 ns (func), 1.2 ns (shift) | passes at every corner, 0.253 ns at most (`ctrl_clk` at ss) | `signoff-09` |
-| slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode (flow extraction at ss: worst slew 0.85 ns) | `signoff-09` |
-| DAC throughput | 2 cycles a sample | 2.000 | `signoff-09` (bench) |
-| ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | `signoff-09` (bench) |
-| predistorter latency | at most 14 core cycles | 12 | `make latency` in `signoff-09` |
-| DAC output during table updates | equals the reference model cycle for cycle | equal in every run of the bench | `signoff-09` (bench) |
-| starting utilization | 48% | 48.14% of the free area; 56.56% with the final cell area | `check-utilization` in `signoff-09` |
-| outline | 1.5 : 1, fixed at RTL freeze, at most 3,162,457 um2 | 2,178.0 x 1,452.0 um (3,162,456 um2), unturned rows | `signoff-09` |
-| cells | 105,000 planned (the first synthesis at three taps), at most 1.5 times that | 105,666 synthesized, 128,144 placed | `signoff-09` |
-| power | on the workload | 146.4 mW (60.7 mW in the SRAMs) | `signoff-09` |
-| static IR drop | within 3% per rail | 0.043% (0.77 mV) | `signoff-09` |
-| no unknown control output after reset | four-state simulation | none in 1,400 samples after reset, two input sets, 82 output bits | `make reset-x` in `signoff-09` |
-| scan | eight chains, full scan | 7,510 flops in chains of 1,176/1,177 (core), 227 (ctrl), 224 (fb); all eight flush on the final netlist (150 s) | `make scan-sim` in `signoff-09` |
-| gate-level runs, equivalence | sign-off | gatesim 24 of 24, equiv and rtl pass, crossings and structure pass | `signoff-09` |
-| 512x32 views | none read by any stage | none in the kit set-up, the stage logs, the final views or the sign-off files | `check-no-512-all` in `signoff-09` |
-| coverage | 90% lines and branches | 100.0% lines, 99.7% branches with the extra bench; 99.9% and 98.5% by the design's own bench alone | `signoff-09` |
-| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; survivors that the ports cannot show, listed in `doc/verification.rst` | `signoff-09` |
+| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | setup +0.107 ns at sign-off (5% OCV, 0.37 ns uncertainty) | `release-1.0.1` |
+| control clock | 40.96 MHz | setup WNS +3.142 ns (flow extraction after the ECO) | `release-1.0.1` |
+| feedback clock | 40.96 MHz, asynchronous | setup WNS +11.844 ns (flow extraction after the ECO) | `release-1.0.1` |
+| hold at ff_n40C_1v95 | no violation | +0.076 ns at sign-off | `release-1.0.1` |
+| routing | met1 to met4 | 0 violations at sign-off and in the router's count, DRC clean (sky130A_mr.drc), LVS clean; 3,399,962 um of wire, 795,524 vias | `release-1.0.1` |
+| antennas | no violation | none at sign-off (47 nets after the first ECO route, 6 after the second, 0 after the diode rounds) | `release-1.0.1` |
+| clock slew at tt | at most 150 ps at every clock pin | 113.3 ps at most over 7,510 register pins (`u_rotator.direct[14]`); `check-clocks` passes at every corner in both modes | `release-1.0.1`, `check-clocks` |
+| port register skew | 0.5 ns (func), 1.2 ns (shift) | passes at every corner, 0.253 ns at most (`ctrl_clk` at ss) | `release-1.0.1` |
+| slew and capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode (and no violator in the flow's extraction after the second ECO round) | `release-1.0.1` |
+| DAC throughput | 2 cycles a sample | 2.000 | `release-1.0.1` (bench) |
+| ensemble throughput | 40 cycles a sample | 40.000 (worst ensemble) | `release-1.0.1` (bench) |
+| predistorter latency | at most 14 core cycles | 12 | `make latency` in `release-1.0.1` |
+| DAC output during table updates | equals the reference model cycle for cycle | equal in every run of the bench | `release-1.0.1` (bench) |
+| starting utilization | 48% | 48.14% of the free area; 56.56% with the final cell area | `check-utilization` in `release-1.0.1` |
+| outline | 1.5 : 1, fixed at RTL freeze, at most 3,162,457 um2 | 2,178.0 x 1,452.0 um (3,162,456 um2), unturned rows | `release-1.0.1` |
+| cells | 105,000 planned (the first synthesis at three taps), at most 1.5 times that | 105,666 synthesized, 128,144 placed | `release-1.0.1` |
+| power | on the workload | 146.4 mW (60.7 mW in the SRAMs) | `release-1.0.1` |
+| static IR drop | within 3% per rail | 0.043% (0.77 mV) | `release-1.0.1` |
+| no unknown control output after reset | four-state simulation | none in 1,400 samples after reset, two input sets, 82 output bits | `make reset-x` in `release-1.0.1` |
+| scan | eight chains, full scan | 7,510 flops in chains of 1,176/1,177 (core), 227 (ctrl), 224 (fb); all eight flush on the final netlist (209 s) | `make scan-sim` in `release-1.0.1` |
+| gate-level runs, equivalence | sign-off | gatesim 24 of 24, equiv and rtl pass, crossings and structure pass | `release-1.0.1` |
+| 512x32 views | none read by any stage | none in the kit set-up, the stage logs, the final views or the sign-off files | `check-no-512-all` in `release-1.0.1` |
+| coverage | 90% lines and branches | 99.9% lines (1,251 of 1,252), 98.5% branches (585 of 594) | `release-1.0.1` |
+| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; survivors that the ports cannot show, listed in `doc/verification.rst` | `release-1.0.1` |
 
 Not failing, but noted:
 - After routing the `ctrl_clk` tree arrives 0.419 ns after `core_clk`'s mean at ss and 0.027 ns after it at
@@ -94,7 +93,7 @@ Not failing, but noted:
 
 ## Use
 
-The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's own tests, the bench,
+The test command is `make ci`, which CI runs through `.ci/run`. It runs `make preflight`, the model's own tests, the bench,
 coverage and mutants under the sign-off command, the four-state reset simulation and the latency check, the flow through detailed placement, the early sign-off
 run on the placed database, and the floorplan and 512x32 checks, and ends with a line `N passed, N failed`.
 
@@ -106,7 +105,9 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make congestion` | the congestion picture of the global route, `build/maroon_dpd/reports/congestion.png` |
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, each checked before it is copied there |
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
-| `make signoff` | every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report; about four to five hours from a clean checkout by the stage times of `signoff-04`, `signoff-06` and `signoff-09` (placement 26 minutes, detailed routing 51 to 73, the two ECO rounds with their routes and antenna rounds 83 on ten threads, the sign-off command about 25) |
+| `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
+| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, one after another; 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
+| `make eco-mute-source` to `make eco-mute-logic` | release 1.1, work in progress: the patched copy (`eco/mute.patch`), its synthesis, the register comparison, the fan-in cones, the functional patch of the start database, and `equiv` and `rtl` on it (`mk/eco.mk`) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
