@@ -127,3 +127,70 @@ eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
 	mkdir -p $(ECO_MUTE_LOGIC)
 	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --only equiv,rtl -j $(ECO_MUTE_SIGNOFF_THREADS) \
 		--out $(abspath $(ECO_MUTE_LOGIC)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/logic.log
+
+# LAYOUT OF THE PATCH
+# The layout stages work in ECO_MUTE_LAYOUT, which is also the design folder
+# that the released timing ECO and finishing scripts read and write there.
+# Each stage writes its database and its change lists against the start
+# database (eco/mute_lists.tcl).
+.PHONY: eco-mute-place eco-mute-scan eco-mute-global-route eco-mute-route
+
+ECO_MUTE_LAYOUT := $(ECO_MUTE_DIR)/layout
+ECO_MUTE_ROUTE_THREADS ?= 3
+ECO_MUTE_OPENROAD = openroad -exit -no_init -threads $(1)
+ECO_MUTE_LAYOUT_ENV = KIT_DIR=$(KIT_DIR) DESIGN_DIR=$(ECO_MUTE_LAYOUT) ECO_PATCH_DIR=$(ECO_MUTE_DIR)/patch \
+	ECO_LAYOUT_DIR=$(ECO_MUTE_LAYOUT)
+
+# PLACEMENT
+# Fillers out, the new flops on clock leaves and on the reset tree, and the
+# new cells legalized in the window of flow/eco.tcl.
+eco-mute-place: $(ECO_MUTE_LAYOUT)/mute_place.odb
+
+$(ECO_MUTE_STAMPS)/place.md5: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb FORCE
+	$(call update_stamp,eco/mute_place.tcl eco/mute_lists.tcl flow/rows.tcl flow/platform.tcl \
+		$(addprefix $(ECO_MUTE_DIR)/patch/,maroon_dpd_mute.odb cells_added.txt cells_removed.txt nets_rewired.txt registers_new.txt))
+
+$(ECO_MUTE_LAYOUT)/mute_place.odb: $(ECO_MUTE_STAMPS)/place.md5
+	rm -rf $(@D)
+	mkdir -p $(@D)/reports
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,1) eco/mute_place.tcl,place)
+	@cat $(@D)/reports/place.txt $(@D)/place_summary.txt
+
+# SCAN CHAINS
+# Each new flop joins its chain between its nearest flops, and the changed
+# links get their shift-mode hold repair.
+eco-mute-scan: $(ECO_MUTE_LAYOUT)/mute_scan.odb
+
+$(ECO_MUTE_STAMPS)/scan.md5: $(ECO_MUTE_LAYOUT)/mute_place.odb FORCE
+	$(call update_stamp,eco/mute_scan.tcl eco/mute_lists.tcl flow/rows.tcl flow/platform.tcl $(SHIFT_SDC) \
+		$(ECO_MUTE_LAYOUT)/mute_place.odb)
+
+$(ECO_MUTE_LAYOUT)/mute_scan.odb: $(ECO_MUTE_STAMPS)/scan.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,1) eco/mute_scan.tcl,scan)
+	@cat $(@D)/reports/scan.txt $(@D)/scan_summary.txt
+
+# INCREMENTAL GLOBAL ROUTE
+eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_repaired.odb
+
+$(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
+	$(call update_stamp,eco/mute_global_route.tcl eco/mute_lists.tcl flow/eco_fixes.tcl flow/platform.tcl $(FUNC_SDC) \
+		$(ECO_MUTE_LAYOUT)/mute_scan.odb)
+
+$(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)) eco/mute_global_route.tcl,global_route)
+	@cat $(@D)/reports/mute_changes.txt
+
+# DETAILED ROUTE, ANTENNA ROUNDS, FILL AND EXTRACTION
+# The released flow/eco_route.tcl, unchanged, in its sessions of
+# flow/eco_attempts.sh: it routes the changed nets from their global routes,
+# runs the antenna rounds, fills and extracts, and writes mute.odb with its
+# SPEF of each corner. Its reports begin with mute_.
+eco-mute-route: $(ECO_MUTE_LAYOUT)/mute.odb
+
+$(ECO_MUTE_STAMPS)/route.md5: $(ECO_MUTE_LAYOUT)/mute_repaired.odb FORCE
+	$(call update_stamp,$(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_repaired.odb)
+
+$(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/route.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_TO=mute ECO_NAME=mute \
+		bash flow/eco_attempts.sh flow/eco_route.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),route)
+	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt

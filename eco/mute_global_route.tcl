@@ -1,0 +1,79 @@
+source flow/platform.tcl
+source flow/eco_fixes.tcl
+source eco/mute_lists.tcl
+set out $::env(ECO_LAYOUT_DIR)
+set reports $out/reports
+
+read_db $out/mute_scan.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/maroon_dpd_func.sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# INCREMENTAL GLOBAL ROUTE OF THE CHANGED NETS
+# The nets that the patch, the placement and the scan stages changed lose
+# their wires and get new global routes, with the congestion iterations of
+# flow/eco.tcl. The incremental router reroutes a net only if its pins differ
+# from those that it read when it started, and these changes were made in
+# earlier sessions. Each net therefore has one pin taken off while the router
+# starts, and put back after.
+set changes [read_changes $out/scan]
+set nets {}
+foreach name [dict keys [dict get $changes nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "mute_global_route: $out/scan_nets_changed.txt names $name, which the database does not hold"
+    }
+    if {![$net isSpecial]} {
+        lappend nets $net
+    }
+}
+set guides_before [dict create]
+set held {}
+foreach net $nets {
+    dict set guides_before [$net getName] [eco_guide_length $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+        error "mute_global_route: [$net getName] has no cell pin"
+    }
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    lappend held [list $iterm $net]
+}
+global_route -start_incremental
+foreach pin $held {
+    lassign $pin iterm net
+    $iterm connect $net
+}
+set marked [llength $held]
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
+
+# A new route more than half as long again as the old one gets a box guide
+# over its pins (flow/eco_fixes.tcl).
+set boxed [eco_guard_detours $block $nets $guides_before [dict create] $reports/mute_detours.txt]
+set unrouted {}
+foreach net $nets {
+    if {![llength [$net getGuides]]} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "mute_global_route: [llength $unrouted] changed nets have no global route, first [lindex $unrouted 0]"
+}
+
+# The detailed route (flow/eco_route.tcl) reads the count of changed cells.
+set cells_changed [expr {[dict size [dict get $changes added]] + [llength [dict get $changes removed]]
+    + [dict size [dict get $changes moved]] + [dict size [dict get $changes resized]]}]
+set channel [open $reports/mute_changes.txt w]
+puts $channel "cells_changed $cells_changed"
+puts $channel "nets_rewired $marked"
+puts $channel "nets_given_box_guides [llength $boxed]"
+close $channel
+
+write_db $out/mute_repaired.odb
