@@ -126,6 +126,7 @@ eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
 	rm -rf $(ECO_MUTE_LOGIC)
 	mkdir -p $(ECO_MUTE_LOGIC)
 	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --only equiv,rtl -j $(ECO_MUTE_SIGNOFF_THREADS) \
+		-D odb=../patch/maroon_dpd_mute.odb \
 		--out $(abspath $(ECO_MUTE_LOGIC)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/logic.log
 
 # LAYOUT OF THE PATCH
@@ -194,3 +195,125 @@ $(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/route.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_TO=mute ECO_NAME=mute \
 		bash flow/eco_attempts.sh flow/eco_route.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),route)
 	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt
+
+# TIMING OF THE PATCH'S PATHS
+# The crossing from the CONTROL register into the engine's mute_seen, on to
+# the DAC output registers, the abort into the engine's command logic and, in
+# shift, the new scan links, at ss and ff in both modes, one session each, on
+# the flow's own extraction of ECO_MUTE_TIMING_DB (ECO_MUTE_TIMING_SPEF is the
+# SPEF prefix, or placement for the placement estimate). A negative slack or a
+# group without a timed path fails the target.
+.PHONY: eco-mute-timing
+
+ECO_MUTE_TIMING_DB ?= $(ECO_MUTE_LAYOUT)/mute.odb
+ECO_MUTE_TIMING_SPEF ?= $(ECO_MUTE_LAYOUT)/mute
+ECO_MUTE_TIMING_DIR ?= $(ECO_MUTE_DIR)/timing/$(notdir $(basename $(ECO_MUTE_TIMING_DB)))
+
+eco-mute-timing: $(ECO_MUTE_TIMING_DB)
+	rm -rf $(ECO_MUTE_TIMING_DIR)
+	mkdir -p $(ECO_MUTE_TIMING_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in ss_100C_1v60 ff_n40C_1v95; do \
+			KIT_DIR=$(KIT_DIR) ECO_TIMING_DB=$(ECO_MUTE_TIMING_DB) ECO_TIMING_SPEF=$(ECO_MUTE_TIMING_SPEF) \
+				ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner ECO_TIMING_REPORT=$(ECO_MUTE_TIMING_DIR)/$${mode}_$$corner.txt \
+				ECO_TIMING_NEW_FLOPS="$$(cut -d' ' -f1 $(ECO_MUTE_DIR)/patch/registers_new.txt | tr '\n' ' ')" \
+				$(call ECO_MUTE_OPENROAD,1) eco/mute_timing.tcl > $(ECO_MUTE_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
+				|| { failed=1; tail -3 $(ECO_MUTE_TIMING_DIR)/$${mode}_$$corner.log; }; \
+			cat $(ECO_MUTE_TIMING_DIR)/$${mode}_$$corner.txt 2> /dev/null >> $(ECO_MUTE_TIMING_DIR)/summary.txt \
+				|| echo "$$mode $$corner no report" >> $(ECO_MUTE_TIMING_DIR)/summary.txt; \
+		done; \
+	done; \
+	cat $(ECO_MUTE_TIMING_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+# RELEASED TIMING ECO ON THE ROUTED PATCH
+# The two rounds of the released flow (flow/eco.tcl, flow/eco_route.tcl in
+# the sessions of flow/eco_attempts.sh), unchanged, with DESIGN_DIR at
+# ECO_MUTE_LAYOUT: the first from mute.odb and its extraction, the second
+# from the first's, which writes 7_eco.odb with its SPEF for the finishing
+# stage. Their reports begin with eco1_ and eco2_ there.
+.PHONY: eco-mute-eco eco-mute-finish
+
+eco-mute-eco: $(ECO_MUTE_LAYOUT)/7_eco.odb
+
+ECO_MUTE_ATTEMPTS = $(ECO_MUTE_LAYOUT_ENV) bash flow/eco_attempts.sh $(1) $(2) $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS))
+
+$(ECO_MUTE_STAMPS)/eco_repair.md5: FORCE
+	$(call update_stamp,$(ECO_REPAIR_INPUTS))
+
+$(ECO_MUTE_LAYOUT)/mute_eco1_repaired.odb: $(ECO_MUTE_STAMPS)/eco_repair.md5 $(ECO_MUTE_LAYOUT)/mute.odb
+	$(call eco_mute_stage,ECO_FROM=mute ECO_TO=mute_eco1 ECO_NAME=eco1 $(call ECO_MUTE_ATTEMPTS,flow/eco.tcl,eco1_dont_touch.txt),eco1)
+
+$(ECO_MUTE_LAYOUT)/mute_eco1.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYOUT)/mute_eco1_repaired.odb
+	$(call eco_mute_stage,ECO_TO=mute_eco1 ECO_NAME=eco1 $(call ECO_MUTE_ATTEMPTS,flow/eco_route.tcl,eco1_rewire.txt),eco1_route)
+
+$(ECO_MUTE_LAYOUT)/7_eco_repaired.odb: $(ECO_MUTE_STAMPS)/eco_repair.md5 $(ECO_MUTE_LAYOUT)/mute_eco1.odb
+	$(call eco_mute_stage,ECO_FROM=mute_eco1 ECO_TO=7_eco ECO_NAME=eco2 $(call ECO_MUTE_ATTEMPTS,flow/eco.tcl,eco2_dont_touch.txt),eco2)
+
+$(ECO_MUTE_LAYOUT)/7_eco.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYOUT)/7_eco_repaired.odb
+	$(call eco_mute_stage,ECO_TO=7_eco ECO_NAME=eco2 $(call ECO_MUTE_ATTEMPTS,flow/eco_route.tcl,eco2_rewire.txt),eco2_route)
+	@cat $(@D)/reports/eco2_summary.txt $(@D)/reports/eco2_figures.txt
+
+# FINAL DATABASE, NETLIST AND GDS
+# The released flow/finish.tcl, unchanged, on ECO_MUTE_LAYOUT/7_eco.odb.
+eco-mute-finish: $(ECO_MUTE_LAYOUT)/8_final.gds
+
+$(ECO_MUTE_LAYOUT)/8_final.gds: $(ECO_MUTE_LAYOUT)/7_eco.odb flow/finish.tcl flow/layout_image.py
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,1) flow/finish.tcl,finish)
+
+# CHANGE LISTS AND THE [FROZEN] TABLE
+# The final database against the start database, cell by cell (fill aside):
+# cells added, removed, resized and moved, in ECO_MUTE_DIR/changes. The
+# [frozen] table is written from those lists, with every listed cell under
+# except, into a configuration that includes signoff/maroon_dpd_mute.toml.
+.PHONY: eco-mute-changes eco-mute-frozen
+
+ECO_MUTE_FINAL ?= $(ECO_MUTE_LAYOUT)/8_final.odb
+ECO_MUTE_CHANGES := $(ECO_MUTE_DIR)/changes
+ECO_MUTE_FROZEN := $(ECO_MUTE_DIR)/frozen/maroon_dpd_mute.toml
+
+eco-mute-changes: $(ECO_MUTE_CHANGES)/summary.txt
+
+$(ECO_MUTE_CHANGES)/summary.txt: $(ECO_MUTE_FINAL) $(ECO_MUTE_START_INPUT) eco/mute_cells.tcl eco/mute_changes.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	ECO_CELLS_DB=$(ECO_MUTE_START) ECO_CELLS_LIST=$(@D)/start_cells.txt $(call ECO_MUTE_OPENROAD,1) eco/mute_cells.tcl
+	ECO_CELLS_DB=$(ECO_MUTE_FINAL) ECO_CELLS_LIST=$(@D)/final_cells.txt $(call ECO_MUTE_OPENROAD,1) eco/mute_cells.tcl
+	python3 eco/mute_changes.py $(@D)/start_cells.txt $(@D)/final_cells.txt $(@D)
+
+eco-mute-frozen: $(ECO_MUTE_FROZEN)
+
+# The start is named from the patched copy, where the sign-off command runs.
+$(ECO_MUTE_FROZEN): $(ECO_MUTE_CHANGES)/summary.txt eco/mute_frozen.py
+	python3 eco/mute_frozen.py $(ECO_MUTE_CHANGES) $(shell realpath --relative-to=$(ECO_MUTE_SOURCE) $(ECO_MUTE_START)) $@
+
+# PICTURES OF THE CHANGED REGIONS
+# One picture of each region where cells were added or moved, on
+# ECO_MUTE_REGIONS_DB (the final database unless set otherwise), with the
+# lists of ECO_MUTE_REGIONS_LISTS.
+.PHONY: eco-mute-regions
+
+ECO_MUTE_REGIONS_DB ?= $(ECO_MUTE_FINAL)
+ECO_MUTE_REGIONS_LISTS ?= $(ECO_MUTE_CHANGES)
+ECO_MUTE_REGIONS_DIR ?= $(ECO_MUTE_DIR)/regions
+
+eco-mute-regions: $(ECO_MUTE_REGIONS_DB)
+	rm -rf $(ECO_MUTE_REGIONS_DIR)
+	ECO_REGIONS_DB=$(ECO_MUTE_REGIONS_DB) ECO_REGIONS_LISTS=$(ECO_MUTE_REGIONS_LISTS) ECO_REGIONS_DIR=$(ECO_MUTE_REGIONS_DIR) \
+		$(call ECO_MUTE_OPENROAD,1) eco/mute_regions.tcl
+	KIT_DIR=$(KIT_DIR) klayout -zz -r eco/mute_regions.py -rd def_file=$(ECO_MUTE_REGIONS_DIR)/layout.def \
+		-rd regions_dir=$(ECO_MUTE_REGIONS_DIR)
+	cat $(ECO_MUTE_REGIONS_DIR)/regions.txt
+
+# SIGN-OFF OF THE ECO
+# In the patched copy, on the configuration with the [frozen] table.
+.PHONY: eco-mute-signoff
+
+ECO_MUTE_SIGNOFF := $(ECO_MUTE_DIR)/signoff/full
+
+eco-mute-signoff: $(ECO_MUTE_FROZEN) $(ECO_MUTE_LAYOUT)/8_final.gds
+	rm -rf $(ECO_MUTE_SIGNOFF)
+	mkdir -p $(ECO_MUTE_SIGNOFF)
+	cd $(ECO_MUTE_SOURCE) && signoff run $(abspath $(ECO_MUTE_FROZEN)) -j $(ECO_MUTE_SIGNOFF_THREADS) \
+		--out $(abspath $(ECO_MUTE_SIGNOFF)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/full.log
