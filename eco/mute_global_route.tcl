@@ -30,10 +30,34 @@ foreach name [dict keys [dict get $changes nets]] {
         lappend nets $net
     }
 }
+# A net without a global route yet (a net of the patch) counts its pins'
+# half-perimeter as its length before, so that a detour of the incremental
+# route gets a box guide as on a rewired net.
+proc pin_half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set guides_before [dict create]
 set held {}
 foreach net $nets {
-    dict set guides_before [$net getName] [eco_guide_length $net]
+    set length [eco_guide_length $net]
+    if {$length == 0} {
+        set length [pin_half_perimeter $net]
+    }
+    dict set guides_before [$net getName] $length
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -54,8 +78,10 @@ foreach pin $held {
 set marked [llength $held]
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
 
-# A new route more than half as long again as the old one gets a box guide
-# over its pins (flow/eco_fixes.tcl).
+# A new route more than half as long again as the old one, and 50 um, gets a
+# box guide over its pins (flow/eco_fixes.tcl). Existing wires count against
+# the incremental route's capacity, so it detours more here than on a
+# database without them.
 set boxed [eco_guard_detours $block $nets $guides_before [dict create] $reports/mute_detours.txt]
 set unrouted {}
 foreach net $nets {

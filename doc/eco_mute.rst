@@ -1,0 +1,125 @@
+DAC mute ECO (release 1.1)
+==========================
+
+Release 1.1 adds the DAC output mute (``CONTROL[1]`` MUTE, doc/interface.rst) to the signed-off layout of
+release 1.0 as a functional ECO. The released RTL, scripts and constraints stay as they are, so that the
+stages of the Makefile still rebuild the frozen database, and the change is applied to that database by the
+stages of ``mk/eco.mk``. Every stage writes into its own folder under ``build/eco_mute``.
+
+Functional half
+---------------
+
+``make eco-mute-logic`` copies the checkout, applies ``eco/mute.patch`` to the copy and synthesizes it with
+the flow's own script. The next-state function of every register of the released synthesis is compared with
+the new one by SAT, and the fan-in cones of the 195 changed and the 2 new registers are copied from the new
+synthesis into the start database, after which the gates that drive nothing are swept. The sign-off
+command's equiv and rtl checks then run in the patched copy on that database.
+
+Physical half
+-------------
+
+The patch leaves the new cells at the mean position of their connections, overlapping and not legal, with
+the two new flops' clocks on the clock root or the clock gate's output, their resets behind a copy of the
+reset bypass, and their scan inputs open. The layout stages finish the job.
+
+=========================  ======================================  =============================================
+target                     script                                  writes (``build/eco_mute/layout``)
+=========================  ======================================  =============================================
+``eco-mute-place``         ``eco/mute_place.tcl``                  ``mute_place.odb``, ``reports/place.txt``
+``eco-mute-scan``          ``eco/mute_scan.tcl``                   ``mute_scan.odb``, ``reports/scan.txt``
+``eco-mute-global-route``  ``eco/mute_global_route.tcl``           ``mute_repaired.odb``, ``reports/mute_changes.txt``
+``eco-mute-route``         ``flow/eco_route.tcl``                  ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
+``eco-mute-eco``           ``flow/eco.tcl``, ``flow/eco_route.tcl``  ``mute_eco1.odb``, ``7_eco.odb`` and their SPEF
+``eco-mute-finish``        ``flow/finish.tcl``                     ``8_final.odb``, ``8_final.gds``
+=========================  ======================================  =============================================
+
+Each layout stage also writes its lists of cells added, removed, moved and resized against the start
+database, and the nets that need new wires (``place_*.txt``, ``scan_*.txt``). A stage reads the lists of the
+stage before it and adds its own changes.
+
+Placement
+~~~~~~~~~
+
+The fillers come out first, since the new cells stand on them. Each new flop then moves from the clock root
+or gate output to the nearest leaf of its own tree that has room for one more sink (eight, the leaf size of
+``flow/cts.tcl``) within 150 um, the tree builder's buffer distance. The walk from the flop's clock net down
+to the leaves passes clock buffers only, so a leaf behind another clock gate is never taken. A new leaf
+buffer is added only where no leaf qualifies. On the 1.0 database both flops found a leaf:
+
+=====================================  ==============================================  ==========  =========
+flop                                   leaf                                            distance    sinks
+=====================================  ==============================================  ==========  =========
+``cfg_mute`` (ctrl_clk, gated)         ``clknet_4_3__leaf_u_axi_regs.config_clk``       94.4 um     7
+``u_adapt_engine.mute_seen``           ``clknet_leaf_354_core_clk_regs``                45.7 um     4
+=====================================  ==============================================  ==========  =========
+
+Each new flop's reset moves from the copied bypass to the nearest net of the existing reset tree that
+carries the same function. Two nets carry the same function when their drivers, seen through buffers, are the
+same cells (drive strength aside) on the same leaves, so the copy (an ``o21ai`` with its inverter and
+``nand2``) is matched against the tree's ``o21ai_4`` and then swept, five cells in all.
+
+The new cells are legalized as the released timing ECO legalizes its own (doc/floorplan.rst, Timing ECO):
+the new cells and the unchanged cells within 15 um in x and two rows in y of them may move, and every other
+cell is locked. Fill is placed again by the route stage.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are traced from their ``scan_in`` ports through port buffers and the hold buffers of each link,
+so the stage works from the database as built and not from the stitching report. A ``ctrl_clk`` flop joins
+chain 6. A ``core_clk`` flop joins the chain of its band, the one whose span of flop heights holds it, and
+where two spans overlap, the chain of its nearest flop. The flop goes between its nearest flop on that chain
+and the nearer of that flop's two neighbours there. It takes over the link's scan input net, with any hold
+buffers on it, and the next flop's scan input moves to the new flop's ``Q``. No chain changes clock. The
+stage traces every chain again afterwards and stops when a length differs from the plan.
+
+Shift-mode hold is then checked on every changed link with the shift SDC and placement parasitics, at ss and
+ff, with the 0.1 ns margin of ``flow/cts_shift.tcl``. A link below the margin gets ``dlygate4sd3_1`` cells in
+front of its scan input, one at a time, and the new cells are legalized in the same window. The whole-design
+``repair_timing -hold`` of the clock-tree stage is not used here, since it would work on every path of the
+design. Hold in function, which the swept cones' hold buffers served, is repaired by the released timing ECO.
+
+Routing
+~~~~~~~
+
+The nets on the lists lose their wires and get new global routes, with the five congestion iterations of
+``flow/eco.tcl``. The incremental global router reroutes only a net whose pins differ from those that it read
+when it started, and these changes were made in earlier sessions, so each listed net has one pin taken off
+while the router starts and put back after. A new route more than half as long again as the old one gets a
+box guide over its pins (``flow/eco_fixes.tcl``). The detailed route, the antenna rounds, fill and extraction
+are the released ``flow/eco_route.tcl``, unchanged, in the sessions of ``flow/eco_attempts.sh``, with
+``DESIGN_DIR`` at the ECO's folder.
+
+Timing ECO and finishing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two released rounds of ``flow/eco.tcl`` and ``flow/eco_route.tcl`` then run unchanged on the routed patch
+and its extraction, with ``DESIGN_DIR`` at the ECO's folder, and the released ``flow/finish.tcl`` writes the
+final database, netlist and GDS there. Every script reads its database and SPEF from ``DESIGN_DIR`` under the
+names that the rounds give them, so none needs a change.
+
+Checks and sign-off
+-------------------
+
+=========================  =====================================================================================
+target                     what it does
+=========================  =====================================================================================
+``eco-mute-timing``        slack of the patch's paths at ss and ff in both modes, one session each, on the
+                           flow's extraction (``eco/mute_timing.tcl``); fails on a negative slack or a group
+                           without a timed path
+``eco-mute-changes``       the final database against the start database, cell by cell, fill aside
+``eco-mute-frozen``        the configuration with the [frozen] table, every listed cell under except
+``eco-mute-regions``       a picture of each region where cells were added or moved
+``eco-mute-signoff``       the sign-off command in the patched copy on that configuration
+=========================  =====================================================================================
+
+The CONTROL register's MUTE bit reaches the DAC output registers only through ``u_adapt_engine.mute_seen``,
+into which synthesis merged the predistorter's mute register. The timing target therefore reports the
+crossing from ``cfg_mute`` (ctrl_clk, north) into ``mute_seen``, the path from ``mute_seen`` to the DAC
+registers (east, about 1,200 um away), the abort from ``cfg_mute`` into the engine's command logic and, in
+shift, the four changed scan links.
+
+The [frozen] table starts from the 1.0.1 final database and keeps ports, pins, pin order, outline, placement
+and the clock tree. Its except list is written by ``eco/mute_frozen.py`` from the lists of
+``eco/mute_changes.py`` and never by hand. Fill is left out of the lists, since every ECO round, the released
+ones included, removes the fill and places it again.
