@@ -22,16 +22,16 @@ The patch leaves the new cells at the mean position of their connections, overla
 the two new flops' clocks on the clock root or the clock gate's output, their resets behind a copy of the
 reset bypass, and their scan inputs open. The layout stages finish the job.
 
-=========================  ======================================  =============================================
-target                     script                                  writes (``build/eco_mute/layout``)
-=========================  ======================================  =============================================
-``eco-mute-place``         ``eco/mute_place.tcl``                  ``mute_place.odb``, ``reports/place.txt``
-``eco-mute-scan``          ``eco/mute_scan.tcl``                   ``mute_scan.odb``, ``reports/scan.txt``
-``eco-mute-global-route``  ``eco/mute_global_route.tcl``           ``mute_repaired.odb``, ``reports/mute_changes.txt``
-``eco-mute-route``         ``flow/eco_route.tcl``                  ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
+=========================  ========================================  ====================================================
+target                     script                                    writes (``build/eco_mute/layout``)
+=========================  ========================================  ====================================================
+``eco-mute-place``         ``eco/mute_place.tcl``                    ``mute_place.odb``, ``reports/place.txt``
+``eco-mute-scan``          ``eco/mute_scan.tcl``                     ``mute_scan.odb``, ``reports/scan.txt``
+``eco-mute-global-route``  ``eco/mute_global_route.tcl``             ``mute_repaired.odb``, ``reports/mute_changes.txt``
+``eco-mute-route``         ``flow/eco_route.tcl``                    ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
 ``eco-mute-eco``           ``flow/eco.tcl``, ``flow/eco_route.tcl``  ``mute_eco1.odb``, ``7_eco.odb`` and their SPEF
-``eco-mute-finish``        ``flow/finish.tcl``                     ``8_final.odb``, ``8_final.gds``
-=========================  ======================================  =============================================
+``eco-mute-finish``        ``flow/finish.tcl``                       ``8_final.odb``, ``8_final.gds``
+=========================  ========================================  ====================================================
 
 Each layout stage also writes its lists of cells added, removed, moved and resized against the start
 database, and the nets that need new wires (``place_*.txt``, ``scan_*.txt``). A stage reads the lists of the
@@ -44,13 +44,14 @@ The fillers come out first, since the new cells stand on them. Each new flop the
 or gate output to the nearest leaf of its own tree that has room for one more sink (eight, the leaf size of
 ``flow/cts.tcl``) within 150 um, the tree builder's buffer distance. The walk from the flop's clock net down
 to the leaves passes clock buffers only, so a leaf behind another clock gate is never taken. A new leaf
-buffer is added only where no leaf qualifies. On the 1.0 database both flops found a leaf:
+buffer is added only where no leaf qualifies. On the 1.0.1 final database both flops found a leaf
+(``reports/place.txt``):
 
 =====================================  ==============================================  ==========  =========
 flop                                   leaf                                            distance    sinks
 =====================================  ==============================================  ==========  =========
-``cfg_mute`` (ctrl_clk, gated)         ``clknet_4_3__leaf_u_axi_regs.config_clk``       94.4 um     7
-``u_adapt_engine.mute_seen``           ``clknet_leaf_354_core_clk_regs``                45.7 um     4
+``cfg_mute`` (ctrl_clk, gated)         ``clknet_4_3__leaf_u_axi_regs.config_clk``       89.2 um     7
+``u_adapt_engine.mute_seen``           ``clknet_leaf_354_core_clk_regs``                44.5 um     4
 =====================================  ==============================================  ==========  =========
 
 Each new flop's reset moves from the copied bypass to the nearest net of the existing reset tree that

@@ -1,7 +1,7 @@
 import sys
 from pathlib import Path
 
-FIELDS = 6
+FIELDS = 7
 
 
 def read_cells(path):
@@ -11,12 +11,13 @@ def read_cells(path):
         sys.exit(f"mute_changes: {path} is empty")
     for number, line in enumerate(lines, 1):
         fields = line.split(" ")
-        if len(fields) != FIELDS or not fields[2].lstrip("-").isdigit() or not fields[3].lstrip("-").isdigit():
-            sys.exit(f"mute_changes: {path} line {number} is not 'name master x y orient status': {line!r}")
-        name, master, x, y, orient, status = fields
+        if (len(fields) != FIELDS or not fields[2].lstrip("-").isdigit() or not fields[3].lstrip("-").isdigit()
+                or fields[6] not in ("clock", "logic")):
+            sys.exit(f"mute_changes: {path} line {number} is not 'name master x y orient status kind': {line!r}")
+        name, master, x, y, orient, status, kind = fields
         if name in cells:
             sys.exit(f"mute_changes: {path} names {name} twice")
-        cells[name] = (master, int(x), int(y), orient, status)
+        cells[name] = (master, int(x), int(y), orient, status, kind)
     return cells
 
 
@@ -32,7 +33,8 @@ final = read_cells(sys.argv[2])
 out = Path(sys.argv[3])
 out.mkdir(parents=True, exist_ok=True)
 
-added = [f"{name} {cell[0]} {microns(cell[1])} {microns(cell[2])}" for name, cell in final.items() if name not in start]
+added = [f"{name} {cell[0]} {microns(cell[1])} {microns(cell[2])} {cell[5]}" for name, cell in final.items()
+         if name not in start]
 removed = [f"{name} {cell[0]}" for name, cell in start.items() if name not in final]
 resized = []
 moved = []

@@ -2,9 +2,13 @@ import sys
 from pathlib import Path
 
 # [FROZEN] TABLE OF THE ECO CONFIGURATION
-# Written from the change lists of eco/mute_changes.py. Every cell that the
-# lists name, and only those, goes under except. Names are TOML literal
-# strings, since database names hold backslashes.
+# Written from the change lists of eco/mute_changes.py. Under except go the
+# cells that a kept key sees changed: every removed and every moved cell
+# (placement), and every added cell on a clock net (clock_tree: the new flops
+# and any new leaf buffer). An added logic cell and a cell resized in place
+# change neither key, and the command fails on an except name that matches no
+# change. Names are TOML literal strings, since database names hold
+# backslashes.
 lists_dir = Path(sys.argv[1])
 start = sys.argv[2]
 output = Path(sys.argv[3])
@@ -20,17 +24,20 @@ for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved"):
     for number, line in enumerate(lines, 1):
         fields = line.split(" ")
         name = fields[0]
-        if len(fields) < 2 or not name or "'" in name or "*" in name or fields[1].find("sky130") < 0:
+        if len(fields) < 2 or not name or "'" in name or "*" in name or "sky130" not in fields[1]:
             sys.exit(f"mute_frozen: {path} line {number} does not start with a cell name and its master: {line!r}")
-        names.add(name)
+        if key == "cells_added" and fields[-1] not in ("clock", "logic"):
+            sys.exit(f"mute_frozen: {path} line {number} does not end with clock or logic: {line!r}")
+        if key in ("cells_removed", "cells_moved") or (key == "cells_added" and fields[-1] == "clock"):
+            names.add(name)
 if not names:
     sys.exit(f"mute_frozen: the lists in {lists_dir} name no cell")
 
 except_lines = "".join(f"    '{name}',\n" for name in sorted(names))
-reason = (f"cells that the DAC mute ECO of release 1.1 added ({counts['cells_added']}), removed "
-          f"({counts['cells_removed']}), resized ({counts['cells_resized']}) or moved ({counts['cells_moved']}) "
-          f"against the start database, as eco/mute_changes.py lists them: the cones of the changed registers, "
-          f"the new flops on their clock leaves and chains, legalization and the timing ECO's repairs")
+reason = (f"the DAC mute ECO of release 1.1 removes {counts['cells_removed']} cells (the old cones' gates and "
+          f"what the timing ECO takes out), moves {counts['cells_moved']} (legalization within the windows of its "
+          f"changes) and puts its new flops on existing clock leaves; eco/mute_changes.py lists them against the "
+          f"start database")
 output.parent.mkdir(parents=True, exist_ok=True)
 output.write_text(
     'include = ["signoff/maroon_dpd_mute.toml"]\n'

@@ -31,11 +31,17 @@ if {$spef_prefix eq "placement"} {
 # registers (east, core_clk) only through the engine's mute_seen, into which
 # synthesis merged the predistorter's mute register: the crossing into
 # mute_seen, mute_seen to the DAC registers, and the abort into the engine's
-# command logic. In shift the scan links of the new flops are added.
+# command logic (its other registers). In shift the scan links of the new
+# flops are added.
 set control [lindex $new_flops 0]
 set seen [lindex $new_flops 1]
 set dac [get_cells {dac_i* dac_q*}]
-set engine [get_cells u_adapt_engine.*]
+set engine {}
+foreach cell [get_cells u_adapt_engine.*] {
+    if {[get_full_name $cell] ne $seen} {
+        lappend engine $cell
+    }
+}
 if {[llength [get_cells $control]] != 1 || [llength [get_cells $seen]] != 1 || ![llength $dac]} {
     error "mute_timing: the database lacks $control, $seen or the DAC registers"
 }
