@@ -121,6 +121,10 @@ registers (east, about 1,200 um away), the abort from ``cfg_mute`` into the engi
 shift, the four changed scan links.
 
 The [frozen] table starts from the 1.0.1 final database and keeps ports, pins, pin order, outline, placement
-and the clock tree. Its except list is written by ``eco/mute_frozen.py`` from the lists of
-``eco/mute_changes.py`` and never by hand. Fill is left out of the lists, since every ECO round, the released
-ones included, removes the fill and places it again.
+and the clock tree. ``eco/mute_changes.py`` lists the cells added, removed, resized and moved between the start
+and the final database, and ``eco/mute_frozen.py`` writes the table from those lists, never by hand. Fill
+cells and antenna diodes are left out of the lists, as the frozen check leaves them out, and every ECO round,
+the released ones included, removes the fill and places it again. Under except go the removed and the moved
+cells, which placement counts, and the added cells on a clock net (the new flops, and a new leaf buffer if
+there is one), which the clock tree counts. An added logic cell and a cell resized in place change neither
+key, and the check fails on an except name that matches no change (``runs/eco-mute-01.rst``).

@@ -48,6 +48,13 @@ apart) was not boxed and the routed net carried 0.49 pF; it now gets box guides 
 and carries 0.11 pF. Every class of misses that `signoff-02` listed is closed: port nets and `electrical`, antennas, clock
 trees (slew, port-register skew, the `ctrl_clk` match), the router's count, and timing after the ECO.
 
+Release 1.1 adds the DAC mute (`CONTROL[1]`) as an ECO on the 1.0.1 final database (`doc/eco_mute.rst`) and
+is **not signed off**. Its patch passes equiv and rtl, and its placement, scan and incremental global route
+stages run on the final database (`runs/eco-mute-01.rst`), where the frozen check passes on the
+global-routed patch. The detailed route of its 3,032 changed nets has not converged (20,093 router
+violations after four iterations on three threads, on the routed database before the release's timing ECO),
+so the timing ECO rounds, the final database and the ECO's sign-off have not run.
+
 Open: nothing under sign-off. The notes below list what passes but stands near a limit or is not covered.
 
 | target | specification | measured | run |
@@ -107,6 +114,9 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, each checked before it is copied there |
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
 | `make signoff` | every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report; about four to five hours from a clean checkout by the stage times of `signoff-04`, `signoff-06` and `signoff-09` (placement 26 minutes, detailed routing 51 to 73, the two ECO rounds with their routes and antenna rounds 83 on ten threads, the sign-off command about 25) |
+| `make eco-mute-logic` | the DAC mute ECO's patched copy, its synthesis, register comparison and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
+| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route, the released timing ECO rounds and the finishing stage, all in `build/eco_mute/layout` (`doc/eco_mute.rst`) |
+| `make eco-mute-timing`, `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-signoff` | the patch's paths at ss and ff in both modes, the change lists and the [frozen] table, pictures of the changed regions, and the ECO's sign-off |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
