@@ -353,3 +353,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off and in the router's count
      - 796,189 (final)
      - ``SIGNOFF FAIL`` on ``faults`` in both: a fault read the logs of the one-round ECO, and pytest was missing; every stage as in ``signoff-09``; 18,905 s
+   * - ``eco-mute-01``
+     - ``370e0d8`` (route), ``f7a3a9c`` (lists)
+     - DAC mute ECO: placement, scan and incremental global route on the 1.0.1 ``7_route`` and final databases; detailed route stopped in its fourth iteration
+     - not extracted
+     - not extracted
+     - not extracted
+     - 3,576 (incremental, final database)
+     - 20,093 after iteration 3 (``7_route`` start)
+     - not reported
+     - box guides for new nets, change lists as the frozen check counts them (frozen passes on the global-routed patch); the route does not converge on three threads in the time of one run
