@@ -270,12 +270,13 @@ $(ECO_MUTE_LAYOUT)/8_final.gds: $(ECO_MUTE_LAYOUT)/7_eco.odb flow/finish.tcl flo
 .PHONY: eco-mute-changes eco-mute-frozen
 
 ECO_MUTE_FINAL ?= $(ECO_MUTE_LAYOUT)/8_final.odb
+ECO_MUTE_FINAL_INPUT = $(if $(filter $(ECO_MUTE_LAYOUT)/8_final.odb,$(ECO_MUTE_FINAL)),$(ECO_MUTE_LAYOUT)/8_final.gds,$(ECO_MUTE_FINAL))
 ECO_MUTE_CHANGES := $(ECO_MUTE_DIR)/changes
 ECO_MUTE_FROZEN := $(ECO_MUTE_DIR)/frozen/maroon_dpd_mute.toml
 
 eco-mute-changes: $(ECO_MUTE_CHANGES)/summary.txt
 
-$(ECO_MUTE_CHANGES)/summary.txt: $(ECO_MUTE_FINAL) $(ECO_MUTE_START_INPUT) eco/mute_cells.tcl eco/mute_changes.py
+$(ECO_MUTE_CHANGES)/summary.txt: $(ECO_MUTE_FINAL_INPUT) $(ECO_MUTE_START_INPUT) eco/mute_cells.tcl eco/mute_changes.py
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	ECO_CELLS_DB=$(ECO_MUTE_START) ECO_CELLS_LIST=$(@D)/start_cells.txt $(call ECO_MUTE_OPENROAD,1) eco/mute_cells.tcl
@@ -295,10 +296,11 @@ $(ECO_MUTE_FROZEN): $(ECO_MUTE_CHANGES)/summary.txt eco/mute_frozen.py
 .PHONY: eco-mute-regions
 
 ECO_MUTE_REGIONS_DB ?= $(ECO_MUTE_FINAL)
+ECO_MUTE_REGIONS_INPUT = $(if $(filter $(ECO_MUTE_LAYOUT)/8_final.odb,$(ECO_MUTE_REGIONS_DB)),$(ECO_MUTE_LAYOUT)/8_final.gds,$(ECO_MUTE_REGIONS_DB))
 ECO_MUTE_REGIONS_LISTS ?= $(ECO_MUTE_CHANGES)
 ECO_MUTE_REGIONS_DIR ?= $(ECO_MUTE_DIR)/regions
 
-eco-mute-regions: $(ECO_MUTE_REGIONS_DB)
+eco-mute-regions: $(ECO_MUTE_REGIONS_INPUT)
 	rm -rf $(ECO_MUTE_REGIONS_DIR)
 	ECO_REGIONS_DB=$(ECO_MUTE_REGIONS_DB) ECO_REGIONS_LISTS=$(ECO_MUTE_REGIONS_LISTS) ECO_REGIONS_DIR=$(ECO_MUTE_REGIONS_DIR) \
 		$(call ECO_MUTE_OPENROAD,1) eco/mute_regions.tcl
