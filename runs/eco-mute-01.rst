@@ -126,6 +126,24 @@ nets_rerouted 2702. The picture of the changed cells on that database (added in 
 
 .. image:: eco-mute-01-changes.png
 
+Checks seen to fail
+-------------------
+
+Each checking script of the ECO was run once on a bad input and stopped with a non-zero status:
+
+- ``eco/mute_timing.tcl`` on the start's global-route database, which lacks the new flops::
+
+      Error: mute_timing.tcl, 41 mute_timing: the database lacks cfg_mute$_DFFE_PN0P_, u_adapt_engine.mute_seen$_DFF_PN0_ or the DAC registers
+
+- ``eco/mute_changes.py`` on a cell list line without its kind::
+
+      mute_changes: final.txt line 1 is not 'name master x y orient status kind': 'a sky130_fd_sc_hd__inv_1 0 0 R0 PLACED'
+
+- ``eco/mute_frozen.py`` on an added cell without its kind, and on a missing list::
+
+      mute_frozen: out/cells_added.txt line 1 does not end with clock or logic: 'b sky130_fd_sc_hd__sdfrtp_1 0.010 0.000'
+      mute_frozen: out/cells_moved.txt is missing
+
 Not run
 -------
 
