@@ -1,8 +1,5 @@
 # CHANGE LISTS
-# Each layout stage of the ECO writes what differs from the start database so
-# far: cells added, removed, moved and resized, and the nets that need new
-# wires. A stage reads the lists of the stage before it and adds its own
-# changes. Fill cells are left out, since the fill is placed again at the end.
+# Fill cells are left out, since the route stage places the fill again.
 
 proc read_lines {path} {
     set channel [open $path]
