@@ -86,6 +86,14 @@ ended, with its antenna rounds, fill and extraction, in the time left; its logs 
 (``eco-05``). Which objects the shorts join was not traced: the router writes its violation report from the
 fifth iteration on.
 
+Detailed route on the final database
+------------------------------------
+
+The same route of the final database's 3,032 nets, on three threads from 23:08 UTC, took 9 minutes of pin
+access and ended its first iteration with 41,242 violations (19,763 met1 and 10,186 met2 shorts, 2,981 met1
+spacing), its second with 28,627 and its third with 23,581, about 14 minutes each. It was stopped in its fourth
+iteration at the end of the run's time, and its log is ``build/eco_mute/logs/route.log``.
+
 Timing of the patch's paths
 ---------------------------
 

@@ -51,8 +51,9 @@ trees (slew, port-register skew, the `ctrl_clk` match), the router's count, and 
 Release 1.1 adds the DAC mute (`CONTROL[1]`) as an ECO on the 1.0.1 final database (`doc/eco_mute.rst`) and
 is **not signed off**. Its patch passes equiv and rtl, and its placement, scan and incremental global route
 stages run on the final database (`runs/eco-mute-01.rst`), where the frozen check passes on the
-global-routed patch. The detailed route of its 3,032 changed nets has not converged (20,093 router
-violations after four iterations on three threads, on the routed database before the release's timing ECO),
+global-routed patch. The detailed route of its 3,032 changed nets has not converged (23,581 router
+violations after three iterations on three threads on the final database, 20,093 after four on the routed
+database before the release's timing ECO),
 so the timing ECO rounds, the final database and the ECO's sign-off have not run.
 
 Open: nothing under sign-off. The notes below list what passes but stands near a limit or is not covered.
