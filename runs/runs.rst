@@ -363,3 +363,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 at sign-off and in the router's count
      - 796,189 (final)
      - ``SIGNOFF PASS`` (32 passed; 15 of 15 faults caught; ``record`` 17 of 17); own checks 11 of 11; 14,634 s; version 1.0.1
+   * - ``eco-mute-01``
+     - ``370e0d8`` (route), ``f7a3a9c`` (lists)
+     - DAC mute ECO: placement, scan and incremental global route on the 1.0.1 ``7_route`` and final databases; detailed route stopped in its fourth iteration
+     - not extracted
+     - not extracted
+     - not extracted
+     - 3,576 (incremental, final database)
+     - 20,093 after iteration 3 (``7_route`` start)
+     - not reported
+     - box guides for new nets, change lists as the frozen check counts them (frozen passes on the global-routed patch); the route does not converge on three threads in the time of one run

@@ -35,10 +35,14 @@ logs of the one-round ECO, which only a long-lived build still held, and the mac
 list for the rules and the checks, `make preflight` before the first stage (`runs/preflight-01.rst`), and
 no check reading a file of an older run.
 
-Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 layout) is open. Its
-specification (`doc/interface.rst`, DAC mute), the patch with the RTL, model and bench (`eco/mute.patch`,
-runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`) are in. The ECO has not yet been
-run to a routed, signed-off database, and `make signoff` does not yet run its configuration.
+Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 final database) is open and
+**not signed off**. Its specification (`doc/interface.rst`, DAC mute), the patch with the RTL, model and bench
+(`eco/mute.patch`; runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`,
+`doc/eco_mute.rst`) are in. The patch passes `equiv` and `rtl`, and its placement, scan and incremental global
+route stages run on the final database, where the frozen check passes on the global-routed patch
+(`runs/eco-mute-01.rst`). The detailed route of its 3,032 changed nets has not converged (23,581 router
+violations after three iterations on three threads), so the timing ECO rounds, the ECO's final database,
+its views and its sign-off have not run, and `make signoff` does not yet run its configuration.
 
 Closed since `signoff-08`: `electrical` (6 slew pins at ss, all loads of `net15346`, to none). The second ECO
 round's slew repair had split that net with a `buf_16`, which the legalization put beside its loads, but the net from the new buffer
@@ -47,7 +51,7 @@ apart) was not boxed and the routed net carried 0.49 pF; it now gets box guides 
 and carries 0.11 pF. Every class of misses that `signoff-02` listed is closed: port nets and `electrical`, antennas, clock
 trees (slew, port-register skew, the `ctrl_clk` match), the router's count, and timing after the ECO.
 
-Open: nothing under sign-off. The notes below list what passes but stands near a limit or is not covered.
+Open for 1.0.1: nothing under sign-off. The notes below list what passes but stands near a limit or is not covered.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -107,7 +111,9 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
 | `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, one after another; 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
-| `make eco-mute-source` to `make eco-mute-logic` | release 1.1, work in progress: the patched copy (`eco/mute.patch`), its synthesis, the register comparison, the fan-in cones, the functional patch of the start database, and `equiv` and `rtl` on it (`mk/eco.mk`) |
+| `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy, its synthesis, register comparison and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
+| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route, the released timing ECO rounds and the finishing stage, all in `build/eco_mute/layout` (`doc/eco_mute.rst`) |
+| `make eco-mute-timing`, `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-signoff` | the patch's paths at ss and ff in both modes, the change lists and the [frozen] table, pictures of the changed regions, and the ECO's sign-off |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
