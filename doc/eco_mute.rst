@@ -2,7 +2,7 @@ DAC mute ECO (release 1.1)
 ==========================
 
 Release 1.1 adds the DAC output mute (``CONTROL[1]`` MUTE, doc/interface.rst) to the signed-off layout of
-release 1.0 as a functional ECO. The released RTL, scripts and constraints stay as they are, so that the
+release 1.0.1 (the layout of 1.0) as a functional ECO. The released RTL, scripts and constraints stay as they are, so that the
 stages of the Makefile still rebuild the frozen database, and the change is applied to that database by the
 stages of ``mk/eco.mk``. Every stage writes into its own folder under ``build/eco_mute``.
 
