@@ -91,9 +91,10 @@ Not failing, but noted:
   macros' east side (`doc/design_review.rst`, row 10).
 - The rtl check's comparison is not a full proof: 1,246 of 23,713 compare points rest on 20,000 random
   cycles (sign-off's note), and equivalence is compared with `scan_en` and `test_mode` low.
-- CI takes 27 to 32 minutes against an aim of 20, most of it in timing-driven placement: `.ci/run` on a clean
-  clone with an empty HOME took 1,589 s at `01d07d5` (placement 1,297 s) and 1,898 s at `f7e3ed0` beside a
-  `make signoff` run (placement 1,561 s), each 9 passed, 0 failed.
+- CI takes 27 to 34 minutes against an aim of 20, most of it in timing-driven placement: `.ci/run` on a clean
+  clone with an empty HOME took 1,589 s at `01d07d5` (placement 1,297 s) and 2,021 s at `1bf9886`, where
+  its first 13 minutes ran beside a sign-off run (placement 1,704 s); 10 passed, 0 failed at `1bf9886`, with
+  `make preflight` as the new first step.
 
 ## Use
 
