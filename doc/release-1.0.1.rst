@@ -86,4 +86,4 @@ compare points on random cycles), and the verification plan's items not covered 
   after another.
 - The congestion picture in the README is of the global route of ``signoff-06``. It was not drawn again from
   the release run.
-- CI runs for 27 to 32 minutes against an aim of 20.
+- CI runs for 27 to 34 minutes against an aim of 20.
