@@ -7,6 +7,7 @@
 
 ECO_MUTE_DIR := build/eco_mute
 ECO_MUTE_SOURCE := $(ECO_MUTE_DIR)/source
+ECO_MUTE_BUILD := $(ECO_MUTE_DIR)/build
 ECO_MUTE_STAMPS := $(ECO_MUTE_DIR)/stamps
 ECO_MUTE_LOGS := $(ECO_MUTE_DIR)/logs
 ECO_MUTE_TIMES := $(ECO_MUTE_DIR)/reports/stage_times
@@ -26,6 +27,9 @@ endef
 # carry need nothing new here. A hunk that does not apply exactly stops the
 # stage, and so does a patch that the sources already hold. The bench cases
 # are then generated again from the patched model (tests/cases/README.rst).
+# The copy's build/ links to ECO_MUTE_BUILD, which holds the ECO's design
+# folder under the flow's name and its own copy of the kit views, so that the
+# sign-off command and the own checks run in the copy as they do here.
 eco-mute-source: $(ECO_MUTE_DIR)/reports/source_patch.txt
 
 ECO_MUTE_FILES = $(shell git ls-files --cached --others --exclude-standard)
@@ -39,6 +43,7 @@ $(ECO_MUTE_DIR)/reports/source_patch.txt: $(ECO_MUTE_STAMPS)/source.md5
 	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_MUTE_SOURCE)
 	patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_MUTE_SOURCE) < eco/mute.patch > $@.new
 	cd $(ECO_MUTE_SOURCE) && python3 model/gen_cases.py >> $(abspath $@).new
+	ln -s ../build $(ECO_MUTE_SOURCE)/build
 	mv $@.new $@
 	@cat $@
 
@@ -126,7 +131,7 @@ eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
 	rm -rf $(ECO_MUTE_LOGIC)
 	mkdir -p $(ECO_MUTE_LOGIC)
 	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --only equiv,rtl -j $(ECO_MUTE_SIGNOFF_THREADS) \
-		-D odb=../patch/maroon_dpd_mute.odb \
+		-D odb=../patch/maroon_dpd_mute.odb -D synth=../synth/1_synth.v \
 		--out $(abspath $(ECO_MUTE_LOGIC)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/logic.log
 
 # LAYOUT OF THE PATCH
@@ -136,7 +141,7 @@ eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
 # database (eco/mute_lists.tcl).
 .PHONY: eco-mute-place eco-mute-scan eco-mute-global-route eco-mute-route
 
-ECO_MUTE_LAYOUT := $(ECO_MUTE_DIR)/layout
+ECO_MUTE_LAYOUT := $(ECO_MUTE_BUILD)/$(DESIGN)
 ECO_MUTE_ROUTE_THREADS ?= 3
 ECO_MUTE_OPENROAD = openroad -exit -no_init -threads $(1)
 ECO_MUTE_LAYOUT_ENV = KIT_DIR=$(KIT_DIR) DESIGN_DIR=$(ECO_MUTE_LAYOUT) ECO_PATCH_DIR=$(ECO_MUTE_DIR)/patch \
@@ -259,8 +264,20 @@ $(ECO_MUTE_LAYOUT)/7_eco.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYOUT)/7_
 # The released flow/finish.tcl, unchanged, on ECO_MUTE_LAYOUT/7_eco.odb.
 eco-mute-finish: $(ECO_MUTE_LAYOUT)/8_final.gds
 
-$(ECO_MUTE_LAYOUT)/8_final.gds: $(ECO_MUTE_LAYOUT)/7_eco.odb flow/finish.tcl flow/layout_image.py
+$(ECO_MUTE_LAYOUT)/8_final.gds: $(ECO_MUTE_LAYOUT)/7_eco.odb $(ECO_MUTE_DIR)/synth/1_synth.v flow/finish.tcl flow/layout_image.py
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,1) flow/finish.tcl,finish)
+	cp $(ECO_MUTE_DIR)/synth/1_synth.v $(ECO_MUTE_LAYOUT)/1_synth.v
+
+# KIT VIEWS OF THE COPY
+# A copy, not a link, since the planted faults of the sign-off run copy the
+# build folder and a link out of it would lead back to the real files.
+.PHONY: eco-mute-kit
+eco-mute-kit: $(ECO_MUTE_BUILD)/kit/views.md5
+
+$(ECO_MUTE_BUILD)/kit/views.md5: $(KIT_DIR)/views.md5
+	rm -rf $(@D)
+	mkdir -p $(ECO_MUTE_BUILD)
+	cp -a $(KIT_DIR) $(@D)
 
 # CHANGE LISTS AND THE [FROZEN] TABLE
 # The final database against the start database, cell by cell (fill aside):
@@ -314,7 +331,7 @@ eco-mute-regions: $(ECO_MUTE_REGIONS_INPUT)
 
 ECO_MUTE_SIGNOFF := $(ECO_MUTE_DIR)/signoff/full
 
-eco-mute-signoff: $(ECO_MUTE_FROZEN) $(ECO_MUTE_LAYOUT)/8_final.gds
+eco-mute-signoff: $(ECO_MUTE_FROZEN) $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
 	rm -rf $(ECO_MUTE_SIGNOFF)
 	mkdir -p $(ECO_MUTE_SIGNOFF)
 	cd $(ECO_MUTE_SOURCE) && signoff run $(abspath $(ECO_MUTE_FROZEN)) -j $(ECO_MUTE_SIGNOFF_THREADS) \

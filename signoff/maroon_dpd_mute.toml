@@ -9,16 +9,18 @@ related_clocks = [["core_clk", "ctrl_clk"]]
 # About 140,000 cells on 3.2 mm2: every tool gets three times its usual time.
 patience = 3
 
-# The final layout of the ECO by default. The equivalence and RTL checks run
-# on the patch's database (make eco-mute-logic sets odb), and the whole
-# sign-off reads the configuration that make eco-mute-frozen writes, which
-# includes this one and adds the [frozen] table.
+# The final layout of the ECO by default, in the copy's build folder. The
+# equivalence and RTL checks run on the patch's database (make eco-mute-logic
+# sets odb and synth), and the whole sign-off reads the configuration that
+# make eco-mute-frozen writes, which includes this one and adds the [frozen]
+# table.
 [vars]
-odb = "../layout/8_final.odb"
-gds = "../layout/8_final.gds"
+synth = "build/maroon_dpd/1_synth.v"
+odb = "build/maroon_dpd/8_final.odb"
+gds = "build/maroon_dpd/8_final.gds"
 
 [files]
-synth = "../synth/1_synth.v"
+synth = "$synth"
 odb = "$odb"
 gds = "$gds"
 
@@ -34,7 +36,7 @@ sdc = ["constraints/maroon_dpd_shift.sdc"]
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "../../kit/macro/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/kit/macro/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # The SRAM view limits its address and mask inputs to 0.04 ns of slew, which
 # no cell meets at the slow corner. The flow reads a run-time copy without
