@@ -302,7 +302,7 @@ signoff:
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts
 # the steps that passed and failed.
-CI_STEPS := preflight model-test bench mutants reset-x latency place early check-floorplan check-no-512
+CI_STEPS := preflight model-test bench eco-mute-bench mutants reset-x latency place early check-floorplan check-no-512
 
 ci:
 	@passed=0; failed=0; \

@@ -336,3 +336,18 @@ eco-mute-signoff: $(ECO_MUTE_FROZEN) $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_B
 	mkdir -p $(ECO_MUTE_SIGNOFF)
 	cd $(ECO_MUTE_SOURCE) && signoff run $(abspath $(ECO_MUTE_FROZEN)) -j $(ECO_MUTE_SIGNOFF_THREADS) \
 		--out $(abspath $(ECO_MUTE_SIGNOFF)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/full.log
+
+# FUNCTION CHECKS OF THE COPY
+# The ECO's configuration includes the locked limits. Its lock check runs here
+# at the root, where the project's locked copies are compared, and its design
+# and bench checks in the patched copy, where design.json, the RTL and the
+# bench are those of release 1.1.
+.PHONY: eco-mute-bench
+
+ECO_MUTE_BENCH := $(ECO_MUTE_DIR)/signoff/bench
+
+eco-mute-bench: $(ECO_MUTE_DIR)/reports/source_patch.txt
+	rm -rf $(ECO_MUTE_BENCH)_lock $(ECO_MUTE_BENCH)
+	signoff run signoff/maroon_dpd_mute.toml --only lock -j $(THREADS) --out $(ECO_MUTE_BENCH)_lock
+	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --only design,bench -j $(THREADS) \
+		--out $(abspath $(ECO_MUTE_BENCH))
