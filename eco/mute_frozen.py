@@ -40,8 +40,7 @@ reason = (f"the DAC mute ECO of release 1.1 removes {counts['cells_removed']} ce
           f"start database")
 output.parent.mkdir(parents=True, exist_ok=True)
 output.write_text(
-    'include = ["signoff/maroon_dpd_mute.toml"]\n'
-    "\n"
+    "# Written by eco/mute_frozen.py from the ECO's change lists (make eco-mute-frozen).\n"
     "[frozen]\n"
     f'start = "{start}"\n'
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'

@@ -283,13 +283,17 @@ $(ECO_MUTE_BUILD)/kit/views.md5: $(KIT_DIR)/views.md5
 # The final database against the start database, cell by cell (fill aside):
 # cells added, removed, resized and moved, in ECO_MUTE_DIR/changes. The
 # [frozen] table is written from those lists, with every listed cell under
-# except, into a configuration that includes signoff/maroon_dpd_mute.toml.
-.PHONY: eco-mute-changes eco-mute-frozen
+# except. The ECO's configuration includes the committed table in signoff/,
+# and the stage fails while that differs from the one just written, so that
+# the sign-off run never judges with a table of an older layout. Once the
+# lists are right, make eco-mute-frozen-commit puts the new one in place.
+.PHONY: eco-mute-changes eco-mute-frozen eco-mute-frozen-commit
 
 ECO_MUTE_FINAL ?= $(ECO_MUTE_LAYOUT)/8_final.odb
 ECO_MUTE_FINAL_INPUT = $(if $(filter $(ECO_MUTE_LAYOUT)/8_final.odb,$(ECO_MUTE_FINAL)),$(ECO_MUTE_LAYOUT)/8_final.gds,$(ECO_MUTE_FINAL))
 ECO_MUTE_CHANGES := $(ECO_MUTE_DIR)/changes
-ECO_MUTE_FROZEN := $(ECO_MUTE_DIR)/frozen/maroon_dpd_mute.toml
+ECO_MUTE_FROZEN_TABLE := signoff/maroon_dpd_mute_frozen.toml
+ECO_MUTE_FROZEN := $(ECO_MUTE_DIR)/frozen/maroon_dpd_mute_frozen.toml
 
 eco-mute-changes: $(ECO_MUTE_CHANGES)/summary.txt
 
@@ -300,11 +304,19 @@ $(ECO_MUTE_CHANGES)/summary.txt: $(ECO_MUTE_FINAL_INPUT) $(ECO_MUTE_START_INPUT)
 	ECO_CELLS_DB=$(ECO_MUTE_FINAL) ECO_CELLS_LIST=$(@D)/final_cells.txt $(call ECO_MUTE_OPENROAD,1) eco/mute_cells.tcl
 	python3 eco/mute_changes.py $(@D)/start_cells.txt $(@D)/final_cells.txt $(@D)
 
-eco-mute-frozen: $(ECO_MUTE_FROZEN)
-
 # The start is named from the patched copy, where the sign-off command runs.
 $(ECO_MUTE_FROZEN): $(ECO_MUTE_CHANGES)/summary.txt eco/mute_frozen.py
-	python3 eco/mute_frozen.py $(ECO_MUTE_CHANGES) $(shell realpath --relative-to=$(ECO_MUTE_SOURCE) $(ECO_MUTE_START)) $@
+	python3 eco/mute_frozen.py $(ECO_MUTE_CHANGES) $(shell realpath -m --relative-to=$(ECO_MUTE_SOURCE) $(ECO_MUTE_START)) $@
+
+eco-mute-frozen: $(ECO_MUTE_FROZEN)
+	@if cmp -s $(ECO_MUTE_FROZEN) $(ECO_MUTE_FROZEN_TABLE); then \
+		echo "PASS frozen table: $(ECO_MUTE_FROZEN_TABLE) equals the one written from the change lists"; \
+	else \
+		echo "FAIL frozen table: $(ECO_MUTE_FROZEN_TABLE) differs from $(ECO_MUTE_FROZEN)"; exit 1; \
+	fi
+
+eco-mute-frozen-commit: $(ECO_MUTE_FROZEN)
+	cp $(ECO_MUTE_FROZEN) $(ECO_MUTE_FROZEN_TABLE)
 
 # PICTURES OF THE CHANGED REGIONS
 # One picture of each region where cells were added or moved, on
@@ -326,16 +338,19 @@ eco-mute-regions: $(ECO_MUTE_REGIONS_INPUT)
 	cat $(ECO_MUTE_REGIONS_DIR)/regions.txt
 
 # SIGN-OFF OF THE ECO
-# In the patched copy, on the configuration with the [frozen] table.
+# In the patched copy, on its configuration, once the committed [frozen] table
+# is the one that the change lists give.
 .PHONY: eco-mute-signoff
 
 ECO_MUTE_SIGNOFF := $(ECO_MUTE_DIR)/signoff/full
+ECO_MUTE_SIGNOFF_ARGS ?=
 
-eco-mute-signoff: $(ECO_MUTE_FROZEN) $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
+eco-mute-signoff: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
+	@$(MAKE) --no-print-directory eco-mute-frozen
 	rm -rf $(ECO_MUTE_SIGNOFF)
 	mkdir -p $(ECO_MUTE_SIGNOFF)
-	cd $(ECO_MUTE_SOURCE) && signoff run $(abspath $(ECO_MUTE_FROZEN)) -j $(ECO_MUTE_SIGNOFF_THREADS) \
-		--out $(abspath $(ECO_MUTE_SIGNOFF)) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/full.log
+	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml -j $(ECO_MUTE_SIGNOFF_THREADS) \
+		--out $(abspath $(ECO_MUTE_SIGNOFF)) $(ECO_MUTE_SIGNOFF_ARGS) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/full.log
 
 # FUNCTION CHECKS OF THE COPY
 # The ECO's configuration includes the locked limits. Its lock check runs here

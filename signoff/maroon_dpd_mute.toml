@@ -1,4 +1,4 @@
-include = "signoff/maroon_dpd.limits.toml"
+include = ["signoff/maroon_dpd.limits.toml", "signoff/maroon_dpd_mute_frozen.toml"]
 
 # The command reads the files that design.json names from the folder where it
 # runs, so it runs in the patched copy (make eco-mute-logic), where
@@ -11,9 +11,8 @@ patience = 3
 
 # The final layout of the ECO by default, in the copy's build folder. The
 # equivalence and RTL checks run on the patch's database (make eco-mute-logic
-# sets odb and synth), and the whole sign-off reads the configuration that
-# make eco-mute-frozen writes, which includes this one and adds the [frozen]
-# table.
+# sets odb and synth). The [frozen] table is written by eco/mute_frozen.py from
+# the ECO's change lists (make eco-mute-frozen).
 [vars]
 synth = "build/maroon_dpd/1_synth.v"
 odb = "build/maroon_dpd/8_final.odb"
