@@ -366,3 +366,18 @@ eco-mute-bench: $(ECO_MUTE_DIR)/reports/source_patch.txt
 	signoff run signoff/maroon_dpd_mute.toml --only lock -j $(THREADS) --out $(ECO_MUTE_BENCH)_lock
 	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --only design,bench -j $(THREADS) \
 		--out $(abspath $(ECO_MUTE_BENCH))
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The copy's own views targets write the set from the ECO's database into its
+# design folder (mk/views.mk, unchanged). The set of release 1.1 is committed
+# in views/1.1, beside that of 1.0.1.
+.PHONY: eco-mute-views eco-mute-views-commit
+
+ECO_MUTE_VIEWS_COMMITTED := views/1.1
+
+eco-mute-views: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
+	cd $(ECO_MUTE_SOURCE) && $(MAKE) --no-print-directory -j 4 views
+
+eco-mute-views-commit: eco-mute-views
+	@mkdir -p $(ECO_MUTE_VIEWS_COMMITTED)
+	cp $(addprefix $(ECO_MUTE_LAYOUT)/views/,$(VIEWS_COMMITTED_FILES)) $(ECO_MUTE_VIEWS_COMMITTED)/

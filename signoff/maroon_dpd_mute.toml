@@ -106,6 +106,26 @@ modes = ["func"]
 reason = "the core side sees the feedback reset through a two-stage synchroniser and clears the FIFO synchronously"
 
 
+# HAND-OFF VIEWS
+# The set of release 1.1 in views/1.1 must equal the set just built from the
+# ECO's database, and the abstract must still equal that of 1.0.1 in views/,
+# since the ECO keeps the pins and the outline.
+[[rebuilt]]
+committed = "views/1.1/maroon_dpd.lef"
+built = "build/maroon_dpd/views/maroon_dpd.lef"
+
+[[rebuilt]]
+committed = "views/maroon_dpd.lef"
+built = "build/maroon_dpd/views/maroon_dpd.lef"
+
+[[rebuilt]]
+committed = "views/1.1/maroon_dpd_*.lib"
+built = "build/maroon_dpd/views/maroon_dpd_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/maroon_dpd_*.sdc"
+built = "build/maroon_dpd/views/maroon_dpd_*.sdc"
+
 # SCAN
 # A new flop gets its scan twin in the patch, and its scan input is stitched
 # with the chains after placement.
