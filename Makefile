@@ -264,8 +264,11 @@ early: $(DESIGN_DIR)/5_place.odb
 # when not. It then builds every stage to GDS and the hand-off views, runs the
 # sign-off command and then our own checks. The views come first, because the
 # sign-off command compares the committed set in views/ with them and plants
-# faults in them. Each step runs even when an earlier one fails, and the
-# summary counts the steps that passed and failed.
+# faults in them. The DAC mute ECO of release 1.1 follows on the same build
+# (mk/eco.mk): its views, its sign-off in the patched copy, the timing of its
+# new crossings, its own checks and the pictures of its changed regions. Each
+# step runs even when an earlier one fails, and the summary counts the steps
+# that passed and failed.
 .PHONY: signoff signoff-run preflight
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -281,7 +284,8 @@ signoff-run: $(DESIGN_DIR)/8_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
 
 SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
-	check-floorplan check-no-512-all port-distance
+	check-floorplan check-no-512-all port-distance \
+	eco-mute-views eco-mute-signoff eco-mute-timing eco-mute-checks eco-mute-regions
 
 # The steps run one after another, since make sessions side by side would
 # rewrite the same content stamps at once.

@@ -124,7 +124,7 @@ $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb: $(ECO_MUTE_STAMPS)/patch.md5
 # synthesis and the patched database from there.
 .PHONY: eco-mute-logic
 
-ECO_MUTE_SIGNOFF_THREADS ?= 3
+ECO_MUTE_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
 ECO_MUTE_LOGIC := $(ECO_MUTE_DIR)/signoff/logic
 
 eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
@@ -142,7 +142,7 @@ eco-mute-logic: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb
 .PHONY: eco-mute-place eco-mute-scan eco-mute-global-route eco-mute-route
 
 ECO_MUTE_LAYOUT := $(ECO_MUTE_BUILD)/$(DESIGN)
-ECO_MUTE_ROUTE_THREADS ?= 3
+ECO_MUTE_ROUTE_THREADS ?= $(BACKEND_THREADS)
 ECO_MUTE_OPENROAD = openroad -exit -no_init -threads $(1)
 ECO_MUTE_LAYOUT_ENV = KIT_DIR=$(KIT_DIR) DESIGN_DIR=$(ECO_MUTE_LAYOUT) ECO_PATCH_DIR=$(ECO_MUTE_DIR)/patch \
 	ECO_LAYOUT_DIR=$(ECO_MUTE_LAYOUT)
@@ -210,11 +210,12 @@ $(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/route.md5
 # group without a timed path fails the target.
 .PHONY: eco-mute-timing
 
-ECO_MUTE_TIMING_DB ?= $(ECO_MUTE_LAYOUT)/mute.odb
-ECO_MUTE_TIMING_SPEF ?= $(ECO_MUTE_LAYOUT)/mute
+ECO_MUTE_TIMING_DB ?= $(ECO_MUTE_LAYOUT)/8_final.odb
+ECO_MUTE_TIMING_SPEF ?= $(ECO_MUTE_LAYOUT)/7_eco
+ECO_MUTE_TIMING_INPUT = $(if $(filter $(ECO_MUTE_LAYOUT)/8_final.odb,$(ECO_MUTE_TIMING_DB)),$(ECO_MUTE_LAYOUT)/8_final.gds,$(ECO_MUTE_TIMING_DB))
 ECO_MUTE_TIMING_DIR ?= $(ECO_MUTE_DIR)/timing/$(notdir $(basename $(ECO_MUTE_TIMING_DB)))
 
-eco-mute-timing: $(ECO_MUTE_TIMING_DB)
+eco-mute-timing: $(ECO_MUTE_TIMING_INPUT)
 	rm -rf $(ECO_MUTE_TIMING_DIR)
 	mkdir -p $(ECO_MUTE_TIMING_DIR)
 	@failed=0; \
@@ -343,7 +344,7 @@ eco-mute-regions: $(ECO_MUTE_REGIONS_INPUT)
 .PHONY: eco-mute-signoff
 
 ECO_MUTE_SIGNOFF := $(ECO_MUTE_DIR)/signoff/full
-ECO_MUTE_SIGNOFF_ARGS ?=
+ECO_MUTE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 eco-mute-signoff: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
 	@$(MAKE) --no-print-directory eco-mute-frozen
