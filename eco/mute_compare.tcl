@@ -160,8 +160,13 @@ hierarchy -top miter
 flatten
 setundef -undriven -zero
 techmap
-opt_clean -purge
+opt_clean
 aigmap
+opt_clean
+
+# The same AIG with every net of both netlists named, for the search of cut
+# points (eco/mute_cuts.py).
+write_aiger -ascii -vmap $out/named.map $out/named.aag
 opt_clean -purge
 
 # Nothing but AND and NOT gates may be left: a cell kept as a black box would

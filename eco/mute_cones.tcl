@@ -2,6 +2,8 @@ source flow/platform.tcl
 set netlist $::env(ECO_PATCHED_NETLIST)
 set compare $::env(ECO_COMPARE_DIR)
 set out $::env(ECO_CONES_DIR)
+set cuts_path $::env(ECO_CUTS)
+set start_nets_path $::env(ECO_START_NETS)
 
 read_layout_views
 read_verilog $netlist
@@ -65,9 +67,29 @@ foreach line [read_lines $compare/removed.txt] {
     lappend records "removed [lindex [split $line] 0]"
 }
 
+# CUT POINTS
+# A net proved equal to a net of the released synthesis, or to its complement
+# (eco/mute_cuts.py), ends its cone where the start database still holds that
+# net, so that the patch copies only the logic that the change needs.
+set start_nets [dict create]
+foreach name [read_lines $start_nets_path] {
+    dict set start_nets [string map {\\ ""} $name] $name
+}
+set cuts [dict create]
+foreach line [read_lines $cuts_path] {
+    lassign [split $line] patched released kind
+    if {$kind ni {equal inverted}} {
+        error "cones: unparsed line in $cuts_path: $line"
+    }
+    if {[dict exists $start_nets $released]} {
+        dict set cuts $patched [list $kind [dict get $start_nets $released]]
+    }
+}
+
 # FAN-IN CONES
-# Each cone runs back from a target to state cell outputs, input ports and tie
-# cells' outputs. Every gate on the way is copied, tie cells too.
+# Each cone runs back from a target to state cell outputs, input ports, cut
+# points and tie cells' outputs. Every gate on the way is copied, tie cells
+# too.
 set pending {}
 foreach iterm $targets {
     if {$iterm eq "NULL"} {
@@ -88,6 +110,12 @@ while {[llength $pending]} {
         continue
     }
     dict set visited $name 1
+    set plain_name [string map {\\ ""} $name]
+    if {[dict exists $cuts $plain_name]} {
+        lassign [dict get $cuts $plain_name] kind released
+        lappend records "leaf $name [dict get {equal net inverted inverted} $kind] $released"
+        continue
+    }
 
     set drivers {}
     foreach bterm [$net getBTerms] {

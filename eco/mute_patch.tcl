@@ -78,8 +78,9 @@ foreach cell $new_cells {
 }
 
 # LEAVES
-# Each leaf is a net of the database: an input port's net, or the net on an
-# output pin of a flop, latch, clock gate or macro. The flow puts one buffer
+# Each leaf is a net of the database: a cut point's net (behind a new
+# inverter where the cut is complementary), an input port's net, or the net
+# on an output pin of a flop, latch, clock gate or macro. The flow puts one buffer
 # behind each input port and behind some macro outputs, and a leaf there is
 # taken after that buffer, so that the port or macro pin keeps its one load.
 proc after_buffer {net} {
@@ -112,8 +113,27 @@ proc new_net {} {
 
 set nets [dict create]
 set rewired {}
+set inverter_count 0
 dict for {name leaf} $leaves {
     lassign $leaf kind owner pin
+    if {$kind in {net inverted}} {
+        set net [$block findNet $owner]
+        if {$net eq "NULL"} {
+            error "patch: cut point net $owner is not in the database"
+        }
+        lappend rewired $owner
+        if {$kind eq "inverted"} {
+            incr inverter_count
+            set inverter [odb::dbInst_create $block [find_master sky130_fd_sc_hd__inv_1] \
+                [unique_name Inst ${prefix}_inverter_$inverter_count]]
+            [$inverter findITerm A] connect $net
+            set net [new_net]
+            [$inverter findITerm Y] connect $net
+            lappend added $inverter
+        }
+        dict set nets $name $net
+        continue
+    }
     if {$kind eq "port"} {
         set bterm [$block findBTerm $owner]
         if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -525,6 +545,8 @@ set summary [list \
     "registers_removed [llength $removed]" \
     "cells_added [llength $added]" \
     "gates_added $gate_count" \
+    "inverters_added $inverter_count" \
+    "cut_points [llength [lsearch -all -regexp [dict values $leaves] {^(net|inverted) }]]" \
     "cells_removed [llength $removed_lines]" \
     "gates_swept [llength $swept]" \
     "nets_added $net_count" \

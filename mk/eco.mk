@@ -81,25 +81,31 @@ ECO_MUTE_CONFLICTS ?= 100000
 eco-mute-compare: $(ECO_MUTE_DIR)/compare/summary.txt
 
 $(ECO_MUTE_STAMPS)/compare.md5: $(ECO_MUTE_RELEASED_NETLIST) $(ECO_MUTE_DIR)/synth/1_synth.v FORCE
-	$(call update_stamp,eco/mute_compare.tcl $(ECO_MUTE_RELEASED_NETLIST) $(ECO_MUTE_DIR)/synth/1_synth.v)
+	$(call update_stamp,eco/mute_compare.tcl eco/mute_cuts.py $(ECO_MUTE_RELEASED_NETLIST) $(ECO_MUTE_DIR)/synth/1_synth.v)
 
 $(ECO_MUTE_DIR)/compare/summary.txt: $(ECO_MUTE_STAMPS)/compare.md5 $(KIT_DIR)/views.md5
 	rm -rf $(@D)
 	$(call eco_mute_stage,ECO_RELEASED_NETLIST=$(ECO_MUTE_RELEASED_NETLIST) ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v \
-		ECO_COMPARE_DIR=$(@D) ECO_COMPARE_CONFLICTS=$(ECO_MUTE_CONFLICTS) yosys -c eco/mute_compare.tcl,compare)
+		ECO_COMPARE_DIR=$(@D) ECO_COMPARE_CONFLICTS=$(ECO_MUTE_CONFLICTS) yosys -c eco/mute_compare.tcl \
+		&& python3 eco/mute_cuts.py $(@D) $(@D)/cuts.txt $(ECO_MUTE_CONFLICTS),compare)
 	@cat $@
 
 # FAN-IN CONES
-# The cones of the changed and new pins, read from the new synthesis.
+# The cones of the changed and new pins, read from the new synthesis, up to
+# the cut points whose released nets the start database holds.
 eco-mute-cones: $(ECO_MUTE_DIR)/cones/cones.txt
 
-$(ECO_MUTE_STAMPS)/cones.md5: $(ECO_MUTE_DIR)/compare/summary.txt FORCE
-	$(call update_stamp,eco/mute_cones.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v \
-		$(addprefix $(ECO_MUTE_DIR)/compare/,changed.txt new.txt removed.txt patched_state_cells.txt))
+$(ECO_MUTE_STAMPS)/cones.md5: $(ECO_MUTE_DIR)/compare/summary.txt $(ECO_MUTE_START_INPUT) FORCE
+	$(call update_stamp,eco/mute_cones.tcl eco/mute_nets.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v $(ECO_MUTE_START) \
+		$(addprefix $(ECO_MUTE_DIR)/compare/,changed.txt new.txt removed.txt patched_state_cells.txt cuts.txt))
 
 $(ECO_MUTE_DIR)/cones/cones.txt: $(ECO_MUTE_STAMPS)/cones.md5 $(KIT_DIR)/views.md5
 	rm -rf $(@D)
-	$(call eco_mute_stage,ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
+	mkdir -p $(@D)
+	$(call eco_mute_stage,ECO_START_DB=$(ECO_MUTE_START) ECO_NETS_LIST=$(@D)/start_nets.txt \
+		openroad -exit -no_init -threads 1 eco/mute_nets.tcl \
+		&& ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
+		ECO_CUTS=$(ECO_MUTE_DIR)/compare/cuts.txt ECO_START_NETS=$(@D)/start_nets.txt \
 		ECO_CONES_DIR=$(@D) openroad -exit -no_init -threads 1 eco/mute_cones.tcl,cones)
 
 # FUNCTIONAL PATCH
