@@ -45,9 +45,13 @@ ECO_CHECKS_START_DIR ?= $(DESIGN_DIR)
 define eco_checks_result
 status=0; $(1) > $(2) 2>&1 || status=$$?; \
 if [ $$status -eq 0 ] && grep -q '$(3)' $(2); then grep '$(3)' $(2); \
-else grep -E '^(FAIL|error)' $(2) | head -20; tail -3 $(2); \
+else \
+	if grep -qE '^(FAIL|error|Error)' $(2); then awk '/^(FAIL|error|Error)/ { shown = 1 } shown && count++ < 30' $(2); \
+	else tail -5 $(2); fi; \
 	if [ $$status -eq 124 ]; then echo "FAIL $(4): timed out after $(ECO_CHECKS_TIMEOUT) s"; \
-	else echo "FAIL $(4): ended with code $$status and no pass line, see $(2)"; fi; exit 1; fi
+	else echo "FAIL $(4): ended with code $$status and no pass line, see $(2)"; fi; \
+	exit 1; \
+fi
 endef
 
 # SCAN CHAINS AND SHIFT SIMULATION
@@ -126,7 +130,8 @@ eco-mute-check-clocks:
 define eco_checks_scripts
 @rm -rf $(1)
 @mkdir -p $(1)/flow
-@test -s $(ECO_MUTE_SOURCE)/flow/check_floorplan.tcl && test -s $(ECO_MUTE_SOURCE)/eco/mute_scan.tcl
+@test -s $(ECO_MUTE_SOURCE)/flow/check_floorplan.tcl && test -s $(ECO_MUTE_SOURCE)/eco/mute_scan.tcl \
+	|| { echo "FAIL the patched copy $(ECO_MUTE_SOURCE) is missing"; exit 1; }
 @ln -s $(abspath $(ECO_MUTE_SOURCE))/flow/* $(abspath $(ECO_MUTE_SOURCE))/eco/mute_*.tcl $(1)/flow/
 @ln -s $(abspath $(ECO_MUTE_SOURCE))/constraints $(abspath $(ECO_MUTE_SOURCE))/Makefile $(abspath $(ECO_MUTE_SOURCE))/design.json $(1)/
 endef
