@@ -9,7 +9,7 @@ ECO_MUTE_DIR := build/eco_mute
 ECO_MUTE_SOURCE := $(ECO_MUTE_DIR)/source
 ECO_MUTE_BUILD := $(ECO_MUTE_DIR)/build
 ECO_MUTE_STAMPS := $(ECO_MUTE_DIR)/stamps
-ECO_MUTE_LOGS := $(ECO_MUTE_DIR)/logs
+ECO_MUTE_LOGS := $(ECO_MUTE_BUILD)/logs
 ECO_MUTE_TIMES := $(ECO_MUTE_DIR)/reports/stage_times
 
 # A stage writes its log and its time afresh, as run_stage does for the flow.
@@ -28,8 +28,9 @@ endef
 # stage, and so does a patch that the sources already hold. The bench cases
 # are then generated again from the patched model (tests/cases/README.rst).
 # The copy's build/ links to ECO_MUTE_BUILD, which holds the ECO's design
-# folder under the flow's name and its own copy of the kit views, so that the
-# sign-off command and the own checks run in the copy as they do here.
+# folder under the flow's name, its own copy of the kit views and the stage
+# logs, so that the sign-off command, its planted faults and the own checks
+# run in the copy as they do here.
 eco-mute-source: $(ECO_MUTE_DIR)/reports/source_patch.txt
 
 ECO_MUTE_FILES = $(shell git ls-files --cached --others --exclude-standard)
