@@ -6,14 +6,28 @@ release 1.0.1 (the layout of 1.0) as a functional ECO. The released RTL, scripts
 stages of the Makefile still rebuild the frozen database, and the change is applied to that database by the
 stages of ``mk/eco.mk``. Every stage writes into its own folder under ``build/eco_mute``.
 
+The patched copy of the checkout is ``build/eco_mute/source``. Its ``build`` folder is a link to
+``build/eco_mute/build``, which holds the ECO's design folder under the flow's name (``maroon_dpd``), a copy of
+the kit views and the stage logs. The sign-off command, its planted faults, the hand-off views and the own
+checks therefore run in the copy on the ECO's files exactly as they run at the root on those of 1.0.1.
+
 Functional half
 ---------------
 
 ``make eco-mute-logic`` copies the checkout, applies ``eco/mute.patch`` to the copy and synthesizes it with
 the flow's own script. The next-state function of every register of the released synthesis is compared with
-the new one by SAT, and the fan-in cones of the 195 changed and the 2 new registers are copied from the new
-synthesis into the start database, after which the gates that drive nothing are swept. The sign-off
-command's equiv and rtl checks then run in the patched copy on that database.
+the new one by SAT (195 changed registers, one changed clock gate enable, 2 new registers).
+
+The fan-in cones of the changed and new registers are then copied from the new synthesis into the start
+database, and the gates that drive nothing are swept. A cone ends where it reaches a state cell, a port or a
+cut point. A cut point is a net of the new synthesis whose function equals that of a net of the released
+synthesis, or its complement, and whose released net the start database still holds. ``eco/mute_cuts.py``
+finds the candidates by simulating the compare stage's miter on 4,096 random patterns and proves each pair
+by SAT sweeping of the two nets' difference. Only proved pairs are used, and a complementary cut gets a new
+inverter. Without cut points the cones held 1,479 gates, since synthesis restructures the logic around the
+new abort and mute terms, and with them 724 gates and 37 inverters.
+
+The sign-off command's equiv and rtl checks then run in the patched copy on the patched database.
 
 Physical half
 -------------
@@ -23,7 +37,7 @@ the two new flops' clocks on the clock root or the clock gate's output, their re
 reset bypass, and their scan inputs open. The layout stages finish the job.
 
 =========================  ========================================  ====================================================
-target                     script                                    writes (``build/eco_mute/layout``)
+target                     script                                    writes (``build/eco_mute/build/maroon_dpd``)
 =========================  ========================================  ====================================================
 ``eco-mute-place``         ``eco/mute_place.tcl``                    ``mute_place.odb``, ``reports/place.txt``
 ``eco-mute-scan``          ``eco/mute_scan.tcl``                     ``mute_scan.odb``, ``reports/scan.txt``

@@ -30,6 +30,64 @@ foreach name [dict keys [dict get $changes nets]] {
         lappend nets $net
     }
 }
+# REGION NETS
+# The patch's cells stand in the strip under the north macros, whose routes
+# the released layout filled. With the wires of every other net left in
+# place, the incremental route of the changed nets overflowed there (2,861
+# in all) and the detailed route did not converge (75,000 violations after
+# its first pass, 22,000 after its fourth). Every signal net whose global
+# route crosses a gcell that holds an added, moved or resized cell is
+# therefore routed again with the changed nets, so that the global router
+# plans the strip anew. Clock nets keep their wires.
+set grid [$block getGCellGrid]
+set grid_xs [$grid getGridX]
+set grid_ys [$grid getGridY]
+set pitch_x [expr {[lindex $grid_xs 1] - [lindex $grid_xs 0]}]
+set pitch_y [expr {[lindex $grid_ys 1] - [lindex $grid_ys 0]}]
+set region [dict create]
+foreach name [concat [dict keys [dict get $changes added]] [dict keys [dict get $changes moved]] \
+    [dict keys [dict get $changes resized]]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "mute_global_route: changed cell $name is not in the database"
+    }
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $pitch_x}]} {$column <= ([$box xMax] - 1) / $pitch_x} {incr column} {
+        for {set row [expr {[$box yMin] / $pitch_y}]} {$row <= ([$box yMax] - 1) / $pitch_y} {incr row} {
+            dict set region $column,$row 1
+        }
+    }
+}
+
+proc crosses_region {net} {
+    global region pitch_x pitch_y
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set column [expr {[$box xMin] / $pitch_x}]} {$column <= ([$box xMax] - 1) / $pitch_x} {incr column} {
+            for {set row [expr {[$box yMin] / $pitch_y}]} {$row <= ([$box yMax] - 1) / $pitch_y} {incr row} {
+                if {[dict exists $region $column,$row]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set changed_names [dict create]
+foreach net $nets {
+    dict set changed_names [$net getName] 1
+}
+set region_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $changed_names [$net getName]]
+        || ![llength [$net getITerms]] || ![crosses_region $net]} {
+        continue
+    }
+    lappend nets $net
+    incr region_nets
+}
+
 # A net without a global route yet (a net of the patch) counts its pins'
 # half-perimeter as its length before, so that a detour of the incremental
 # route gets a box guide as on a rewired net.
@@ -99,6 +157,8 @@ set cells_changed [expr {[dict size [dict get $changes added]] + [llength [dict 
 set channel [open $reports/mute_changes.txt w]
 puts $channel "cells_changed $cells_changed"
 puts $channel "nets_rewired $marked"
+puts $channel "region_gcells [dict size $region]"
+puts $channel "region_nets_rerouted $region_nets"
 puts $channel "nets_given_box_guides [llength $boxed]"
 close $channel
 
