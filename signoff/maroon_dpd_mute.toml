@@ -134,3 +134,112 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in placement, and the RTL ties scan_out low"
+
+# OWN CHECKS
+# The faults of the released configuration, planted in the patched files and
+# in the ECO's built files. A fault's copy holds the patched copy and its
+# build folder only, so the start's files and the patch's lists that the
+# checks read are copies there (make eco-mute-fault-inputs puts them in
+# build/start and build/patch). Where the released command reads a file that
+# the ECO's design folder lacks (5_place.odb, 2_scan.odb, the floorplan
+# report, a stage log of ALL_STAGES), the ECO's own check runs instead, on
+# the files as they stand (the -built targets of mk/eco_faults.mk). The pin
+# is therefore moved in the final database, which that check judges as
+# placed once its wires are stripped. The shift simulation traces the chain
+# order from the final database first, since make eco-mute-checks writes it
+# only after this run.
+[[fault]]
+patch = "tests/faults/dac_i_truncated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lms_step_sign.patch"
+command = "make model-test"
+says = "FAILED model/test_model.py::test_lms_reduces_the_error"
+
+[[fault]]
+patch = "tests/faults/dac_valid_unreset.patch"
+command = "make reset-x"
+says = "RESET-X FAIL"
+
+[[fault]]
+patch = "tests/faults/tap_sum_extra_stage.patch"
+command = "make latency"
+says = "LATENCY FAIL: 16 cycles is above the limit of 14"
+
+[[fault]]
+name = "ensemble_pin_on_east_edge"
+build = "openroad -exit -no_init -threads 2 tests/faults/pin_off_side_eco.tcl"
+command = "make --no-print-directory eco-mute-check-floorplan-built"
+says = "FAIL pin ens0_valid"
+needs = ["build/maroon_dpd/8_final.odb"]
+
+[[fault]]
+name = "synthesis_names_512x32"
+build = "sed -i '0,/sky130_sram_1kbyte_1rw1r_32x256_8 /s//sky130_sram_2kbyte_1rw1r_32x512_8 /' build/maroon_dpd/1_synth.v"
+command = "make --no-print-directory eco-mute-check-no-512-built"
+says = "FAIL stage logs name the 512x32 macro: final/1_synth.v"
+needs = ["build/maroon_dpd/1_synth.v", "build/maroon_dpd/8_final.v", "build/maroon_dpd/8_final.def", "build/maroon_dpd/8_final.gds", "build/logs/*.log"]
+
+[[fault]]
+name = "final_netlist_names_512x32"
+build = "sed -i '0,/sky130_sram_1kbyte_1rw1r_32x256_8 /s//sky130_sram_2kbyte_1rw1r_32x512_8 /' build/maroon_dpd/8_final.v"
+command = "make --no-print-directory eco-mute-check-no-512-built"
+says = "FAIL final view final/8_final.v names the 512x32 macro"
+needs = ["build/maroon_dpd/1_synth.v", "build/maroon_dpd/8_final.v", "build/maroon_dpd/8_final.def", "build/maroon_dpd/8_final.gds", "build/logs/*.log"]
+
+[[fault]]
+patch = "tests/faults/tools_module_missing.patch"
+command = "make --no-print-directory preflight"
+says = "PREFLIGHT FAIL: missing Python module maroon_dpd_absent_module"
+
+[[fault]]
+patch = "tests/faults/stage_list_old_eco.patch"
+command = "make --no-print-directory preflight"
+says = "PREFLIGHT FAIL: stage list names 7_eco, which no rule of Makefile runs"
+
+[[fault]]
+name = "scan_cells_lost"
+build = "openroad -exit -no_init -threads 2 tests/faults/drop_scan_cells_eco.tcl"
+command = "make --no-print-directory eco-mute-check-utilization-built"
+says = "FAIL utilization"
+needs = ["build/maroon_dpd/8_final.odb", "build/start/2_scan.odb"]
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "openroad -exit -no_init -threads 2 tests/faults/weak_clock_buffer.tcl"
+command = "env KIT_DIR=build/kit CLOCKS_MODE=func CLOCKS_CORNER=ss_100C_1v60 CLOCKS_DB=build/maroon_dpd/8_final.odb CLOCKS_PARASITICS=build/maroon_dpd/7_eco_ss_100C_1v60.spef CLOCKS_MAX_SLEW=1.0 CLOCKS_REGISTER_SLEW=0.150 CLOCKS_REPORT=build/maroon_dpd/reports/clocks_fault.txt openroad -exit -no_init -threads 2 flow/check_clocks.tcl"
+says = "FAIL clocks func ss_100C_1v60"
+needs = ["build/maroon_dpd/8_final.odb", "build/maroon_dpd/7_eco_ss_100C_1v60.spef", "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"]
+release = true
+
+[[fault]]
+name = "scan_flop_held_in_reset"
+build = "sed -i '0,/\\.RESET_B([^)]*)/s//.RESET_B(1'\"'\"'b0)/' build/maroon_dpd/8_final.v"
+command = "make --no-print-directory eco-mute-scan-sim-built"
+says = "SCAN SIM FAIL"
+needs = ["build/maroon_dpd/8_final.v", "build/maroon_dpd/8_final.odb"]
+release = true
+
+[[fault]]
+name = "abstract_pin_on_east_edge"
+build = "tclsh tests/faults/lef_pin_east.tcl"
+command = "make check-views-lef"
+says = "FAIL views lef"
+needs = ["build/maroon_dpd/8_final.odb", "build/maroon_dpd/8_final_power.v"]
+
+[[fault]]
+name = "model_setup_arc_off"
+build = "tclsh tests/faults/liberty_setup_shift.tcl"
+command = "make check-views-liberty-ss_100C_1v60"
+says = "FAIL views liberty ss_100C_1v60"
+needs = ["build/maroon_dpd/8_final.odb", "build/maroon_dpd/8_final_power.v", "build/maroon_dpd/7_eco_ss_100C_1v60.spef", "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"]
+release = true
+
+[[fault]]
+name = "constraints_view_unmatched_port"
+build = "tclsh tests/faults/sdc_unmatched_port.tcl"
+command = "make check-views-sdc-func"
+says = "FAIL check-views-sdc-func"
+needs = ["build/maroon_dpd/8_final.odb", "build/maroon_dpd/8_final.v", "build/maroon_dpd/7_eco_*.spef", "build/kit/lib/*.lib", "build/kit/platform/lef/sky130_fd_sc_hd_merged.lef", "build/maroon_dpd/views_work/sdc_func_committed.txt"]
+release = true
