@@ -355,6 +355,7 @@ ECO_MUTE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 eco-mute-signoff: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
 	@$(MAKE) --no-print-directory eco-mute-frozen
+	@$(MAKE) --no-print-directory eco-mute-fault-inputs
 	rm -rf $(ECO_MUTE_SIGNOFF)
 	mkdir -p $(ECO_MUTE_SIGNOFF)
 	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml -j $(ECO_MUTE_SIGNOFF_THREADS) \
@@ -383,8 +384,12 @@ eco-mute-bench: $(ECO_MUTE_DIR)/reports/source_patch.txt
 
 ECO_MUTE_VIEWS_COMMITTED := views/1.1
 
+# The views manifest names the commit of the checkout, which git finds from
+# the copy only when the build folder lies inside the checkout, so the copy's
+# session is pointed at the checkout's repository.
 eco-mute-views: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
-	cd $(ECO_MUTE_SOURCE) && $(MAKE) --no-print-directory -j 4 views
+	cd $(ECO_MUTE_SOURCE) && GIT_DIR=$$(git -C $(CURDIR) rev-parse --absolute-git-dir) GIT_WORK_TREE=$(CURDIR) \
+		$(MAKE) --no-print-directory -j 4 views
 
 eco-mute-views-commit: eco-mute-views
 	@mkdir -p $(ECO_MUTE_VIEWS_COMMITTED)

@@ -180,7 +180,9 @@ ECO_CHECKS_SIGNOFF_OUT ?= $(ECO_MUTE_SIGNOFF)
 
 eco-mute-check-no-512: $(ECO_CHECKS_LAYOUT_INPUTS) $(ECO_CHECKS_SOURCE_INPUTS)
 	$(call eco_checks_scripts,$(ECO_CHECKS_NO_512))
-	@mkdir -p $(ECO_CHECKS_NO_512)/final/logs
+	@mkdir -p $(ECO_CHECKS_NO_512)/final/logs $(ECO_CHECKS_NO_512)/stages
+	@ln -s $(abspath $(ECO_MUTE_LOGS)) $(ECO_CHECKS_NO_512)/stages/logs
+	@ln -s $(abspath $(ECO_MUTE_DIR))/reports $(ECO_CHECKS_NO_512)/stages/reports
 	@cp $(ECO_MUTE_LOGS)/finish.log $(ECO_CHECKS_NO_512)/final/logs/8_finish.log 2> /dev/null || true
 	@for view in 1_synth.v 8_final.v 8_final.def 8_final.gds reports; do \
 		ln -s $(abspath $(ECO_MUTE_LAYOUT))/$$view $(ECO_CHECKS_NO_512)/final/$$view; \
@@ -197,7 +199,7 @@ eco-mute-check-no-512: $(ECO_CHECKS_LAYOUT_INPUTS) $(ECO_CHECKS_SOURCE_INPUTS)
 		[ -e $(ECO_MUTE_LAYOUT)/$$path ] || { echo "FAIL $(ECO_MUTE_LAYOUT)/$$path is missing"; failed=1; }; \
 	done; \
 	cd $(ECO_CHECKS_NO_512) && { \
-		bash flow/check_no_512.sh $(abspath $(ECO_MUTE_BUILD))/kit $(abspath $(ECO_MUTE_DIR)) "$(ECO_MUTE_STAGES)" || failed=1; \
+		bash flow/check_no_512.sh $(abspath $(ECO_MUTE_BUILD))/kit stages "$(ECO_MUTE_STAGES)" || failed=1; \
 		bash flow/check_no_512.sh $(abspath $(ECO_MUTE_BUILD))/kit final 8_finish $(abspath $(ECO_CHECKS_SIGNOFF_OUT)) || failed=1; }; \
 	test $$failed -eq 0
 
