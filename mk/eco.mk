@@ -33,6 +33,11 @@ endef
 # run in the copy as they do here.
 eco-mute-source: $(ECO_MUTE_DIR)/reports/source_patch.txt
 
+# The ECO's figures are recorded apart from those of 1.0.1 and take the place
+# of runs/signoff.csv in the copy. Without them the copy has no record, so the
+# record check of the ECO's sign-off fails rather than reading 1.0.1's.
+ECO_MUTE_RECORD := eco/mute_signoff.csv
+
 ECO_MUTE_FILES = $(shell git ls-files --cached --others --exclude-standard)
 
 $(ECO_MUTE_STAMPS)/source.md5: FORCE
@@ -45,6 +50,8 @@ $(ECO_MUTE_DIR)/reports/source_patch.txt: $(ECO_MUTE_STAMPS)/source.md5
 	patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_MUTE_SOURCE) < eco/mute.patch > $@.new
 	cd $(ECO_MUTE_SOURCE) && python3 model/gen_cases.py >> $(abspath $@).new
 	ln -s ../build $(ECO_MUTE_SOURCE)/build
+	rm -f $(ECO_MUTE_SOURCE)/runs/signoff.csv
+	if [ -f $(ECO_MUTE_RECORD) ]; then cp $(ECO_MUTE_RECORD) $(ECO_MUTE_SOURCE)/runs/signoff.csv; fi
 	mv $@.new $@
 	@cat $@
 
@@ -360,6 +367,16 @@ eco-mute-signoff: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
 	mkdir -p $(ECO_MUTE_SIGNOFF)
 	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml -j $(ECO_MUTE_SIGNOFF_THREADS) \
 		--out $(abspath $(ECO_MUTE_SIGNOFF)) $(ECO_MUTE_SIGNOFF_ARGS) 2>&1 | tee $(abspath $(ECO_MUTE_DIR))/signoff/full.log
+
+# RECORD OF THE ECO
+# signoff run --record in the copy, then its figures into ECO_MUTE_RECORD.
+.PHONY: eco-mute-record
+
+eco-mute-record: $(ECO_MUTE_LAYOUT)/8_final.gds $(ECO_MUTE_BUILD)/kit/views.md5
+	rm -rf $(ECO_MUTE_SIGNOFF)_record
+	cd $(ECO_MUTE_SOURCE) && signoff run signoff/maroon_dpd_mute.toml --record -j $(ECO_MUTE_SIGNOFF_THREADS) \
+		--out $(abspath $(ECO_MUTE_SIGNOFF))_record
+	cp $(ECO_MUTE_SOURCE)/runs/signoff.csv $(ECO_MUTE_RECORD)
 
 # FUNCTION CHECKS OF THE COPY
 # The ECO's configuration includes the locked limits. Its lock check runs here
