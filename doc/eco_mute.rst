@@ -116,17 +116,37 @@ names that the rounds give them, so none needs a change.
 Checks and sign-off
 -------------------
 
-=========================  =====================================================================================
-target                     what it does
-=========================  =====================================================================================
-``eco-mute-timing``        slack of the patch's paths at ss and ff in both modes, one session each, on the
-                           flow's extraction (``eco/mute_timing.tcl``); fails on a negative slack or a group
-                           without a timed path
-``eco-mute-changes``       the final database against the start database, cell by cell, fill aside
-``eco-mute-frozen``        the configuration with the [frozen] table, every listed cell under except
-``eco-mute-regions``       a picture of each region where cells were added or moved
-``eco-mute-signoff``       the sign-off command in the patched copy on that configuration
-=========================  =====================================================================================
+============================  ==================================================================================
+target                        what it does
+============================  ==================================================================================
+``eco-mute-timing``           slack of the patch's paths at ss and ff in both modes, one session each, on the
+                              flow's extraction of the final database (``eco/mute_timing.tcl``); fails on a
+                              negative slack or a group without a timed path
+``eco-mute-changes``          the final database against the start database, cell by cell, fill aside
+``eco-mute-frozen``           writes the [frozen] table from the change lists and fails while it differs from the
+                              committed ``signoff/maroon_dpd_mute_frozen.toml`` (``eco-mute-frozen-commit``
+                              renews that)
+``eco-mute-regions``          a picture of each region where cells were added or moved
+``eco-mute-views``            the hand-off views of release 1.1, by the copy's own ``make views`` on the ECO's
+                              database (``eco-mute-views-commit`` copies them to ``views/1.1``)
+``eco-mute-signoff``          the sign-off command in the patched copy on ``signoff/maroon_dpd_mute.toml``, after
+                              the frozen table check and the copy of the start's files for the planted faults
+                              (``eco-mute-fault-inputs``)
+``eco-mute-record``           the same with ``--record``, whose figures go to ``eco/mute_signoff.csv``
+``eco-mute-checks``           the own checks on the ECO's database (``mk/eco_checks.mk``): scan chains traced from
+                              the final database and the shift simulation, four-state reset and latency on the
+                              1.1 RTL, utilization, clock trees in both modes at every corner, floorplan, the
+                              512x32 search over the ECO's stage logs and final views, and port distances
+``eco-mute-bench``            the ECO configuration's lock check at the root and its design and bench checks in
+                              the copy (a CI step)
+============================  ==================================================================================
+
+The ECO's configuration includes the locked limits and ``signoff/maroon_dpd_mute_frozen.toml``. Its lock check
+compares the project's locked copies, which the patched copy lacks beside it, so it runs at the root. Its
+[[rebuilt]] entries compare the views just built with those in ``views/1.1``, and also the abstract with the
+one of 1.0.1 in ``views/``, since the ECO keeps the pins and the outline. Each of the 15 planted faults of
+1.0.1 is planted again in the copy on the ECO's files (``mk/eco_faults.mk``). The record of the ECO's figures
+is ``eco/mute_signoff.csv``, which stands in for ``runs/signoff.csv`` in the copy.
 
 The CONTROL register's MUTE bit reaches the DAC output registers only through ``u_adapt_engine.mute_seen``,
 into which synthesis merged the predistorter's mute register. The timing target therefore reports the
