@@ -151,6 +151,30 @@ if {[llength $unrouted]} {
     error "mute_global_route: [llength $unrouted] changed nets have no global route, first [lindex $unrouted 0]"
 }
 
+# DETAILED WIRES OF THE OTHER NETS
+# A detailed route of the rerouted nets among the wires of all the others did
+# not converge in the strip (runs/eco-mute-02.rst): the router leaves wired
+# nets alone for its first three passes and then frees only those in the
+# boxes where it finds violations, and the strip had no room to give. Every
+# other signal net therefore loses its detailed wires as well and is routed
+# again along its global route of the release, which stays as it was. Clock
+# nets keep their wires.
+set wires_removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    if {![llength [$net getGuides]]} {
+        error "mute_global_route: [$net getName] has wires but no global route"
+    }
+    odb::dbWire_destroy $wire
+    incr wires_removed
+}
+
 # The detailed route (flow/eco_route.tcl) reads the count of changed cells.
 set cells_changed [expr {[dict size [dict get $changes added]] + [llength [dict get $changes removed]]
     + [dict size [dict get $changes moved]] + [dict size [dict get $changes resized]]}]
@@ -159,6 +183,7 @@ puts $channel "cells_changed $cells_changed"
 puts $channel "nets_rewired $marked"
 puts $channel "region_gcells [dict size $region]"
 puts $channel "region_nets_rerouted $region_nets"
+puts $channel "other_nets_routed_again $wires_removed"
 puts $channel "nets_given_box_guides [llength $boxed]"
 close $channel
 
