@@ -158,9 +158,14 @@ if {[llength $unrouted]} {
 # boxes where it finds violations, and the strip had no room to give. Every
 # other signal net therefore loses its detailed wires as well and is routed
 # again along its global route of the release, which stays as it was. Clock
-# nets keep their wires.
+# nets keep their wires. ECO_ROUTE_SCOPE chooses between this (all) and the
+# route of the changed and strip nets alone (region).
 set wires_removed 0
-foreach net [$block getNets] {
+set route_scope $::env(ECO_ROUTE_SCOPE)
+if {$route_scope ni {region all}} {
+    error "mute_global_route: ECO_ROUTE_SCOPE is $route_scope, not region or all"
+}
+foreach net [expr {$route_scope eq "all" ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
     }

@@ -192,12 +192,19 @@ $(ECO_MUTE_LAYOUT)/mute_scan.odb: $(ECO_MUTE_STAMPS)/scan.md5
 # INCREMENTAL GLOBAL ROUTE
 eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_repaired.odb
 
+# Which nets the detailed route takes anew: the changed nets and those of the
+# strip (region), or every signal net (all), eco/mute_global_route.tcl.
+ECO_MUTE_ROUTE_SCOPE ?= region
+
 $(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
-	$(call update_stamp,eco/mute_global_route.tcl eco/mute_lists.tcl flow/eco_fixes.tcl flow/platform.tcl $(FUNC_SDC) \
+	@mkdir -p $(@D)
+	@echo "route_scope $(ECO_MUTE_ROUTE_SCOPE)" > $@.scope
+	$(call update_stamp,$@.scope eco/mute_global_route.tcl eco/mute_lists.tcl flow/eco_fixes.tcl flow/platform.tcl $(FUNC_SDC) \
 		$(ECO_MUTE_LAYOUT)/mute_scan.odb)
 
 $(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
-	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)) eco/mute_global_route.tcl,global_route)
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_ROUTE_SCOPE=$(ECO_MUTE_ROUTE_SCOPE) \
+		$(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)) eco/mute_global_route.tcl,global_route)
 	@cat $(@D)/reports/mute_changes.txt
 
 # DETAILED ROUTE, ANTENNA ROUNDS, FILL AND EXTRACTION
