@@ -242,96 +242,6 @@ while {[llength $dead_nets]} {
     }
 }
 
-# SPREADING
-# The patch's cells start at the mean position of their connections, and most
-# of them fall in the strip under the north macros, where the start's cells
-# already take 80 to 93% of the rows and the released routes are full
-# (runs/eco-mute-02.rst). A new cell whose 20 um bin would take more than 70%
-# of its row area therefore starts instead in the nearest bin within 60 um
-# that stays at or below that, so that the new gates and their pins do not
-# pile up where no route is free. Legalization then works around the new
-# start.
-set bin_size [expr {20 * $dbu}]
-set bin_cap 0.70
-set bin_reach 3
-proc bin_of {x y} {
-    global bin_size
-    return [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]]
-}
-proc cell_area {inst} {
-    set master [$inst getMaster]
-    return [expr {double([$master getWidth]) * [$master getHeight]}]
-}
-
-set row_area [dict create]
-foreach box $row_boxes {
-    lassign $box x0 y0 x1 y1
-    for {set column [expr {$x0 / $bin_size}]} {$column <= ($x1 - 1) / $bin_size} {incr column} {
-        set left [expr {max($x0, $column * $bin_size)}]
-        set right [expr {min($x1, ($column + 1) * $bin_size)}]
-        dict incr row_area "$column [expr {$y0 / $bin_size}]" [expr {($right - $left) * ($y1 - $y0)}]
-    }
-}
-set used [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set key [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + [cell_area $inst]}]
-}
-proc bin_load {key extra} {
-    global used row_area
-    if {![dict exists $row_area $key] || [dict get $row_area $key] < 0.25 * $::bin_size * $::bin_size} {
-        return 2.0
-    }
-    set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
-    return [expr {($taken + $extra) / [dict get $row_area $key]}]
-}
-
-set spread 0
-set spread_distance 0.0
-foreach name [lsort [dict keys $added]] {
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [bin_of $x $y] column row
-    if {[bin_load "$column $row" 0] <= $bin_cap} {
-        continue
-    }
-    set area [cell_area $inst]
-    set best ""
-    for {set dx -$bin_reach} {$dx <= $bin_reach} {incr dx} {
-        for {set dy -$bin_reach} {$dy <= $bin_reach} {incr dy} {
-            set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-            if {[bin_load $key $area] > $bin_cap} {
-                continue
-            }
-            set target_x [expr {($column + $dx) * $bin_size + $bin_size / 2}]
-            set target_y [expr {($row + $dy) * $bin_size + $bin_size / 2}]
-            set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $key $target_x $target_y]
-            }
-        }
-    }
-    if {$best eq ""} {
-        continue
-    }
-    lassign $best distance key target_x target_y
-    lassign [nearest_row_point $row_boxes $target_x $target_y [[$inst getMaster] getWidth]] new_x new_y
-    set old_key "$column $row"
-    dict set used $old_key [expr {[dict get $used $old_key] - $area}]
-    dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + $area}]
-    $inst setLocation $new_x $new_y
-    incr spread
-    set spread_distance [expr {$spread_distance + $distance}]
-}
-puts $log [format "spread: %d of %d new cells started in a bin below %.0f%%, %.1f um from their first place on average" \
-    $spread [dict size $added] [expr {$bin_cap * 100}] [expr {$spread ? $spread_distance / $spread / $dbu : 0}]]
-
 # LEGALIZATION
 # As in flow/eco.tcl: the new cells and the unchanged cells within 15 um in x
 # and two rows in y of them may move, every other cell is locked.
