@@ -54,15 +54,56 @@ Detailed route
 
 ``flow/eco_route.tcl`` on 12 threads, violations after each pass:
 
-=====================================  =========  =========  =========  =========
-start                                  pass 0     pass 1     pass 2     pass 3
-=====================================  =========  =========  =========  =========
-eco-mute-01 patch (10 threads)         41,242     28,627     23,581     stopped
-cut points                             74,974     44,598     24,855     22,089
-cut points and the strip's nets        102,537    67,165     45,359
-=====================================  =========  =========  =========  =========
+=======================================  =========  =========  =========  =============
+start                                    pass 0     pass 1     pass 2     pass 3
+=======================================  =========  =========  =========  =============
+eco-mute-01 patch (10 threads)           41,242     28,627     23,581     stopped
+cut points                               74,974     44,598     24,855     22,089
+cut points and the strip's nets          102,537    67,165     45,359     44,240 at 70%
+the same, every signal net in detail     141,057    105,668    73,956     68,705 at 50%
+release 1.0.1, full route (10 threads)   60,945     35,429     34,704     10,056
+=======================================  =========  =========  =========  =============
 
-The router leaves nets that already have wires alone for its first three passes, so the first passes only
-show how many of the new routes overlap old wires. From the fourth pass it may move the old wires too; with
-the cut-point patch that pass took 16 minutes and removed 2,766 violations, against 24,000 in the fourth
-pass of the release's full route.
+The router leaves nets that already have wires alone for its first three passes, so those passes show how
+many of the new routes overlap old wires. From the fourth pass it may move the old wires too. In the
+release's full route that pass removed 24,600 violations. Here it removed 2,766 with the cut-point patch and
+about 1,100 with the strip's nets, and each pass took 8 to 16 minutes, so none of these routes could end in
+the time of a release run. Each was stopped in its fourth or fifth pass.
+
+The last route takes every signal net anew along its global route (``ECO_MUTE_ROUTE_SCOPE=all``), and still
+started with 80,000 more violations than the release's full route, all in the nets that the ECO routes
+again. The cause is therefore in the global routes of the strip and not in the old wires.
+
+Two probes of the cause
+-----------------------
+
+Spreading. A new cell whose 20 um bin would take more than 70% of its row area was started in the nearest
+bin within 60 um below that, before legalization (363 of 759 cells, 41 um on average). Fewer start cells
+moved (323 against 374), but the incremental global route overflowed by 2,638 against 1,203, since the new
+nets then crossed the strip to reach their registers. The change was taken out again.
+
+A global route of every net. With the release's settings of ``flow/global_route.tcl`` (pin access, layer
+adjustments of 0.45, 0.35, 0.10 and 0.10) on the ECO's placement, the global router ended after all 50 of its
+passes with an overflow of 448 (154 on met1, 130 on met2, 112 on met3, 52 on met4), where it routed the
+release's placement with none. The strip cannot take the patch's gates and nets as they stand.
+
+Where this leaves the ECO
+-------------------------
+
+The patch adds 724 gates because synthesis of the 1.1 RTL restructures every register whose next state takes
+the new abort or mute term. The released next-state logic of those registers is still in the start database
+and unchanged in function where neither term is active. An RTL of 1.1 that keeps the released next state of
+each changed register as a named net and selects the abort or mute value after it would make that net a cut
+point, and the patch a multiplexer next to each flop and the new control logic. This is the next step. A
+detailed route of every net on the global route above was started at the end of this run to see whether a
+complete re-route of the ECO's placement converges at all.
+
+Not run
+-------
+
+No ECO route ended, so the antenna rounds, fill, extraction, the released timing ECO rounds, the finishing
+stage, the views, the sign-off of the ECO and its own checks have not run on an ECO database. The own checks
+and the planted faults of the ECO's configuration ran on a stand-in: the 1.0.1 final files laid out in the
+ECO's folders, where all eight checks passed and each was seen to fail on a planted input. There the faults
+group passed 11 of 11 under the committed configuration, and 15 of 15 on an uncommitted copy of it in which
+the four release-only faults were made plain, since ``--release`` does not combine with ``--only``.
