@@ -283,9 +283,11 @@ signoff-run: $(DESIGN_DIR)/8_final.gds
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
 
+# SIGNOFF_ECO=no leaves the ECO's steps out, for release 1.0.1 alone.
+SIGNOFF_ECO ?= yes
 SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
 	check-floorplan check-no-512-all port-distance \
-	eco-mute-views eco-mute-signoff eco-mute-timing eco-mute-checks eco-mute-regions
+	$(if $(filter yes,$(SIGNOFF_ECO)),eco-mute-views eco-mute-signoff eco-mute-timing eco-mute-checks eco-mute-regions)
 
 # The steps run one after another, since make sessions side by side would
 # rewrite the same content stamps at once.

@@ -37,12 +37,17 @@ no check reading a file of an older run.
 
 Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 final database) is open and
 **not signed off**. Its specification (`doc/interface.rst`, DAC mute), the patch with the RTL, model and bench
-(`eco/mute.patch`; runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`,
-`doc/eco_mute.rst`) are in. The patch passes `equiv` and `rtl`, and its placement, scan and incremental global
-route stages run on the final database, where the frozen check passes on the global-routed patch
-(`runs/eco-mute-01.rst`). The detailed route of its 3,032 changed nets has not converged (23,581 router
-violations after three iterations on three threads), so the timing ECO rounds, the ECO's final database,
-its views and its sign-off have not run, and `make signoff` does not yet run its configuration.
+(`eco/mute.patch`; runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`, `doc/eco_mute.rst`)
+are in, and so are its sign-off configuration (`signoff/maroon_dpd_mute.toml` with its generated [frozen]
+table, its 15 planted faults and its views entries), its own checks (`mk/eco_checks.mk`), its views targets
+and its CI step. The patch now ends its cones at proved cut points (724 gates and 37 inverters, against 1,479
+gates before). No detailed route of the patch has converged: the patch lands in the strip under the north
+macros, where even a global route of every net on the ECO's placement overflows by 448, against none on the
+release's placement (`runs/eco-mute-02.rst`). So no ECO database has been routed, and the timing ECO rounds,
+the views of 1.1, the ECO's sign-off and its own checks have run only on stand-ins. The next step is an RTL of
+1.1 that keeps the released next state of each changed register as a cut point, so that the patch becomes a
+multiplexer beside each flop. `make signoff` runs the ECO after the released steps, so until then it does not
+end; `make signoff SIGNOFF_ECO=no` signs off 1.0.1 alone.
 
 Closed since `signoff-08`: `electrical` (6 slew pins at ss, all loads of `net15346`, to none). The second ECO
 round's slew repair had split that net with a `buf_16`, which the legalization put beside its loads, but the net from the new buffer
@@ -99,7 +104,7 @@ Not failing, but noted:
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs `make preflight`, the model's own tests, the bench,
-coverage and mutants under the sign-off command, the four-state reset simulation and the latency check, the flow through detailed placement, the early sign-off
+the ECO configuration's lock, design and bench checks on the patched copy, coverage and mutants under the sign-off command, the four-state reset simulation and the latency check, the flow through detailed placement, the early sign-off
 run on the placed database, and the floorplan and 512x32 checks, and ends with a line `N passed, N failed`.
 
 | command | what it does |
@@ -111,10 +116,11 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, each checked before it is copied there |
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
-| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, one after another; 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
-| `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy, its synthesis, register comparison and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
-| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route, the released timing ECO rounds and the finishing stage, all in `build/eco_mute/layout` (`doc/eco_mute.rst`) |
-| `make eco-mute-timing`, `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-signoff` | the patch's paths at ss and ff in both modes, the change lists and the [frozen] table, pictures of the changed regions, and the ECO's sign-off |
+| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, then the ECO of 1.1 (its views, sign-off, timing, own checks and region pictures; `SIGNOFF_ECO=no` leaves it out), one after another; without the ECO 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
+| `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy (`build/eco_mute/source`, whose `build/` links to `build/eco_mute/build`), its synthesis, register comparison with cut points, and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
+| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route (`ECO_MUTE_ROUTE_SCOPE=region` or `all`), the released timing ECO rounds and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
+| `make eco-mute-views`, `make eco-mute-signoff`, `make eco-mute-checks`, `make eco-mute-timing` | the 1.1 views (`eco-mute-views-commit` to `views/1.1`), the ECO's sign-off in the copy, its own checks, and the patch's paths at ss and ff in both modes |
+| `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-record`, `make eco-mute-bench` | the change lists against the committed [frozen] table, pictures of the changed regions, the ECO's record (`eco/mute_signoff.csv`), and its lock, design and bench checks (a CI step) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
