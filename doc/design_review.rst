@@ -189,3 +189,54 @@ Second review
      - Every bench run compares the DAC output with the model cycle for cycle, and ``make latency`` measures
        12 cycles against the limit of 14.
      - yes
+
+Release 1.1
+-----------
+
+The DAC mute (interface, DAC mute) was reviewed in the same way before the patch was written. The runs are
+those of the patched copy's bench (``eco/mute.patch`` adds the mute cases to ``host``, ``abort``, ``auto``
+and ``resets``), which CI plays through ``make eco-mute-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 28 25 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - in CI
+   * - 18
+     - A mute that takes effect inside a DAC sample changes a held sample between its two cycles, and the
+       sample phase against ``ctrl_clk`` depends on the core reset release.
+     - serious
+     - The first muted or unmuted sample is the first that starts at or after ``core_clk`` edge h + 2.
+     - ``test=resets`` mutes with ``rst_n`` released in each of the two ``core_clk`` cycles of a ``ctrl_clk``
+       cycle, and every run compares ``dac_i`` and ``dac_q`` with the model in every cycle. Three planted
+       timing faults fail (``verification.rst``, DAC mute).
+     - yes
+   * - 19
+     - The tables adapt from the output of a muted amplifier.
+     - blocking
+     - ``MUTE`` rising ends a running command as ``ABORT`` does, and ``CAPTURE`` or ``ADAPT`` written while
+       muted answers SLVERR and has no effect.
+     - ``test=abort`` mutes in the capture, the correlation and LMS, ``test=auto`` in the wait of automatic
+       mode, and ``test=host`` writes both commands while muted, each reading the events, results and touched
+       table entries back.
+     - yes
+   * - 20
+     - After the unmute the output resumes late or from a stale delay line.
+     - serious
+     - The forward path, the table reads and the predistorter keep running while muted, so the output resumes
+       with the latency of 1.0.
+     - Every run with a mute compares the output after the unmute cycle for cycle. ``make latency`` on the
+       1.1 RTL runs in ``make eco-mute-checks``.
+     - the comparison yes, ``latency`` on 1.1 no
+   * - 21
+     - A mute survives ``rst_n``, or a write with ``wstrb[0]`` low sets it.
+     - serious
+     - ``MUTE`` resets to 0 with ``CONTROL``, and is written under the strobe rules of the other bits.
+     - ``test=resets`` releases ``rst_n`` while muted and reads ``CONTROL`` as 0, and ``test=host`` writes
+       ``MUTE`` with ``wstrb[0]`` low.
+     - yes
