@@ -94,8 +94,13 @@ The patch adds 724 gates because synthesis of the 1.1 RTL restructures every reg
 the new abort or mute term. The released next-state logic of those registers is still in the start database
 and unchanged in function where neither term is active. An RTL of 1.1 that keeps the released next state of
 each changed register as a named net and selects the abort or mute value after it would make that net a cut
-point, and the patch a multiplexer next to each flop and the new control logic. This is the next step. A
-detailed route of every net on the global route above was started at the end of this run to see whether a
+point, and the patch a multiplexer next to each flop and the new control logic. This is the next step. Two
+points need care there. The released synthesis has no net for ``abort_now`` (ABC merged it into its loads),
+so the abort cannot be patched at one net. And most changed registers are enable flops (``$_DFFE_PN0P_``), so
+the 1.1 RTL must keep their enables for the registers to keep their names: the kept nets must be the
+released enable and data of each flop, and the mute term must enter both.
+
+A detailed route of every net on the global route above was started at the end of this run to see whether a
 complete re-route of the ECO's placement converges at all.
 
 Not run
