@@ -106,15 +106,17 @@ box guide over its pins (``flow/eco_fixes.tcl``).
 The patch lands in the strip under the north macros, which the released global route had nearly filled.
 Every signal net whose global route crosses a gcell that holds an added, moved or resized cell is therefore
 routed again with the changed nets, so that the global router plans the strip anew (3,114 nets on the 1.0.1
-final database, and the overflow fell from 2,861 to 1,203). With ``ECO_MUTE_ROUTE_SCOPE=all`` every other
-signal net also loses its detailed wires and is routed again along its global route of the release, and
-clock nets keep their wires. The detailed route, the antenna rounds, fill and extraction are the released
-``flow/eco_route.tcl``, unchanged, in the sessions of ``flow/eco_attempts.sh``, with ``DESIGN_DIR`` at the
-ECO's folder.
+final database, and the overflow fell from 2,861 to 1,203). With ``ECO_MUTE_ROUTE_SCOPE=full`` every signal
+net loses its wires instead and the whole block is routed globally again with the settings of
+``flow/global_route.tcl``, and clock nets keep their wires. The detailed route, the antenna rounds, fill and
+extraction are the released ``flow/eco_route.tcl``, unchanged, in the sessions of ``flow/eco_attempts.sh``,
+with ``DESIGN_DIR`` at the ECO's folder.
 
-Neither detailed route has converged yet (runs/eco-mute-02.rst). A global route of every net on the ECO's
-placement, with the release's settings, still overflowed by 448 after 50 passes, where the release's own
-placement routed with none, so the strip cannot take the patch's 724 gates as they stand.
+The detailed route of the default has not converged (runs/eco-mute-02.rst). A global route of every net on the
+ECO's placement, with the release's settings, overflowed by 448 after 50 passes, where the release's own
+placement routed with none, so the strip cannot take the patch's 724 gates as they stand. The complete route
+started its detailed route with 61,528 violations, against 60,945 in the release's full route, but it
+replaces every wire of the released layout, where the ECO should route only the changed nets.
 
 Timing ECO and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~

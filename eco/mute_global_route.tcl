@@ -151,33 +151,37 @@ if {[llength $unrouted]} {
     error "mute_global_route: [llength $unrouted] changed nets have no global route, first [lindex $unrouted 0]"
 }
 
-# DETAILED WIRES OF THE OTHER NETS
+# COMPLETE ROUTE
 # A detailed route of the rerouted nets among the wires of all the others did
-# not converge in the strip (runs/eco-mute-02.rst): the router leaves wired
-# nets alone for its first three passes and then frees only those in the
-# boxes where it finds violations, and the strip had no room to give. Every
-# other signal net therefore loses its detailed wires as well and is routed
-# again along its global route of the release, which stays as it was. Clock
-# nets keep their wires. ECO_ROUTE_SCOPE chooses between this (all) and the
-# route of the changed and strip nets alone (region).
+# not converge in the strip (runs/eco-mute-02.rst), nor did one of every net
+# along the release's global routes of the others. With ECO_ROUTE_SCOPE=full
+# every signal net loses its wires and the whole block is routed globally
+# again with the settings of flow/global_route.tcl, which started the
+# detailed route with as many violations as the release's own. Clock nets
+# keep their wires. The default (region) routes the changed and strip nets
+# alone.
 set wires_removed 0
 set route_scope $::env(ECO_ROUTE_SCOPE)
-if {$route_scope ni {region all}} {
-    error "mute_global_route: ECO_ROUTE_SCOPE is $route_scope, not region or all"
+if {$route_scope ni {region full}} {
+    error "mute_global_route: ECO_ROUTE_SCOPE is $route_scope, not region or full"
 }
-foreach net [expr {$route_scope eq "all" ? [$block getNets] : {}}] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        continue
+if {$route_scope eq "full"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wires_removed
+        }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    if {![llength [$net getGuides]]} {
-        error "mute_global_route: [$net getName] has wires but no global route"
-    }
-    odb::dbWire_destroy $wire
-    incr wires_removed
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.10
+    set_global_routing_layer_adjustment met4 0.10
+    pin_access
+    global_route -allow_congestion -verbose
 }
 
 # The detailed route (flow/eco_route.tcl) reads the count of changed cells.
@@ -188,7 +192,8 @@ puts $channel "cells_changed $cells_changed"
 puts $channel "nets_rewired $marked"
 puts $channel "region_gcells [dict size $region]"
 puts $channel "region_nets_rerouted $region_nets"
-puts $channel "other_nets_routed_again $wires_removed"
+puts $channel "route_scope $route_scope"
+puts $channel "signal_nets_unwired $wires_removed"
 puts $channel "nets_given_box_guides [llength $boxed]"
 close $channel
 

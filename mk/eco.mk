@@ -192,8 +192,9 @@ $(ECO_MUTE_LAYOUT)/mute_scan.odb: $(ECO_MUTE_STAMPS)/scan.md5
 # INCREMENTAL GLOBAL ROUTE
 eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_repaired.odb
 
-# Which nets the detailed route takes anew: the changed nets and those of the
-# strip (region), or every signal net (all), eco/mute_global_route.tcl.
+# Which nets are routed anew: the changed nets and those of the strip
+# (region), or every signal net from a complete global route (full),
+# eco/mute_global_route.tcl.
 ECO_MUTE_ROUTE_SCOPE ?= region
 
 $(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE

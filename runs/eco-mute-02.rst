@@ -70,7 +70,8 @@ release's full route that pass removed 24,600 violations. Here it removed 2,766 
 about 1,100 with the strip's nets, and each pass took 8 to 16 minutes, so none of these routes could end in
 the time of a release run. Each was stopped in its fourth or fifth pass.
 
-The last route takes every signal net anew along its global route (``ECO_MUTE_ROUTE_SCOPE=all``), and still
+The fourth route takes every signal net anew along its global route (the ``all`` scope of
+``eco/mute_global_route.tcl`` at ``e2af00c``, since replaced by ``full``), and still
 started with 80,000 more violations than the release's full route, all in the nets that the ECO routes
 again. The cause is therefore in the global routes of the strip and not in the old wires.
 

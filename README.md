@@ -118,7 +118,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
 | `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, then the ECO of 1.1 (its views, sign-off, timing, own checks and region pictures; `SIGNOFF_ECO=no` leaves it out), one after another; without the ECO 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
 | `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy (`build/eco_mute/source`, whose `build/` links to `build/eco_mute/build`), its synthesis, register comparison with cut points, and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
-| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route (`ECO_MUTE_ROUTE_SCOPE=region` or `all`), the released timing ECO rounds and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
+| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route (`ECO_MUTE_ROUTE_SCOPE=region`, or `full` for a complete re-route), the released timing ECO rounds and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
 | `make eco-mute-views`, `make eco-mute-signoff`, `make eco-mute-checks`, `make eco-mute-timing` | the 1.1 views (`eco-mute-views-commit` to `views/1.1`), the ECO's sign-off in the copy, its own checks, and the patch's paths at ss and ff in both modes |
 | `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-record`, `make eco-mute-bench` | the change lists against the committed [frozen] table, pictures of the changed regions, the ECO's record (`eco/mute_signoff.csv`), and its lock, design and bench checks (a CI step) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
