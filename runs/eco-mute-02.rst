@@ -101,8 +101,25 @@ so the abort cannot be patched at one net. And most changed registers are enable
 the 1.1 RTL must keep their enables for the registers to keep their names: the kept nets must be the
 released enable and data of each flop, and the mute term must enter both.
 
-A detailed route of every net on the global route above was started at the end of this run to see whether a
-complete re-route of the ECO's placement converges at all.
+Complete route
+--------------
+
+The detailed route of every signal net on that global route (``ECO_MUTE_ROUTE_SCOPE=full``, 13 threads)
+followed the release's full route closely:
+
+==========  ==================  =====================
+pass        complete route      release 1.0.1 route
+==========  ==================  =====================
+0           61,528              60,945
+1           38,108              35,429
+2           31,333              34,704
+3           10,413              10,056
+11          736                 336
+13          571                 298
+==========  ==================  =====================
+
+It was still running when this record was written. A complete route replaces every wire of the released
+layout, so it serves to show that the ECO's placement can be routed, not as the ECO's route.
 
 Not run
 -------
