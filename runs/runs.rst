@@ -373,3 +373,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 20,093 after iteration 3 (``7_route`` start)
      - not reported
      - box guides for new nets, change lists as the frozen check counts them (frozen passes on the global-routed patch); the route does not converge on three threads in the time of one run
+   * - ``eco-mute-02``
+     - ``ece3602`` (strip nets), ``cfe8c26`` (complete route)
+     - DAC mute ECO with cut points (724 gates, 37 inverters): placement, scan, global route and detailed routes of the 1.0.1 final database; no ECO route finished
+     - not extracted
+     - not extracted
+     - not extracted
+     - 1,203 (changed and strip nets, incremental); 448 (every net, 50 passes)
+     - 44,240 in pass 3 (strip nets); 571 after pass 13 (complete route, still running)
+     - not reported
+     - the strip under the north macros cannot take the patch incrementally; next, an RTL of 1.1 that keeps the released next state of each changed register as a cut point
