@@ -121,6 +121,23 @@ pass        complete route      release 1.0.1 route
 It was still running when this record was written. A complete route replaces every wire of the released
 layout, so it serves to show that the ECO's placement can be routed, not as the ECO's route.
 
+Change lists and the frozen check
+---------------------------------
+
+``make eco-mute-frozen-commit`` on the cut-point patch after its incremental global route (the database
+that the strip-net route started from) wrote ``signoff/maroon_dpd_mute_frozen.toml``: 760 cells added, 522
+removed, 315 moved and none resized, 839 cells under except. The sign-off command's frozen check, run in the
+patched copy with that database as ``odb``::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 837 changes
+            note: clock_tree: frozen.except allows 2 changes
+    figures: cells_added=760 cells_removed=522 cells_resized=0 cells_moved=315 nets_rerouted=4830
+
+The same check with the table of eco-mute-01 still in the copy failed on 153 moved cells missing from except
+and 979 names matching no change. ``make eco-mute-frozen`` failed as it should when the committed table
+lacked one cell of the lists (``FAIL frozen table: ... differs from ...``), and passed on the committed one.
+
 Not run
 -------
 
