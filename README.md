@@ -41,10 +41,13 @@ Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 final 
 are in, and so are its sign-off configuration (`signoff/maroon_dpd_mute.toml` with its generated [frozen]
 table, its 15 planted faults and its views entries), its own checks (`mk/eco_checks.mk`), its views targets
 and its CI step. The patch now ends its cones at proved cut points (724 gates and 37 inverters, against 1,479
-gates before). No detailed route of the patch has converged: the patch lands in the strip under the north
-macros, where even a global route of every net on the ECO's placement overflows by 448, against none on the
-release's placement (`runs/eco-mute-02.rst`). So no ECO database has been routed, and the timing ECO rounds,
-the views of 1.1, the ECO's sign-off and its own checks have run only on stand-ins. The next step is an RTL of
+gates before), and the frozen check passes on it after its incremental global route (cells_added 760,
+cells_removed 522, cells_moved 315, nets_rerouted 4,830). No incremental detailed route of the patch has
+converged: the patch lands in the strip under the north macros, where even a global route of every net on the
+ECO's placement overflows by 448, against none on the release's placement (`runs/eco-mute-02.rst`). A complete
+re-route of that placement follows the release's own route, but it replaces every wire and is no ECO route.
+So no ECO database has been finished, the timing ECO rounds and the views of 1.1 have not run, and the ECO's
+planted faults and own checks have run only on stand-ins (the 1.0.1 files in the ECO's folders). The next step is an RTL of
 1.1 that keeps the released next state of each changed register as a cut point, so that the patch becomes a
 multiplexer beside each flop. `make signoff` runs the ECO after the released steps, so until then it does not
 end; `make signoff SIGNOFF_ECO=no` signs off 1.0.1 alone.
