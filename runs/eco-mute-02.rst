@@ -97,9 +97,13 @@ and unchanged in function where neither term is active. An RTL of 1.1 that keeps
 each changed register as a named net and selects the abort or mute value after it would make that net a cut
 point, and the patch a multiplexer next to each flop and the new control logic. This is the next step. Two
 points need care there. The released synthesis has no net for ``abort_now`` (ABC merged it into its loads),
-so the abort cannot be patched at one net. And most changed registers are enable flops (``$_DFFE_PN0P_``), so
-the 1.1 RTL must keep their enables for the registers to keep their names: the kept nets must be the
-released enable and data of each flop, and the mute term must enter both.
+so the abort cannot be patched at one net. And the released synthesis folds each flop's enable into its D
+logic before ABC runs, so the only net of the start that carries a register's released next state is its D
+net, hold included. A probe kept the DAC registers' unmuted value as a net of the 1.1 RTL
+(``(* keep *) wire [13:0] dac_i_unmuted``, likewise for Q) and found no cut point there: the DAC cones went
+from 123 to 120 gates and the patch from 724 to 745. The 1.1 RTL must therefore keep the whole released next
+state, hold included, which turns those enable flops into plain flops in the new synthesis, so the
+comparison and the patch must then match registers by their RTL names rather than by Yosys's cell names.
 
 Complete route
 --------------
