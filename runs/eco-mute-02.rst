@@ -101,7 +101,7 @@ so the abort cannot be patched at one net. And the released synthesis folds each
 logic before ABC runs, so the only net of the start that carries a register's released next state is its D
 net, hold included. A probe kept the DAC registers' unmuted value as a net of the 1.1 RTL
 (``(* keep *) wire [13:0] dac_i_unmuted``, likewise for Q) and found no cut point there: the DAC cones went
-from 123 to 120 gates and the patch from 724 to 745. The 1.1 RTL must therefore keep the whole released next
+from 132 to 120 gates of their own and the patch from 724 to 745 gates. The 1.1 RTL must therefore keep the whole released next
 state, hold included, which turns those enable flops into plain flops in the new synthesis, so the
 comparison and the patch must then match registers by their RTL names rather than by Yosys's cell names.
 
