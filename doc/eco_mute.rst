@@ -115,8 +115,9 @@ with ``DESIGN_DIR`` at the ECO's folder.
 The detailed route of the default has not converged (runs/eco-mute-02.rst). A global route of every net on the
 ECO's placement, with the release's settings, overflowed by 448 after 50 passes, where the release's own
 placement routed with none, so the strip cannot take the patch's 724 gates as they stand. The complete route
-started its detailed route with 61,528 violations, against 60,945 in the release's full route, but it
-replaces every wire of the released layout, where the ECO should route only the changed nets.
+routed clean, as the release's full route did, but its antenna repair then stopped with a
+segmentation fault, and it replaces every wire of the released layout, where the ECO should route only the
+changed nets.
 
 Timing ECO and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -120,10 +120,17 @@ pass        complete route      release 1.0.1 route
 3           10,413              10,056
 11          736                 336
 13          571                 298
+last        0 (pass 26)         0 (pass 26)
 ==========  ==================  =====================
 
-It was still running when this record was written. A complete route replaces every wire of the released
-layout, so it serves to show that the ECO's placement can be routed, not as the ECO's route.
+The detailed route ended clean after 76 minutes. The antenna check that follows in ``flow/eco_route.tcl``
+then found 281 nets and 325 pins in violation (331 to repair), and ``repair_antennas`` stopped with a
+segmentation fault in ``grt::RepairAntennas::setDiodeLoc`` (``dbInst::getBBox``), so the routed database was
+not written. The complete global route had skipped the antenna repair that ``flow/global_route.tcl`` runs
+before the detailed route, which left the detailed route with far more antenna violations than the release's
+(47 after its first ECO route). The crash itself has not been traced. A complete route replaces every wire of
+the released layout in any case, so it serves to show that the ECO's placement can be routed, not as the
+ECO's route.
 
 Change lists and the frozen check
 ---------------------------------

@@ -380,6 +380,6 @@ from ``route-02``. Area is the standard-cell area without macros.
      - not extracted
      - not extracted
      - 1,203 (changed and strip nets, incremental); 448 (every net, 50 passes)
-     - 44,240 in pass 3 (strip nets); 571 after pass 13 (complete route, still running)
+     - 44,240 in pass 3 (strip nets); 0 after pass 26 (complete route, whose antenna repair then crashed)
      - not reported
      - the strip under the north macros cannot take the patch incrementally; next, an RTL of 1.1 that keeps the released next state of each changed register as a cut point

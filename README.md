@@ -45,7 +45,7 @@ gates before), and the frozen check passes on it after its incremental global ro
 cells_removed 522, cells_moved 315, nets_rerouted 4,830). No incremental detailed route of the patch has
 converged: the patch lands in the strip under the north macros, where even a global route of every net on the
 ECO's placement overflows by 448, against none on the release's placement (`runs/eco-mute-02.rst`). A complete
-re-route of that placement follows the release's own route, but it replaces every wire and is no ECO route.
+re-route of that placement routed clean in 76 minutes (its antenna repair then crashed), but it replaces every wire and is no ECO route.
 So no ECO database has been finished, the timing ECO rounds and the views of 1.1 have not run, and the ECO's
 planted faults and own checks have run only on stand-ins (the 1.0.1 files in the ECO's folders). The next step is an RTL of
 1.1 that keeps the released next state of each changed register as a cut point, so that the patch becomes a
