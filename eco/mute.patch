@@ -894,7 +894,7 @@ index 0000000..5dd28d0
 +    for n in range(260, 600):
 +        assert model.dac_trace[zero + 2 * n + 13] == predistorter.bypass_output(*model.x[n])
 diff --git a/rtl/dpd_adapt_engine.v b/rtl/dpd_adapt_engine.v
-index 6da3a20..d668e1f 100644
+index 6da3a20..20a3a7b 100644
 --- a/rtl/dpd_adapt_engine.v
 +++ b/rtl/dpd_adapt_engine.v
 @@ -29,6 +29,7 @@ module dpd_adapt_engine #(
@@ -913,17 +913,20 @@ index 6da3a20..d668e1f 100644
      reg          host_seen;
      reg          write_pending;
      reg  [7:0]   init_count;
-@@ -121,7 +123,8 @@ module dpd_adapt_engine #(
+@@ -121,7 +123,11 @@ module dpd_adapt_engine #(
      // COMMAND SLOT
  
      wire command_edge  = phase_b & (cmd_seen ^ cmd_ack_toggle);
 -    wire abort_now     = command_edge & cmd_abort & running;
-+    wire mute_abort    = phase_b & mute_seen & running;
++    // The mute's abort stays a net of its own in synthesis, so that the
++    // release 1.1 ECO can take each register's next state as the released
++    // one while it is low, and as the abort's while it is high.
++    (* keep *) wire mute_abort = phase_b & mute_seen & running;
 +    wire abort_now     = (command_edge & cmd_abort & running) | mute_abort;
      wire start_capture = command_edge & ~cmd_abort & cmd_capture & ~busy;
      wire start_command_adapt = command_edge & ~cmd_abort & ~cmd_capture & cmd_adapt & ~busy & snapshot_valid;
  
-@@ -197,10 +200,12 @@ module dpd_adapt_engine #(
+@@ -197,10 +203,12 @@ module dpd_adapt_engine #(
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              cmd_seen <= 1'b0;

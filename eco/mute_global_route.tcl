@@ -19,6 +19,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # from those that it read when it started, and these changes were made in
 # earlier sessions. Each net therefore has one pin taken off while the router
 # starts, and put back after.
+set route_scope $::env(ECO_ROUTE_SCOPE)
+if {$route_scope ni {changed region full}} {
+    error "mute_global_route: ECO_ROUTE_SCOPE is $route_scope, not changed, region or full"
+}
 set changes [read_changes $out/scan]
 set nets {}
 foreach name [dict keys [dict get $changes nets]] {
@@ -79,7 +83,7 @@ foreach net $nets {
     dict set changed_names [$net getName] 1
 }
 set region_nets 0
-foreach net [$block getNets] {
+foreach net [expr {$route_scope eq "region" ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $changed_names [$net getName]]
         || ![llength [$net getITerms]] || ![crosses_region $net]} {
         continue
@@ -158,13 +162,10 @@ if {[llength $unrouted]} {
 # every signal net loses its wires and the whole block is routed globally
 # again with the settings of flow/global_route.tcl, which started the
 # detailed route with as many violations as the release's own. Clock nets
-# keep their wires. The default (region) routes the changed and strip nets
-# alone.
+# keep their wires. With region, the changed and strip nets alone are routed
+# again, and with changed (the scope of the split patch, whose cells are
+# fewer and remove none), the changed nets alone.
 set wires_removed 0
-set route_scope $::env(ECO_ROUTE_SCOPE)
-if {$route_scope ni {region full}} {
-    error "mute_global_route: ECO_ROUTE_SCOPE is $route_scope, not region or full"
-}
 if {$route_scope eq "full"} {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {

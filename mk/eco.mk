@@ -98,22 +98,62 @@ $(ECO_MUTE_DIR)/compare/summary.txt: $(ECO_MUTE_STAMPS)/compare.md5 $(KIT_DIR)/v
 		&& python3 eco/mute_cuts.py $(@D) $(@D)/cuts.txt $(ECO_MUTE_CONFLICTS),compare)
 	@cat $@
 
+# SPLIT OF THE CHANGED PINS
+# Each changed pin becomes a choice between its released next state, taken
+# from the start database, and the cofactor of its new cone with its split
+# net high (eco/mute_split.tcl, mapped by eco/mute_split_map.tcl and spliced
+# into a copy of the new synthesis by eco/mute_split_netlist.py). Each entry
+# is PATTERN=NET, the first whose glob matches a changed cell's name giving
+# its split net: the DAC registers split at the engine's copy of the mute
+# register, the AXI side's registers at the mute register, and the engine's
+# at its mute abort.
+.PHONY: eco-mute-split
+
+ECO_MUTE_SPLITS ?= dac_*=u_adapt_engine.mute_seen cmd_*=cfg_mute s_axi_*=cfg_mute u_axi_regs.*=cfg_mute \
+	*=u_adapt_engine.mute_abort
+
+# The cost added to each cell's area when the cofactors are mapped
+# (eco/mute_split_map.tcl), in square microns.
+ECO_MUTE_SPLIT_CELL_COST ?= 10
+
+eco-mute-split: $(ECO_MUTE_DIR)/split/1_split.v
+
+$(ECO_MUTE_STAMPS)/split.md5: $(ECO_MUTE_DIR)/compare/summary.txt $(ECO_MUTE_START_INPUT) FORCE
+	@mkdir -p $(@D)
+	@echo "splits $(ECO_MUTE_SPLITS) cost $(ECO_MUTE_SPLIT_CELL_COST)" > $@.splits
+	$(call update_stamp,$@.splits eco/mute_split.tcl eco/mute_split_map.tcl eco/mute_split.abc eco/mute_split_netlist.py \
+		eco/mute_nets.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v $(ECO_MUTE_START) \
+		$(addprefix $(ECO_MUTE_DIR)/compare/,changed.txt patched_state_cells.txt cuts.txt))
+
+$(ECO_MUTE_DIR)/split/1_split.v: $(ECO_MUTE_STAMPS)/split.md5 $(KIT_DIR)/views.md5
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call eco_mute_stage,ECO_START_DB=$(ECO_MUTE_START) ECO_NETS_LIST=$(@D)/start_nets.txt \
+		ECO_PINS_TARGETS=$(ECO_MUTE_DIR)/compare/changed.txt ECO_PINS_LIST=$(@D)/start_pins.txt \
+		openroad -exit -no_init -threads 1 eco/mute_nets.tcl \
+		&& ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
+		ECO_CUTS=$(ECO_MUTE_DIR)/compare/cuts.txt ECO_SPLIT_NETS="$(ECO_MUTE_SPLITS)" ECO_SPLIT_DIR=$(@D) \
+		openroad -exit -no_init -threads 1 eco/mute_split.tcl \
+		&& KIT_DIR=$(KIT_DIR) ECO_SPLIT_DIR=$(@D) ECO_SPLIT_CELL_COST=$(ECO_MUTE_SPLIT_CELL_COST) yosys -c eco/mute_split_map.tcl \
+		&& python3 eco/mute_split_netlist.py $(ECO_MUTE_DIR)/synth/1_synth.v $(@D) $(@D)/start_pins.txt \
+		$(ECO_MUTE_DIR)/compare/cuts.txt,split)
+	@cat $(@D)/summary.txt
+
 # FAN-IN CONES
-# The cones of the changed and new pins, read from the new synthesis, up to
-# the cut points whose released nets the start database holds.
+# The cones of the changed and new pins, read from the split copy of the new
+# synthesis, up to the cut points whose released nets the start database
+# holds.
 eco-mute-cones: $(ECO_MUTE_DIR)/cones/cones.txt
 
-$(ECO_MUTE_STAMPS)/cones.md5: $(ECO_MUTE_DIR)/compare/summary.txt $(ECO_MUTE_START_INPUT) FORCE
-	$(call update_stamp,eco/mute_cones.tcl eco/mute_nets.tcl flow/platform.tcl $(ECO_MUTE_DIR)/synth/1_synth.v $(ECO_MUTE_START) \
-		$(addprefix $(ECO_MUTE_DIR)/compare/,changed.txt new.txt removed.txt patched_state_cells.txt cuts.txt))
+$(ECO_MUTE_STAMPS)/cones.md5: $(ECO_MUTE_DIR)/split/1_split.v FORCE
+	$(call update_stamp,eco/mute_cones.tcl flow/platform.tcl $(ECO_MUTE_DIR)/split/1_split.v $(ECO_MUTE_DIR)/split/cuts.txt \
+		$(ECO_MUTE_DIR)/split/start_nets.txt $(addprefix $(ECO_MUTE_DIR)/compare/,changed.txt new.txt removed.txt patched_state_cells.txt))
 
 $(ECO_MUTE_DIR)/cones/cones.txt: $(ECO_MUTE_STAMPS)/cones.md5 $(KIT_DIR)/views.md5
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(call eco_mute_stage,ECO_START_DB=$(ECO_MUTE_START) ECO_NETS_LIST=$(@D)/start_nets.txt \
-		openroad -exit -no_init -threads 1 eco/mute_nets.tcl \
-		&& ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/synth/1_synth.v ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
-		ECO_CUTS=$(ECO_MUTE_DIR)/compare/cuts.txt ECO_START_NETS=$(@D)/start_nets.txt \
+	$(call eco_mute_stage,ECO_PATCHED_NETLIST=$(ECO_MUTE_DIR)/split/1_split.v ECO_COMPARE_DIR=$(ECO_MUTE_DIR)/compare \
+		ECO_CUTS=$(ECO_MUTE_DIR)/split/cuts.txt ECO_START_NETS=$(ECO_MUTE_DIR)/split/start_nets.txt \
 		ECO_CONES_DIR=$(@D) openroad -exit -no_init -threads 1 eco/mute_cones.tcl,cones)
 
 # FUNCTIONAL PATCH
