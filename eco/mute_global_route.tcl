@@ -144,7 +144,13 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbos
 # box guide over its pins (flow/eco_fixes.tcl). Existing wires count against
 # the incremental route's capacity, so it detours more here than on a
 # database without them.
-set boxed [eco_guard_detours $block $nets $guides_before [dict create] $reports/mute_detours.txt]
+# ECO_BOX_GUIDES=no keeps every global route as the router gave it.
+set boxed {}
+if {$::env(ECO_BOX_GUIDES) eq "yes"} {
+    set boxed [eco_guard_detours $block $nets $guides_before [dict create] $reports/mute_detours.txt]
+} elseif {$::env(ECO_BOX_GUIDES) ne "no"} {
+    error "mute_global_route: ECO_BOX_GUIDES is $::env(ECO_BOX_GUIDES), not yes or no"
+}
 set unrouted {}
 foreach net $nets {
     if {![llength [$net getGuides]]} {

@@ -319,10 +319,13 @@ while {[llength $dead_names]} {
 
 
 # FIRST POSITIONS
-# On a placed database each new cell starts at the mean position of the
-# placed cells and pins on its nets, found again over a few passes so that a
-# gate deep in a cone follows its neighbours, and goes to the nearest row. It
-# is not legal there: the placement stage legalizes it.
+# On a placed database each new cell starts at the weighted mean position of
+# the placed cells and pins on its nets, found again over a few passes so that
+# a gate deep in a cone follows its neighbours, and goes to the nearest row. It
+# is not legal there: the placement stage legalizes it. Each net weighs one
+# in all, shared among its other pins (the clique model), so that a net of
+# many loads, such as a split net, does not draw its cells into one cluster:
+# a split multiplexer then stands by its flop and its released next state.
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -339,41 +342,45 @@ set positions [dict create]
 if {$placed} {
     for {set pass 0} {$pass < 8} {incr pass} {
         foreach inst $added {
-            set sum_x 0
-            set sum_y 0
-            set count 0
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0.0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
                     continue
                 }
+                set points {}
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
                     if {$neighbour eq $inst} {
                         continue
                     }
                     if {[dict exists $positions [$neighbour getName]]} {
-                        lassign [dict get $positions [$neighbour getName]] x y
+                        lappend points [dict get $positions [$neighbour getName]]
                     } elseif {[$neighbour isPlaced] && ![dict exists $added_names [$neighbour getName]]} {
-                        lassign [center $neighbour] x y
-                    } else {
-                        continue
+                        lappend points [center $neighbour]
                     }
-                    incr sum_x $x
-                    incr sum_y $y
-                    incr count
                 }
                 foreach bterm [$net getBTerms] {
                     lassign [$bterm getFirstPinLocation] found x y
                     if {$found} {
-                        incr sum_x $x
-                        incr sum_y $y
-                        incr count
+                        lappend points [list $x $y]
                     }
                 }
+                if {![llength $points]} {
+                    continue
+                }
+                set weight [expr {1.0 / [llength $points]}]
+                foreach point $points {
+                    lassign $point x y
+                    set sum_x [expr {$sum_x + $weight * $x}]
+                    set sum_y [expr {$sum_y + $weight * $y}]
+                    set count [expr {$count + $weight}]
+                }
             }
-            if {$count} {
-                dict set positions [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            if {$count > 0} {
+                dict set positions [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
             }
         }
     }

@@ -243,10 +243,18 @@ while {[llength $dead_nets]} {
 }
 
 # LEGALIZATION
-# As in flow/eco.tcl: the new cells and the unchanged cells within 15 um in x
-# and two rows in y of them may move, every other cell is locked.
+# The new cells and the unchanged cells within the window of them may move,
+# every other cell is locked. ECO_PLACE_WINDOW gives the window in x and y
+# (database units): that of flow/eco.tcl, 15 um and two rows, or 0 0, which
+# locks every unchanged cell, so that the new cells take free sites and no
+# other cell's nets need new wires.
+set window $::env(ECO_PLACE_WINDOW)
+if {[llength $window] != 2 || ![string is integer -strict [lindex $window 0]]
+    || ![string is integer -strict [lindex $window 1]]} {
+    error "mute_place: ECO_PLACE_WINDOW is '$window', not two integers"
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set locked [lock_outside_window $block [dict keys $added] 15000 5440]
+set locked [lock_outside_window $block [dict keys $added] {*}$window]
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

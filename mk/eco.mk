@@ -206,14 +206,20 @@ ECO_MUTE_LAYOUT_ENV = KIT_DIR=$(KIT_DIR) DESIGN_DIR=$(ECO_MUTE_LAYOUT) ECO_PATCH
 # new cells legalized in the window of flow/eco.tcl.
 eco-mute-place: $(ECO_MUTE_LAYOUT)/mute_place.odb
 
+# The legalization window in x and y, in database units: that of the released
+# timing ECO (15 um and two rows) lets neighbours move; 0 0 locks them.
+ECO_MUTE_PLACE_WINDOW ?= 15000 5440
+
 $(ECO_MUTE_STAMPS)/place.md5: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb FORCE
-	$(call update_stamp,eco/mute_place.tcl eco/mute_lists.tcl flow/rows.tcl flow/platform.tcl \
+	@mkdir -p $(@D)
+	@echo "window $(ECO_MUTE_PLACE_WINDOW)" > $@.window
+	$(call update_stamp,$@.window eco/mute_place.tcl eco/mute_lists.tcl flow/rows.tcl flow/platform.tcl \
 		$(addprefix $(ECO_MUTE_DIR)/patch/,maroon_dpd_mute.odb cells_added.txt cells_removed.txt nets_rewired.txt registers_new.txt))
 
 $(ECO_MUTE_LAYOUT)/mute_place.odb: $(ECO_MUTE_STAMPS)/place.md5
 	rm -rf $(@D)
 	mkdir -p $(@D)/reports
-	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,1) eco/mute_place.tcl,place)
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_PLACE_WINDOW="$(ECO_MUTE_PLACE_WINDOW)" $(call ECO_MUTE_OPENROAD,1) eco/mute_place.tcl,place)
 	@cat $(@D)/reports/place.txt $(@D)/place_summary.txt
 
 # SCAN CHAINS
@@ -236,15 +242,18 @@ eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_repaired.odb
 # (region), or every signal net from a complete global route (full),
 # eco/mute_global_route.tcl.
 ECO_MUTE_ROUTE_SCOPE ?= region
+# Box guides over the pins of nets whose incremental global route detours
+# (flow/eco_fixes.tcl): yes or no.
+ECO_MUTE_BOX_GUIDES ?= yes
 
 $(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
 	@mkdir -p $(@D)
-	@echo "route_scope $(ECO_MUTE_ROUTE_SCOPE)" > $@.scope
+	@echo "route_scope $(ECO_MUTE_ROUTE_SCOPE) box_guides $(ECO_MUTE_BOX_GUIDES)" > $@.scope
 	$(call update_stamp,$@.scope eco/mute_global_route.tcl eco/mute_lists.tcl flow/eco_fixes.tcl flow/platform.tcl $(FUNC_SDC) \
 		$(ECO_MUTE_LAYOUT)/mute_scan.odb)
 
 $(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
-	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_ROUTE_SCOPE=$(ECO_MUTE_ROUTE_SCOPE) \
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_ROUTE_SCOPE=$(ECO_MUTE_ROUTE_SCOPE) ECO_BOX_GUIDES=$(ECO_MUTE_BOX_GUIDES) \
 		$(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)) eco/mute_global_route.tcl,global_route)
 	@cat $(@D)/reports/mute_changes.txt
 
