@@ -25,7 +25,40 @@ synthesis, or its complement, and whose released net the start database still ho
 finds the candidates by simulating the compare stage's miter on 4,096 random patterns and proves each pair
 by SAT sweeping of the two nets' difference. Only proved pairs are used, and a complementary cut gets a new
 inverter. Without cut points the cones held 1,479 gates, since synthesis restructures the logic around the
-new abort and mute terms, and with them 724 gates and 37 inverters.
+new abort and mute terms, and with them 724 gates and 37 inverters (runs/eco-mute-02.rst).
+
+Split of the changed pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change acts only while one of three nets is high: the mute register ``cfg_mute`` on the AXI side, the
+engine's copy ``u_adapt_engine.mute_seen`` for the DAC registers, and the engine's mute abort
+``u_adapt_engine.mute_abort`` for the command logic. While it is low, each changed register takes its released
+next state, which is the net on its pin in the start database. ``make eco-mute-split`` therefore drives each
+changed pin by a choice between that net and the cofactor of the pin's new cone with its split net high
+(``eco/mute_split.tcl``):
+
+.. code-block:: text
+
+   pin = S ? F(S = 1) : R
+
+``ECO_MUTE_SPLITS`` names the split net of each register by a pattern of its name (DAC registers at
+``mute_seen``; ``cmd_*``, ``s_axi_*`` and ``u_axi_regs.*`` at ``cfg_mute``; every other one at
+``mute_abort``). The mute abort is a net that the 1.1 RTL keeps (``(* keep *)``), but synthesis still folds a
+copy of its logic into each cone, so the cofactor ties every net of the abort's own cone instead: its support
+(``mute_seen``, ``frame_cycle[0]`` and the two ``mode`` bits) is enumerated, the three assignments that set the
+abort are found by evaluating its gates from their Liberty functions, and each gets a copy of the cone with
+those values, chosen by the support. A cut point whose cone reaches a tied net is walked through, since the
+tied values may make its loads constant. ``eco/mute_split_map.tcl`` maps the copies again (ABC's ``&nf`` for
+area, each cell counted 10 um2 above its area so that one multiplexer beats three NAND gates), which drops the
+logic that the ties make constant, and ``eco/mute_split_netlist.py`` splices the mapped module into a copy of
+the new synthesis, where the cone search (``eco-mute-cones``) reads it. The released next state ``R`` enters
+that copy as a cut point named after the pin's net in the start database.
+
+The split is only a way of writing the patch: the patched database is proved equal to the new synthesis
+itself by the sign-off command's equiv check, which also proves every ``R``. On the 1.0.1 final database the
+196 pins split into 330 mapped gates, and the patch adds 365 cells (348 gates, 15 inverters and the 2 new
+flops) and removes none, since every released cone still drives its ``R``; equiv passed on it (6 of 6
+items), and rtl passed (runs/eco-mute-03.rst).
 
 The sign-off command's equiv and rtl checks then run in the patched copy on the patched database.
 
@@ -73,9 +106,17 @@ carries the same function. Two nets carry the same function when their drivers, 
 same cells (drive strength aside) on the same leaves, so the copy (an ``o21ai`` with its inverter and
 ``nand2``) is matched against the tree's ``o21ai_4`` and then swept, five cells in all.
 
-The new cells are legalized as the released timing ECO legalizes its own (doc/floorplan.rst, Timing ECO):
-the new cells and the unchanged cells within 15 um in x and two rows in y of them may move, and every other
-cell is locked. Fill is placed again by the route stage.
+The patch stage starts each new cell at the weighted mean position of the cells and pins on its nets, each
+net weighing one in all, shared among its other pins (the clique model). A split net of 179 loads then does
+not draw its multiplexers into one cluster, and each stands by its flop and the driver of its released next
+state. With the plain mean of every pin, 177 of the new cells stood in one 200 um square of the strip
+under the north macros, and the incremental global route overflowed by 6,566 (runs/eco-mute-03.rst).
+
+The new cells are then legalized with every start cell locked (``ECO_MUTE_PLACE_WINDOW=0 0``), so that they
+take free sites and no start cell's nets need new wires. 11 start cells still moved, by a row or a few
+microns, since a window of 0 still frees a cell that stands exactly where a new cell starts. With the window
+of the released timing ECO (15 um in x and two rows in y, doc/floorplan.rst, Timing ECO) 439 moved, and
+1,481 nets needed new wires against 891. Fill is placed again by the route stage.
 
 Scan chains
 ~~~~~~~~~~~

@@ -206,9 +206,11 @@ ECO_MUTE_LAYOUT_ENV = KIT_DIR=$(KIT_DIR) DESIGN_DIR=$(ECO_MUTE_LAYOUT) ECO_PATCH
 # new cells legalized in the window of flow/eco.tcl.
 eco-mute-place: $(ECO_MUTE_LAYOUT)/mute_place.odb
 
-# The legalization window in x and y, in database units: that of the released
-# timing ECO (15 um and two rows) lets neighbours move; 0 0 locks them.
-ECO_MUTE_PLACE_WINDOW ?= 15000 5440
+# The legalization window in x and y, in database units: 0 0 locks every start
+# cell, so that the new cells take free sites; that of the released timing
+# ECO (15000 5440, 15 um and two rows) lets neighbours move, which gave 439
+# moved cells and 590 more nets to route (runs/eco-mute-03.rst).
+ECO_MUTE_PLACE_WINDOW ?= 0 0
 
 $(ECO_MUTE_STAMPS)/place.md5: $(ECO_MUTE_DIR)/patch/maroon_dpd_mute.odb FORCE
 	@mkdir -p $(@D)
@@ -238,13 +240,13 @@ $(ECO_MUTE_LAYOUT)/mute_scan.odb: $(ECO_MUTE_STAMPS)/scan.md5
 # INCREMENTAL GLOBAL ROUTE
 eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_repaired.odb
 
-# Which nets are routed anew: the changed nets and those of the strip
-# (region), or every signal net from a complete global route (full),
-# eco/mute_global_route.tcl.
-ECO_MUTE_ROUTE_SCOPE ?= region
-# Box guides over the pins of nets whose incremental global route detours
-# (flow/eco_fixes.tcl): yes or no.
-ECO_MUTE_BOX_GUIDES ?= yes
+# Which nets are routed anew (eco/mute_global_route.tcl): the changed nets
+# alone (changed), with those of the strip (region), or every signal net from
+# a complete global route (full). Box guides over the pins of nets whose
+# incremental global route detours (flow/eco_fixes.tcl): yes or no. The split
+# patch routed with changed and no (runs/eco-mute-03.rst).
+ECO_MUTE_ROUTE_SCOPE ?= changed
+ECO_MUTE_BOX_GUIDES ?= no
 
 $(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
 	@mkdir -p $(@D)
