@@ -240,3 +240,15 @@ and ``resets``), which CI plays through ``make eco-mute-bench``.
      - ``test=resets`` releases ``rst_n`` while muted and reads ``CONTROL`` as 0, and ``test=host`` writes
        ``MUTE`` with ``wstrb[0]`` low.
      - yes
+   * - 22
+     - The ECO copies the new synthesis's cones of the changed registers, which synthesis restructured
+       around the abort and mute terms, so the patch is large, lands in the strip under the north macros and
+       does not route incrementally.
+     - blocking (for the ECO)
+     - Each changed pin chooses between its released next state, taken from the start database, and the
+       cofactor of its new cone with its split net high (``eco-mute-split``, doc/eco_mute.rst); the new cells
+       start by their flops and take free sites (runs/eco-mute-03.rst).
+     - The sign-off command's equiv (patched database against the new synthesis) and rtl checks, which
+       passed on the split patch; the frozen check of the ECO's configuration on the final database (not
+       run yet on this patch).
+     - no

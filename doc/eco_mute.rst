@@ -75,7 +75,8 @@ target                     script                                    writes (``b
 ``eco-mute-place``         ``eco/mute_place.tcl``                    ``mute_place.odb``, ``reports/place.txt``
 ``eco-mute-scan``          ``eco/mute_scan.tcl``                     ``mute_scan.odb``, ``reports/scan.txt``
 ``eco-mute-global-route``  ``eco/mute_global_route.tcl``             ``mute_repaired.odb``, ``reports/mute_changes.txt``
-``eco-mute-route``         ``flow/eco_route.tcl``                    ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
+``eco-mute-route``         ``flow/eco_route.tcl``                    ``mute_first.odb`` and its SPEF, ``reports/mute_first_*``
+``eco-mute-reroute``       ``eco/mute_reroute.tcl``                  ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
 ``eco-mute-eco``           ``flow/eco.tcl``, ``flow/eco_route.tcl``  ``mute_eco1.odb``, ``7_eco.odb`` and their SPEF
 ``eco-mute-finish``        ``flow/finish.tcl``                       ``8_final.odb``, ``8_final.gds``
 =========================  ========================================  ====================================================
@@ -141,24 +142,30 @@ Routing
 The nets on the lists lose their wires and get new global routes, with the five congestion iterations of
 ``flow/eco.tcl``. The incremental global router reroutes only a net whose pins differ from those that it read
 when it started, and these changes were made in earlier sessions, so each listed net has one pin taken off
-while the router starts and put back after. A new route more than half as long again as the old one gets a
-box guide over its pins (``flow/eco_fixes.tcl``).
+while the router starts and put back after. The detailed route, the antenna rounds, fill and extraction are
+the released ``flow/eco_route.tcl``, unchanged, in the sessions of ``flow/eco_attempts.sh``, with
+``DESIGN_DIR`` at the ECO's folder.
 
-The patch lands in the strip under the north macros, which the released global route had nearly filled.
-Every signal net whose global route crosses a gcell that holds an added, moved or resized cell is therefore
-routed again with the changed nets, so that the global router plans the strip anew (3,114 nets on the 1.0.1
-final database, and the overflow fell from 2,861 to 1,203). With ``ECO_MUTE_ROUTE_SCOPE=full`` every signal
-net loses its wires instead and the whole block is routed globally again with the settings of
-``flow/global_route.tcl``, and clock nets keep their wires. The detailed route, the antenna rounds, fill and
-extraction are the released ``flow/eco_route.tcl``, unchanged, in the sessions of ``flow/eco_attempts.sh``,
-with ``DESIGN_DIR`` at the ECO's folder.
+By default (``ECO_MUTE_ROUTE_SCOPE=changed``, ``ECO_MUTE_BOX_GUIDES=no``) only the changed nets are routed
+again, along the global router's own routes. On the split patch, placed as above, 891 nets were rerouted, the
+incremental global route overflowed by 1,584, and the detailed route converged as the release's own timing
+ECO rounds do (runs/eco-mute-03.rst). Two other scopes remain for comparison. With ``region`` every signal net
+whose global route crosses a gcell that holds an added, moved or resized cell is routed again too, and with
+``full`` every signal net loses its wires and the whole block is routed globally again with the settings of
+``flow/global_route.tcl`` (clock nets keep their wires). ``ECO_MUTE_BOX_GUIDES=yes`` gives a net whose
+incremental global route runs more than half as long again as before a box guide over its pins
+(``flow/eco_fixes.tcl``).
 
-The detailed route of the default has not converged (runs/eco-mute-02.rst). A global route of every net on the
-ECO's placement, with the release's settings, overflowed by 448 after 50 passes, where the release's own
-placement routed with none, so the strip cannot take the patch's 724 gates as they stand. The complete route
-routed clean, as the release's full route did, but its antenna repair then stopped with a
-segmentation fault, and it replaces every wire of the released layout, where the ECO should route only the
-changed nets.
+The route ended its last pass with 22 violations on two engine nets that its later passes had taken over an
+SRAM (runs/eco-mute-03.rst). ``eco-mute-reroute`` (``eco/mute_reroute.tcl``) therefore takes every signal net
+that the route's last router report names, removes its wire, and routes it again from its global route in a
+session of its own, followed by the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl``;
+with no such net it only extracts and reports the route's database again under the next name.
+
+The cut-point patch of eco-mute-02 (724 gates, placed at the plain mean of its pins, its neighbours free to
+move) routed with none of these: its detailed routes stalled between 22,000 and 68,000 violations, and the
+complete route, which ended clean, replaced every wire and stopped in its antenna repair with a segmentation
+fault (runs/eco-mute-02.rst).
 
 Timing ECO and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~

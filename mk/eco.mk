@@ -262,16 +262,34 @@ $(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
 # DETAILED ROUTE, ANTENNA ROUNDS, FILL AND EXTRACTION
 # The released flow/eco_route.tcl, unchanged, in its sessions of
 # flow/eco_attempts.sh: it routes the changed nets from their global routes,
-# runs the antenna rounds, fills and extracts, and writes mute.odb with its
-# SPEF of each corner. Its reports begin with mute_.
+# runs the antenna rounds, fills and extracts, and writes mute_first.odb with
+# its SPEF of each corner. Its reports begin with mute_first_.
+.PHONY: eco-mute-reroute
+
 eco-mute-route: $(ECO_MUTE_LAYOUT)/mute.odb
 
 $(ECO_MUTE_STAMPS)/route.md5: $(ECO_MUTE_LAYOUT)/mute_repaired.odb FORCE
 	$(call update_stamp,$(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_repaired.odb)
 
-$(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/route.md5
-	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_TO=mute ECO_NAME=mute \
-		bash flow/eco_attempts.sh flow/eco_route.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),route)
+$(ECO_MUTE_LAYOUT)/mute_first.odb: $(ECO_MUTE_STAMPS)/route.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_TO=mute_first ECO_NAME=mute_first \
+		bash flow/eco_attempts.sh flow/eco_route.tcl mute_first_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),route)
+	@cat $(@D)/reports/mute_first_route.txt $(@D)/reports/mute_first_figures.txt $(@D)/reports/mute_first_summary.txt
+
+# NETS LEFT IN VIOLATION
+# Every signal net that the route's last router report names loses its wire
+# and is routed again from its global route (eco/mute_reroute.tcl), then the
+# antenna rounds, fill and extraction; mute.odb with its SPEF of each corner,
+# reports beginning with mute_. With no such net the route's database is
+# extracted and reported again under that name.
+eco-mute-reroute: $(ECO_MUTE_LAYOUT)/mute.odb
+
+$(ECO_MUTE_STAMPS)/reroute.md5: $(ECO_MUTE_LAYOUT)/mute_first.odb FORCE
+	$(call update_stamp,eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first.odb)
+
+$(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/reroute.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_TO=mute ECO_NAME=mute \
+		bash flow/eco_attempts.sh eco/mute_reroute.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),reroute)
 	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt
 
 # TIMING OF THE PATCH'S PATHS

@@ -383,3 +383,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 44,240 in pass 3 (strip nets); 0 after pass 26 (complete route, whose antenna repair then crashed)
      - not reported
      - the strip under the north macros cannot take the patch incrementally; next, an RTL of 1.1 that keeps the released next state of each changed register as a cut point
+   * - ``eco-mute-03``
+     - ``63a2167`` (split patch, placement and route)
+     - DAC mute ECO split at the mute nets (365 cells added, none removed): placement in free sites, scan, incremental global and detailed route of the 891 changed nets on the 1.0.1 final database
+     - not extracted
+     - not extracted
+     - not extracted
+     - 1,584 (changed nets, incremental)
+     - 22 after pass 62 (two engine nets over an SRAM); 156 after pass 16
+     - 39 nets after the route, first antenna round running
+     - the split patch routes incrementally as the release's own timing ECO does; the nets left in violation go to ``eco-mute-reroute``, written but not run

@@ -1,0 +1,128 @@
+source flow/platform.tcl
+set out $::env(DESIGN_DIR)
+set reports $out/reports
+set sdc constraints/maroon_dpd_func.sdc
+source flow/stage_reports.tcl
+source flow/antennas.tcl
+
+# NETS LEFT IN VIOLATION BY THE ECO'S ROUTE, ONE ATTEMPT
+# The route stage (flow/eco_route.tcl) writes ECO_FROM.odb. Its detailed route
+# ended its 64 passes with a few nets still in violation: on the split patch,
+# two nets of the engine (u_adapt_engine.total_imag[4] and best_real[0]) whose
+# wires the later passes had taken over an SRAM on met1 and met2, far from
+# their global routes along its lower edge. Every signal net named in the last
+# router report (ECO_FROM_drc.rpt) loses its wire here, keeps its global
+# route, and is routed again from it by a new detailed route, in a session
+# with no other changes to settle; then the antenna rounds, fill, extraction
+# and reports of flow/eco_route.tcl follow, under ECO_TO. With no such net
+# the database is only filled, extracted and reported again under ECO_TO. As
+# in flow/eco_route.tcl, a stop on DRT-1231 lists the pin's net in
+# ECO_NAME_rewire.txt and ends the attempt with status 3
+# (flow/eco_attempts.sh).
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set eco_name $::env(ECO_NAME)
+set attempt $::env(ECO_ATTEMPT)
+read_db $out/$from.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+set drc_report $reports/${from}_drc.rpt
+if {![file exists $drc_report]} {
+    error "mute_reroute: no router report $drc_report"
+}
+set channel [open $drc_report]
+set text [read $channel]
+close $channel
+set violations [regexp -all -line {^\s*violation type:} $text]
+set names [dict create]
+foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+}
+set rewire_file $reports/${eco_name}_rewire.txt
+set channel [open $rewire_file]
+foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name ne ""} {
+        dict set names $name 1
+    }
+}
+close $channel
+
+set nets {}
+foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "mute_reroute: $drc_report names net $name, which the database does not hold"
+    }
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {![llength [$net getGuides]]} {
+        error "mute_reroute: $name has no global route to route it by"
+    }
+    lappend nets $net
+}
+if {$violations && ![llength $nets]} {
+    error "mute_reroute: $violations violations in $drc_report and no signal net among them"
+}
+
+set log [open $reports/${eco_name}_route.txt [expr {$attempt == 1 ? "w" : "a"}]]
+puts $log "attempt $attempt: $violations violations in $drc_report, [llength $nets] signal nets: [join [lmap net $nets {$net getName}] { }]"
+if {[llength $nets]} {
+    remove_fillers
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    proc route_once {label} {
+        global reports eco_name log rewire_file block attempt
+        file delete -force $reports/${eco_name}_drc.rpt
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $messages -> inst_name term_name]} {
+            puts $log "attempt $attempt: $label stopped: $message"
+            close $log
+            error "mute_reroute: $label stopped: $message"
+        }
+        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+        puts $log "attempt $attempt: $label: DRT-1231 on $inst_name/$term_name, net [$net getName] to be rewired"
+        close $log
+        set channel [open $rewire_file a]
+        puts $channel [$net getName]
+        close $channel
+        exit 3
+    }
+    route_once "route of the listed nets"
+
+    # The antenna rounds of flow/eco_route.tcl.
+    set antenna_nets [check_antennas -report_file $reports/${eco_name}_antennas_round0.rpt]
+    puts $log "antenna round 0: $antenna_nets nets over a ratio"
+    for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+        repair_antennas_legal $reports/${eco_name}_antennas_moved_$round.rpt 0 10 1 1
+        route_once "antenna round $round route"
+        set remaining [check_antennas -report_file $reports/${eco_name}_antennas_round$round.rpt]
+        puts $log "antenna round $round: $remaining nets over a ratio"
+        if {$remaining >= $antenna_nets} {
+            break
+        }
+        set antenna_nets $remaining
+    }
+    fill_and_check $reports/$eco_name
+} else {
+    file copy -force $drc_report $reports/${eco_name}_drc.rpt
+}
+close $log
+
+write_db $out/$to.odb
+extract_corners $out/$to
+report_routed $reports/$eco_name $reports/${eco_name}_drc.rpt

@@ -1,0 +1,95 @@
+eco-mute-03: split patch and its incremental route
+==================================================
+
+eco-mute-02 left the ECO without a detailed route: the patch of 724 gates, with 522 released gates swept and
+the cells around them moved, did not route incrementally in the strip under the north macros. This run made
+the patch a choice beside each changed register between its released next state and the new one, placed it
+in free sites, and routed the changed nets alone. Every start is the final database of the 1.0.1 release
+run, copied into the development build (``ECO_MUTE_START=build/start/8_final.odb``), and every figure is the
+flow's own. Nothing here is signed off.
+
+Split patch
+-----------
+
+The 1.1 RTL keeps the engine's mute abort as a net (``(* keep *)``, no change of function; the bench passed
+17 of 17 items on it). ``make eco-mute-split`` (doc/eco_mute.rst, Split of the changed pins) drives each of
+the 196 changed pins by its released next state, the net on the pin in the start database, or by the
+cofactor of its new cone with its split net high.
+
+=====================================  =================  ======================
+figure                                 eco-mute-02        split
+=====================================  =================  ======================
+changed pins split                     none               196 of 196
+cofactor gates after mapping           none               330
+cells added (gates, inverters, flops)  763 (724, 37, 2)   365 (348, 15, 2)
+gates swept                            525                0
+cut points used                        208                271
+equiv on the patched database          not recorded       passed (6 of 6, 66 s)
+rtl on the patched database            not recorded       passed (7 of 7, 568 s)
+=====================================  =================  ======================
+
+The cofactors first went through the flow's own ABC script, which maps for delay: 896 cells. Tying every
+net of the mute abort's cone for each of the three assignments of its support that set it, and walking
+through cut points that reach a tied net, brought that to 656. Mapping for area with each cell counted
+10 um2 above its area (so that one multiplexer beats three NAND gates) gave 414 with ABC's ``map -a``, 357
+with ``amap`` and 330 with ``&nf``, which the stage uses (``eco/mute_split.abc``). The rtl check's note: 1,248
+of 23,722 compare points rest on 20,000 random cycles, not on a proof.
+
+Placement and global route
+--------------------------
+
+=============================================  ==========  ==========  ==========
+start positions, legalization window           moved       nets        overflow
+=============================================  ==========  ==========  ==========
+mean of pins, 15 um and two rows               439         1,481       7,587
+mean of pins, locked (0 0)                     12          895         6,566
+clique-weighted mean, locked (0 0)             11          891         1,584
+=============================================  ==========  ==========  ==========
+
+The overflow is the incremental global route's total over met1 to met4 (``global_route -end_incremental
+-congestion_iterations 5 -allow_congestion``) with only the changed nets rerouted. Its wirelength fell from
+634,427 um and 522,619 um to 240,547 um, and the half-perimeter of the rerouted nets from 131,417 um to
+64,666 um. With the plain mean of every pin on their nets, 177 of the new cells stood in one 200 um square
+(x 600 to 800 um, y 800 to 1,000 um), drawn there by the split nets of up to 179 loads, and the DAC's 28
+cofactor cells stood in a cluster of about 25 by 40 um.
+
+With the mean-of-pins placement and box guides (653 nets given box guides), a detailed route on 10 threads,
+stopped after its first pass, ended that pass with 107,011 violations (a diagnostic session of
+``flow/eco_route.tcl``'s steps with ``-droute_end_iter 1``).
+
+Detailed route
+--------------
+
+The released ``flow/eco_route.tcl`` on 12 threads, on the clique-weighted placement with no box guides,
+violations after each pass:
+
+==========  ==================  =================================
+pass        split patch         release 1.0.1, first timing ECO
+==========  ==================  =================================
+0           12,738              13,967
+1           4,119               2,767
+2           3,501               2,351
+3           2,334               1,062
+4           1,617               878
+9           656                 337
+13          289                 94
+14          281                 2
+19          63                  1
+26          44                  0 (last)
+32          16
+62 (last)   22
+==========  ==================  =================================
+
+The route took 80 minutes to its last pass (63 passes) and did not end clean. From pass 20 it moved between 14
+and 54 violations. The report of pass 50 holds 26, all shorts of two nets of the engine,
+``u_adapt_engine.total_imag[4]`` (met1) and ``u_adapt_engine.best_real[0]`` (met2), with the SRAM
+``u_predistorter.gen_tap[0].u_table_bank0.u_macro`` (560.7 to 1,040.5 um in x, 1,036.3 to 1,433.8 um in y).
+Their global routes run along the SRAM's lower edge, in the gcell row that it straddles, but the later passes
+had taken their wires up to 180 um into it, on layers that it blocks. The antenna check then found 39 nets
+(43 pins) over a ratio, and the first antenna round's route began again at 5,118 violations (1,177 after its
+fifth pass).
+
+A stage after the route, ``eco-mute-reroute`` (``eco/mute_reroute.tcl``), takes every signal net that the
+route's last router report names, removes its wire and routes it again from its global route in a session
+of its own, then runs the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl``. It is
+written but has not run yet.

@@ -40,17 +40,19 @@ Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 final 
 (`eco/mute.patch`; runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`, `doc/eco_mute.rst`)
 are in, and so are its sign-off configuration (`signoff/maroon_dpd_mute.toml` with its generated [frozen]
 table, its 15 planted faults and its views entries), its own checks (`mk/eco_checks.mk`), its views targets
-and its CI step. The patch now ends its cones at proved cut points (724 gates and 37 inverters, against 1,479
-gates before), and the frozen check passes on it after its incremental global route (cells_added 760,
-cells_removed 522, cells_moved 315, nets_rerouted 4,830). No incremental detailed route of the patch has
-converged: the patch lands in the strip under the north macros, where even a global route of every net on the
-ECO's placement overflows by 448, against none on the release's placement (`runs/eco-mute-02.rst`). A complete
-re-route of that placement routed clean in 76 minutes (its antenna repair then crashed), but it replaces every wire and is no ECO route.
-So no ECO database has been finished, the timing ECO rounds and the views of 1.1 have not run, and the ECO's
-planted faults and own checks have run only on stand-ins (the 1.0.1 files in the ECO's folders). The next step is an RTL of
-1.1 that keeps the released next state of each changed register as a cut point, so that the patch becomes a
-multiplexer beside each flop. `make signoff` runs the ECO after the released steps, so until then it does not
-end; `make signoff SIGNOFF_ECO=no` signs off 1.0.1 alone.
+and its CI step. The patch is now split (`runs/eco-mute-03.rst`): each of the 196 changed pins takes its
+released next state from the start database, or the cofactor of its new cone while its split net (the mute
+register, the engine's copy of it, or the engine's mute abort) is high. It adds 365 cells and removes none
+(the cut-point patch of `runs/eco-mute-02.rst` added 763 and swept 525), and equiv and rtl pass on it.
+Placed in free sites near their flops, with every start cell locked (11 moved), its 891 changed nets routed
+incrementally as the release's own timing ECO does: 12,738 violations after the first pass, 156 after the
+seventeenth, against 13,967 and 0 there. The route did not end clean, though: two engine nets kept 22
+violations over an SRAM after the last pass, and the stage that routes such nets again
+(`eco/mute_reroute.tcl`) has not run yet. So no ECO database has been finished, the timing ECO rounds and
+the views of 1.1 have not run, and the frozen table, the ECO's planted faults and its own checks have run
+only on earlier layouts or stand-ins (the 1.0.1 files in the ECO's folders). `make signoff` runs the ECO
+after the released steps, so until it is finished it does not end; `make signoff SIGNOFF_ECO=no` signs off
+1.0.1 alone.
 
 Closed since `signoff-08`: `electrical` (6 slew pins at ss, all loads of `net15346`, to none). The second ECO
 round's slew repair had split that net with a `buf_16`, which the legalization put beside its loads, but the net from the new buffer
@@ -120,8 +122,8 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
 | `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, then the ECO of 1.1 (its views, sign-off, timing, own checks and region pictures; `SIGNOFF_ECO=no` leaves it out), one after another; without the ECO 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
-| `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy (`build/eco_mute/source`, whose `build/` links to `build/eco_mute/build`), its synthesis, register comparison with cut points, and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
-| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement, scan chains and global route, then its detailed route (`ECO_MUTE_ROUTE_SCOPE=region`, or `full` for a complete re-route), the released timing ECO rounds and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
+| `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy (`build/eco_mute/source`, whose `build/` links to `build/eco_mute/build`), its synthesis, register comparison with cut points, split of the changed pins (`eco-mute-split`), and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
+| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement (start cells locked, `ECO_MUTE_PLACE_WINDOW`), scan chains and incremental global route of the changed nets (`ECO_MUTE_ROUTE_SCOPE=changed`; `region` or `full` for comparison), then its detailed route and the route again of the nets it leaves in violation (`eco-mute-reroute`), the released timing ECO rounds and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
 | `make eco-mute-views`, `make eco-mute-signoff`, `make eco-mute-checks`, `make eco-mute-timing` | the 1.1 views (`eco-mute-views-commit` to `views/1.1`), the ECO's sign-off in the copy, its own checks, and the patch's paths at ss and ff in both modes |
 | `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-record`, `make eco-mute-bench` | the change lists against the committed [frozen] table, pictures of the changed regions, the ECO's record (`eco/mute_signoff.csv`), and its lock, design and bench checks (a CI step) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
