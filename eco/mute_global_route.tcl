@@ -194,7 +194,7 @@ if {$route_scope eq "full"} {
 # The detailed route (flow/eco_route.tcl) reads the count of changed cells.
 set cells_changed [expr {[dict size [dict get $changes added]] + [llength [dict get $changes removed]]
     + [dict size [dict get $changes moved]] + [dict size [dict get $changes resized]]}]
-set channel [open $reports/mute_changes.txt w]
+set channel [open $reports/mute_first_changes.txt w]
 puts $channel "cells_changed $cells_changed"
 puts $channel "nets_rewired $marked"
 puts $channel "region_gcells [dict size $region]"

@@ -257,7 +257,7 @@ $(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
 $(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_ROUTE_SCOPE=$(ECO_MUTE_ROUTE_SCOPE) ECO_BOX_GUIDES=$(ECO_MUTE_BOX_GUIDES) \
 		$(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)) eco/mute_global_route.tcl,global_route)
-	@cat $(@D)/reports/mute_changes.txt
+	@cat $(@D)/reports/mute_first_changes.txt
 
 # DETAILED ROUTE, ANTENNA ROUNDS, FILL AND EXTRACTION
 # The released flow/eco_route.tcl, unchanged, in its sessions of
