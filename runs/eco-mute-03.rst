@@ -92,4 +92,55 @@ fifth pass).
 A stage after the route, ``eco-mute-reroute`` (``eco/mute_reroute.tcl``), takes every signal net that the
 route's last router report names, removes its wire and routes it again from its global route in a session
 of its own, then runs the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl``. It is
-written but has not run yet.
+written, and a session of it on a scratch copy passed its reading of a router report and the removal of the
+wires before it was stopped in the router's pin access; it has not run through.
+
+Antenna rounds
+--------------
+
+The released antenna rounds of ``flow/eco_route.tcl`` followed, each with a detailed route of its own:
+
+=======  =========================  ====================  ===================
+round    nets over a ratio before   route, first pass     route, last pass
+=======  =========================  ====================  ===================
+1        39 (43 pins)               5,118                 34 (pass 61)
+2        5                          1,213                 40 (pass 62)
+3        1                          383                   40
+=======  =========================  ====================  ===================
+
+After round 3 no net was over a ratio. The stage then filled, extracted and reported as released: 40 router
+violations, 0 antenna violations, 12,853 s in all on 12 threads. Its database, SPEF and reports are the input
+of ``eco-mute-reroute``.
+
+Each round's route again ended with shorts against the SRAM: the report of round 1's pass 35 held 65
+violations, 56 of them shorts of ``total_imag[4]`` and ``best_real[0]`` with it, and that of round 2's pass 60
+held 40, 38 of them with the SRAM (``total_imag[4]`` 26, ``best_real[0]`` 8, ``best_real[8]`` 6).
+
+What the routes show
+--------------------
+
+The strip under the north macros holds the engine's registers, so the split patch's cells stand there too.
+Two existing nets now reach far across it for the patch: ``_077979_``, a cut point whose driver stands at
+(525.7, 1,129.7) um, left of the SRAM, took 38 new loads spread from 950 to 1,116 um in y, and
+``u_adapt_engine.total_valid`` took 12. Each is routed again whole, with its old loads. A new buffer by the
+new loads, driven from the released net, would leave the released net one more load and keep the rest
+inside the patch. The two nets that ended over the SRAM are each a released register output
+(``total_imag[4]``, ``best_real[0]``) with one new load 125 um along the SRAM's lower edge.
+
+Timing before the timing ECO
+----------------------------
+
+The route stage's extraction, before the released timing ECO rounds: ``core_clk`` setup at ss
+-48.582 ns (216 failing endpoints), ``ctrl_clk`` setup at ss -1.496 ns (3, ``cmd_capture``, ``cmd_adapt``,
+``cmd_abort``), hold met at ss and ff in every clock (``core_clk`` +0.106 ns at ff). The worst path runs
+from ``u_adapt_engine.mute_seen`` through ``eco_mute_34``, the ``nor2_1`` that drives the mute abort's 178
+loads (1.107 pF, 31 ns of slew at ss). The patch adds its cells at the synthesized sizes and leaves the
+buffering to the released rounds (slew and capacitance repair, then setup and hold), which have not run on
+it yet.
+
+Next
+----
+
+``make eco-mute-reroute`` on this route's database, then the timing ECO rounds, finishing, the frozen table,
+goals, views and the sign-off run. The development build keeps the route's outputs under the stage's new
+name (``mute_first``), as the route ran before the stage was split in two.

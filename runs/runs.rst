@@ -390,6 +390,6 @@ from ``route-02``. Area is the standard-cell area without macros.
      - not extracted
      - not extracted
      - 1,584 (changed nets, incremental)
-     - 22 after pass 62 (two engine nets over an SRAM); 156 after pass 16
-     - 39 nets after the route, first antenna round running
-     - the split patch routes incrementally as the release's own timing ECO does; the nets left in violation go to ``eco-mute-reroute``, written but not run
+     - 22 after pass 62 of the route (two engine nets over an SRAM); 40 after the third antenna round
+     - 39 nets after the route, 0 after three rounds
+     - the split patch routes incrementally; the nets left in violation go to ``eco-mute-reroute`` (written, not run through); timing before the ECO rounds -48.582 ns at ss (the mute abort's 178 loads unbuffered)

@@ -47,8 +47,9 @@ register, the engine's copy of it, or the engine's mute abort) is high. It adds 
 Placed in free sites near their flops, with every start cell locked (11 moved), its 891 changed nets routed
 incrementally as the release's own timing ECO does: 12,738 violations after the first pass, 156 after the
 seventeenth, against 13,967 and 0 there. The route did not end clean, though: two engine nets kept 22
-violations over an SRAM after the last pass, and the stage that routes such nets again
-(`eco/mute_reroute.tcl`) has not run yet. So no ECO database has been finished, the timing ECO rounds and
+violations over an SRAM after its last pass, and 40 remained after the three antenna rounds (which left no
+antenna violation); the stage that routes such nets again (`eco/mute_reroute.tcl`) has not run through yet,
+and before the timing ECO rounds the mute abort's 178 unbuffered loads leave `core_clk` at -48.6 ns at ss. So no ECO database has been finished, the timing ECO rounds and
 the views of 1.1 have not run, and the frozen table, the ECO's planted faults and its own checks have run
 only on earlier layouts or stand-ins (the 1.0.1 files in the ECO's folders). `make signoff` runs the ECO
 after the released steps, so until it is finished it does not end; `make signoff SIGNOFF_ECO=no` signs off
