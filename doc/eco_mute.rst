@@ -148,8 +148,8 @@ the released ``flow/eco_route.tcl``, unchanged, in the sessions of ``flow/eco_at
 
 By default (``ECO_MUTE_ROUTE_SCOPE=changed``, ``ECO_MUTE_BOX_GUIDES=no``) only the changed nets are routed
 again, along the global router's own routes. On the split patch, placed as above, 891 nets were rerouted, the
-incremental global route overflowed by 1,584, and the detailed route converged as the release's own timing
-ECO rounds do (runs/eco-mute-03.rst). Two other scopes remain for comparison. With ``region`` every signal net
+incremental global route overflowed by 1,584, and the detailed route came down as the release's own timing
+ECO rounds do, to 156 violations after its seventeenth pass, but did not end clean (runs/eco-mute-03.rst). Two other scopes remain for comparison. With ``region`` every signal net
 whose global route crosses a gcell that holds an added, moved or resized cell is routed again too, and with
 ``full`` every signal net loses its wires and the whole block is routed globally again with the settings of
 ``flow/global_route.tcl`` (clock nets keep their wires). ``ECO_MUTE_BOX_GUIDES=yes`` gives a net whose
@@ -157,7 +157,7 @@ incremental global route runs more than half as long again as before a box guide
 (``flow/eco_fixes.tcl``).
 
 The route ended its last pass with 22 violations on two engine nets that its later passes had taken over an
-SRAM (runs/eco-mute-03.rst). ``eco-mute-reroute`` (``eco/mute_reroute.tcl``) therefore takes every signal net
+SRAM, and 40 remained after its antenna rounds (runs/eco-mute-03.rst). ``eco-mute-reroute`` (``eco/mute_reroute.tcl``) therefore takes every signal net
 that the route's last router report names, removes its wire, and routes it again from its global route in a
 session of its own, followed by the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl``;
 with no such net it only extracts and reports the route's database again under the next name.
