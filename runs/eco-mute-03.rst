@@ -93,7 +93,11 @@ A stage after the route, ``eco-mute-reroute`` (``eco/mute_reroute.tcl``), takes 
 route's last router report names, removes its wire and routes it again from its global route in a session
 of its own, then runs the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl``. It is
 written, and a session of it on a scratch copy passed its reading of a router report and the removal of the
-wires before it was stopped in the router's pin access; it has not run through.
+wires before it was stopped in the router's pin access. On the route's database (``make eco-mute-reroute``,
+12 threads) it found the 40 violations of the route's last report on three signal nets, routed them again,
+and started at 209 violations; after 35 passes it stood at 39, all shorts with the same SRAM, now of
+``best_real[8]`` (23) and ``best_real[0]`` (16), and it was stopped there, so it has not run through and its
+database was not written.
 
 Antenna rounds
 --------------
@@ -141,6 +145,10 @@ it yet.
 Next
 ----
 
-``make eco-mute-reroute`` on this route's database, then the timing ECO rounds, finishing, the frozen table,
-goals, views and the sign-off run. The development build keeps the route's outputs under the stage's new
+Routing the same nets again from the same global routes does not clear the strip below the SRAM, where the
+engine's ``best_real`` and ``total_imag`` registers stand at 1,002 to 1,027 um in y, just under its lower edge
+at 1,036 um. What the next run should change there: a buffer for the new loads of ``_077979_`` and
+``total_valid`` (above), so that those two released nets are not routed again through the strip, and new
+global routes for the nets that end over the SRAM instead of their old ones. Then the timing ECO rounds,
+finishing, the frozen table, goals, views and the sign-off run. The development build keeps the route's outputs under the stage's new
 name (``mute_first``), as the route ran before the stage was split in two.
