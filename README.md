@@ -48,7 +48,8 @@ Placed in free sites near their flops, with every start cell locked (11 moved), 
 incrementally as the release's own timing ECO does: 12,738 violations after the first pass, 156 after the
 seventeenth, against 13,967 and 0 there. The route did not end clean, though: two engine nets kept 22
 violations over an SRAM after its last pass, and 40 remained after the three antenna rounds (which left no
-antenna violation); the stage that routes such nets again (`eco/mute_reroute.tcl`) has not run through yet,
+antenna violation); the stage that routes such nets again (`eco/mute_reroute.tcl`) has not run through (a first try stood at 39
+shorts with the same SRAM after 35 passes and was stopped),
 and before the timing ECO rounds the mute abort's 178 unbuffered loads leave `core_clk` at -48.6 ns at ss. So no ECO database has been finished, the timing ECO rounds and
 the views of 1.1 have not run, and the frozen table, the ECO's planted faults and its own checks have run
 only on earlier layouts or stand-ins (the 1.0.1 files in the ECO's folders). `make signoff` runs the ECO
