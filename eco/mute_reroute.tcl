@@ -8,15 +8,24 @@ source flow/antennas.tcl
 # NETS LEFT IN VIOLATION BY THE ECO'S ROUTE, ONE ATTEMPT
 # The route stage (flow/eco_route.tcl) writes ECO_FROM.odb. Its detailed route
 # ended its 64 passes with a few nets still in violation: on the split patch,
-# two nets of the engine (u_adapt_engine.total_imag[4] and best_real[0]) whose
-# wires the later passes had taken over an SRAM on met1 and met2, far from
-# their global routes along its lower edge. Every signal net named in the last
-# router report (ECO_FROM_drc.rpt) loses its wire here, keeps its global
-# route, and is routed again from it by a new detailed route, in a session
-# with no other changes to settle; then the antenna rounds, fill, extraction
-# and reports of flow/eco_route.tcl follow, under ECO_TO. With no such net
-# the database is only filled, extracted and reported again under ECO_TO. As
-# in flow/eco_route.tcl, a stop on DRT-1231 lists the pin's net in
+# three nets of the engine (u_adapt_engine.total_imag[4], best_real[0] and
+# best_real[8]) shorted with an SRAM on met1 and met2. Their global routes
+# crossed that SRAM on met1 and met2, where its obstruction leaves no track:
+# the ECO's incremental global route (eco/mute_global_route.tcl) allows
+# congestion, and left an overflow of 1,584 in the strip under the north
+# SRAMs, part of it over the SRAM. Routed again along those global routes,
+# the same nets stood at 39 violations after 35 passes.
+# Every signal net named in the last router report (ECO_FROM_drc.rpt) and in
+# ECO_NAME_rewire.txt therefore loses its wire and its global route here, and
+# is routed globally again, incrementally, with congestion not allowed (with
+# ECO_REROUTE_GLOBAL=no it keeps its global route). To make room the global
+# router also moves other nets; every signal net whose global route it
+# changed loses its wire as well, so that the detailed route follows the new
+# global routes. A global route left with overflow stops the stage. Then the
+# detailed route, the antenna rounds, fill, extraction and reports of
+# flow/eco_route.tcl follow, under ECO_TO. With no such net the database is
+# only filled, extracted and reported again under ECO_TO. As in
+# flow/eco_route.tcl, a stop on DRT-1231 lists the pin's net in
 # ECO_NAME_rewire.txt and ends the attempt with status 3
 # (flow/eco_attempts.sh).
 set from $::env(ECO_FROM)
@@ -70,6 +79,21 @@ if {$violations && ![llength $nets]} {
     error "mute_reroute: $violations violations in $drc_report and no signal net among them"
 }
 
+set reroute_global $::env(ECO_REROUTE_GLOBAL)
+if {$reroute_global ni {yes no}} {
+    error "mute_reroute: ECO_REROUTE_GLOBAL is $reroute_global, not yes or no"
+}
+
+# A net's global route as text: layer and box of each guide, sorted.
+proc guide_text {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides "[[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    return [join [lsort $guides] ,]
+}
+
 set log [open $reports/${eco_name}_route.txt [expr {$attempt == 1 ? "w" : "a"}]]
 puts $log "attempt $attempt: $violations violations in $drc_report, [llength $nets] signal nets: [join [lmap net $nets {$net getName}] { }]"
 if {[llength $nets]} {
@@ -79,6 +103,57 @@ if {[llength $nets]} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    }
+    if {$reroute_global eq "yes"} {
+        # The incremental router routes a net again only if its pins differ
+        # from those that it read when it started: each listed net has one pin
+        # taken off while it starts, and put back after.
+        set listed [dict create]
+        set held {}
+        foreach net $nets {
+            dict set listed [$net getName] 1
+            $net clearGuides
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            lappend held [list $iterm $net]
+        }
+        set before [dict create]
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && ![dict exists $listed [$net getName]]} {
+                dict set before [$net getName] [guide_text $net]
+            }
+        }
+        global_route -start_incremental
+        foreach pin $held {
+            lassign $pin iterm net
+            $iterm connect $net
+        }
+        # Without -allow_congestion the router stops with an error if the
+        # overflow remains.
+        global_route -end_incremental -congestion_iterations 50 -verbose
+        set moved {}
+        set clock_moved {}
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {![dict exists $before $name] || [dict get $before $name] eq [guide_text $net]} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK"} {
+                lappend clock_moved $name
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend moved $net
+        }
+        foreach net $nets {
+            if {![llength [$net getGuides]]} {
+                error "mute_reroute: [$net getName] has no global route after the incremental global route"
+            }
+        }
+        puts $log "attempt $attempt: new global routes for the listed nets; [llength $moved] other nets moved by the global router lost their wires ([llength $clock_moved] clock nets[expr {[llength $clock_moved] ? ": [join $clock_moved { }]" : ""}])"
+        flush $log
     }
     proc route_once {label} {
         global reports eco_name log rewire_file block attempt

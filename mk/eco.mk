@@ -281,14 +281,21 @@ $(ECO_MUTE_LAYOUT)/mute_first.odb: $(ECO_MUTE_STAMPS)/route.md5
 # and is routed again from its global route (eco/mute_reroute.tcl), then the
 # antenna rounds, fill and extraction; mute.odb with its SPEF of each corner,
 # reports beginning with mute_. With no such net the route's database is
-# extracted and reported again under that name.
+# extracted and reported again under that name. With ECO_MUTE_REROUTE_GLOBAL
+# = yes those nets also get new global routes, with congestion not allowed,
+# and the nets that the global router moves to make room lose their wires too;
+# with no they keep their global routes (the first try, runs/eco-mute-03.rst).
+ECO_MUTE_REROUTE_GLOBAL ?= yes
+
 eco-mute-reroute: $(ECO_MUTE_LAYOUT)/mute.odb
 
 $(ECO_MUTE_STAMPS)/reroute.md5: $(ECO_MUTE_LAYOUT)/mute_first.odb FORCE
-	$(call update_stamp,eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first.odb)
+	@mkdir -p $(@D)
+	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL)" > $@.scope
+	$(call update_stamp,$@.scope eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first.odb)
 
 $(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/reroute.md5
-	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_TO=mute ECO_NAME=mute \
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_TO=mute ECO_NAME=mute ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) \
 		bash flow/eco_attempts.sh eco/mute_reroute.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),reroute)
 	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt
 
