@@ -74,7 +74,7 @@ target                     script                                    writes (``b
 =========================  ========================================  ====================================================
 ``eco-mute-place``         ``eco/mute_place.tcl``                    ``mute_place.odb``, ``reports/place.txt``
 ``eco-mute-scan``          ``eco/mute_scan.tcl``                     ``mute_scan.odb``, ``reports/scan.txt``
-``eco-mute-global-route``  ``eco/mute_global_route.tcl``             ``mute_repaired.odb``, ``reports/mute_first_changes.txt``
+``eco-mute-global-route``  ``eco/mute_global_route.tcl``             ``mute_first_repaired.odb``, ``reports/mute_first_changes.txt``
 ``eco-mute-route``         ``flow/eco_route.tcl``                    ``mute_first.odb`` and its SPEF, ``reports/mute_first_*``
 ``eco-mute-reroute``       ``eco/mute_reroute.tcl``                  ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
 ``eco-mute-eco``           ``flow/eco.tcl``, ``flow/eco_route.tcl``  ``mute_eco1.odb``, ``7_eco.odb`` and their SPEF

@@ -204,4 +204,4 @@ puts $channel "signal_nets_unwired $wires_removed"
 puts $channel "nets_given_box_guides [llength $boxed]"
 close $channel
 
-write_db $out/mute_repaired.odb
+write_db $out/mute_first_repaired.odb

@@ -238,7 +238,7 @@ $(ECO_MUTE_LAYOUT)/mute_scan.odb: $(ECO_MUTE_STAMPS)/scan.md5
 	@cat $(@D)/reports/scan.txt $(@D)/scan_summary.txt
 
 # INCREMENTAL GLOBAL ROUTE
-eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_repaired.odb
+eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_first_repaired.odb
 
 # Which nets are routed anew (eco/mute_global_route.tcl): the changed nets
 # alone (changed), with those of the strip (region), or every signal net from
@@ -254,7 +254,7 @@ $(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
 	$(call update_stamp,$@.scope eco/mute_global_route.tcl eco/mute_lists.tcl flow/eco_fixes.tcl flow/platform.tcl $(FUNC_SDC) \
 		$(ECO_MUTE_LAYOUT)/mute_scan.odb)
 
-$(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
+$(ECO_MUTE_LAYOUT)/mute_first_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_ROUTE_SCOPE=$(ECO_MUTE_ROUTE_SCOPE) ECO_BOX_GUIDES=$(ECO_MUTE_BOX_GUIDES) \
 		$(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)) eco/mute_global_route.tcl,global_route)
 	@cat $(@D)/reports/mute_first_changes.txt
@@ -268,8 +268,8 @@ $(ECO_MUTE_LAYOUT)/mute_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
 
 eco-mute-route: $(ECO_MUTE_LAYOUT)/mute.odb
 
-$(ECO_MUTE_STAMPS)/route.md5: $(ECO_MUTE_LAYOUT)/mute_repaired.odb FORCE
-	$(call update_stamp,$(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_repaired.odb)
+$(ECO_MUTE_STAMPS)/route.md5: $(ECO_MUTE_LAYOUT)/mute_first_repaired.odb FORCE
+	$(call update_stamp,$(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first_repaired.odb)
 
 $(ECO_MUTE_LAYOUT)/mute_first.odb: $(ECO_MUTE_STAMPS)/route.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_TO=mute_first ECO_NAME=mute_first \
@@ -285,17 +285,22 @@ $(ECO_MUTE_LAYOUT)/mute_first.odb: $(ECO_MUTE_STAMPS)/route.md5
 # = yes those nets also get new global routes, with congestion not allowed,
 # and the nets that the global router moves to make room lose their wires too;
 # with no they keep their global routes (the first try, runs/eco-mute-03.rst).
+# While a round's detailed route leaves fewer violations than the round
+# before, the nets named in its report are routed again in the next, up to
+# ECO_MUTE_REROUTE_ROUNDS rounds.
 ECO_MUTE_REROUTE_GLOBAL ?= yes
+ECO_MUTE_REROUTE_ROUNDS ?= 4
 
 eco-mute-reroute: $(ECO_MUTE_LAYOUT)/mute.odb
 
 $(ECO_MUTE_STAMPS)/reroute.md5: $(ECO_MUTE_LAYOUT)/mute_first.odb FORCE
 	@mkdir -p $(@D)
-	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL)" > $@.scope
+	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_ROUNDS)" > $@.scope
 	$(call update_stamp,$@.scope eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first.odb)
 
 $(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/reroute.md5
-	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_TO=mute ECO_NAME=mute ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) \
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_FROM_NAME=mute_first ECO_TO=mute ECO_NAME=mute ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) \
+		ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_ROUNDS) \
 		bash flow/eco_attempts.sh eco/mute_reroute.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),reroute)
 	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt
 
@@ -335,8 +340,10 @@ eco-mute-timing: $(ECO_MUTE_TIMING_INPUT)
 # The two rounds of the released flow (flow/eco.tcl, flow/eco_route.tcl in
 # the sessions of flow/eco_attempts.sh), unchanged, with DESIGN_DIR at
 # ECO_MUTE_LAYOUT: the first from mute.odb and its extraction, the second
-# from the first's, which writes 7_eco.odb with its SPEF for the finishing
-# stage. Their reports begin with eco1_ and eco2_ there.
+# from the first's (7_eco_first.odb), then the mending of
+# eco/mute_reroute.tcl, which writes 7_eco.odb with its SPEF for the
+# finishing stage. Their reports begin with eco1_, eco2_ and eco2_reroute_
+# there.
 .PHONY: eco-mute-eco eco-mute-finish
 
 eco-mute-eco: $(ECO_MUTE_LAYOUT)/7_eco.odb
@@ -352,12 +359,27 @@ $(ECO_MUTE_LAYOUT)/mute_eco1_repaired.odb: $(ECO_MUTE_STAMPS)/eco_repair.md5 $(E
 $(ECO_MUTE_LAYOUT)/mute_eco1.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYOUT)/mute_eco1_repaired.odb
 	$(call eco_mute_stage,ECO_TO=mute_eco1 ECO_NAME=eco1 $(call ECO_MUTE_ATTEMPTS,flow/eco_route.tcl,eco1_rewire.txt),eco1_route)
 
-$(ECO_MUTE_LAYOUT)/7_eco_repaired.odb: $(ECO_MUTE_STAMPS)/eco_repair.md5 $(ECO_MUTE_LAYOUT)/mute_eco1.odb
-	$(call eco_mute_stage,ECO_FROM=mute_eco1 ECO_TO=7_eco ECO_NAME=eco2 $(call ECO_MUTE_ATTEMPTS,flow/eco.tcl,eco2_dont_touch.txt),eco2)
+$(ECO_MUTE_LAYOUT)/7_eco_first_repaired.odb: $(ECO_MUTE_STAMPS)/eco_repair.md5 $(ECO_MUTE_LAYOUT)/mute_eco1.odb
+	$(call eco_mute_stage,ECO_FROM=mute_eco1 ECO_TO=7_eco_first ECO_NAME=eco2 $(call ECO_MUTE_ATTEMPTS,flow/eco.tcl,eco2_dont_touch.txt),eco2)
 
-$(ECO_MUTE_LAYOUT)/7_eco.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYOUT)/7_eco_repaired.odb
-	$(call eco_mute_stage,ECO_TO=7_eco ECO_NAME=eco2 $(call ECO_MUTE_ATTEMPTS,flow/eco_route.tcl,eco2_rewire.txt),eco2_route)
+$(ECO_MUTE_LAYOUT)/7_eco_first.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYOUT)/7_eco_first_repaired.odb
+	$(call eco_mute_stage,ECO_TO=7_eco_first ECO_NAME=eco2 $(call ECO_MUTE_ATTEMPTS,flow/eco_route.tcl,eco2_rewire.txt),eco2_route)
 	@cat $(@D)/reports/eco2_summary.txt $(@D)/reports/eco2_figures.txt
+
+# The second round's route can leave nets in violation in the strip, as the
+# patch's route did: eco/mute_reroute.tcl mends them as for the patch and
+# writes 7_eco.odb with its SPEF (reports eco2_reroute_*); with none it only
+# extracts and reports the round's database again under that name.
+$(ECO_MUTE_STAMPS)/eco2_reroute.md5: $(ECO_MUTE_LAYOUT)/7_eco_first.odb FORCE
+	@mkdir -p $(@D)
+	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_ROUNDS)" > $@.scope
+	$(call update_stamp,$@.scope eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/7_eco_first.odb)
+
+$(ECO_MUTE_LAYOUT)/7_eco.odb: $(ECO_MUTE_STAMPS)/eco2_reroute.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=7_eco_first ECO_FROM_NAME=eco2 ECO_TO=7_eco ECO_NAME=eco2_reroute \
+		ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_ROUNDS) \
+		bash flow/eco_attempts.sh eco/mute_reroute.tcl eco2_reroute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),eco2_reroute)
+	@cat $(@D)/reports/eco2_reroute_route.txt $(@D)/reports/eco2_reroute_figures.txt $(@D)/reports/eco2_reroute_summary.txt
 
 # FINAL DATABASE, NETLIST AND GDS
 # The released flow/finish.tcl, unchanged, on ECO_MUTE_LAYOUT/7_eco.odb.
