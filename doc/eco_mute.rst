@@ -77,7 +77,9 @@ target                     script                                    writes (``b
 ``eco-mute-global-route``  ``eco/mute_global_route.tcl``             ``mute_first_repaired.odb``, ``reports/mute_first_changes.txt``
 ``eco-mute-route``         ``flow/eco_route.tcl``                    ``mute_first.odb`` and its SPEF, ``reports/mute_first_*``
 ``eco-mute-reroute``       ``eco/mute_reroute.tcl``                  ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
-``eco-mute-eco``           ``flow/eco.tcl``, ``flow/eco_route.tcl``  ``mute_eco1.odb``, ``7_eco.odb`` and their SPEF
+``eco-mute-eco``           ``flow/eco.tcl``,                         ``mute_eco1.odb``, ``7_eco_first.odb``, ``7_eco.odb``
+                           ``flow/eco_route.tcl``,                   and their SPEF
+                           ``eco/mute_reroute.tcl``
 ``eco-mute-finish``        ``flow/finish.tcl``                       ``8_final.odb``, ``8_final.gds``
 =========================  ========================================  ====================================================
 
@@ -157,10 +159,20 @@ incremental global route runs more than half as long again as before a box guide
 (``flow/eco_fixes.tcl``).
 
 The route ended its last pass with 22 violations on two engine nets that its later passes had taken over an
-SRAM, and 40 remained after its antenna rounds (runs/eco-mute-03.rst). ``eco-mute-reroute`` (``eco/mute_reroute.tcl``) therefore takes every signal net
-that the route's last router report names, removes its wire, and routes it again from its global route in a
-session of its own, followed by the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl``;
-with no such net it only extracts and reports the route's database again under the next name.
+SRAM, and 40 remained after its antenna rounds (runs/eco-mute-03.rst). Their global routes crossed the SRAM
+on met1 and met2, where its obstruction leaves no track: the incremental global route allows congestion, and
+its overflow of 1,584 lay in the strip under the north SRAMs, part of it over the SRAM. Routed again along the
+same global routes, those nets stood at 39 violations after 35 passes. ``eco-mute-reroute``
+(``eco/mute_reroute.tcl``) therefore takes every signal net that the route's last router report names, removes
+its wire and its global route, and routes it globally again with congestion not allowed; the global router
+moves other nets to make room, and each net whose global route it changed loses its wire too. The detailed
+route, the antenna rounds, fill, extraction and reports of ``flow/eco_route.tcl`` follow in the same session.
+With no such net the stage only extracts and reports the route's database again under the next name. A
+round's detailed route can still leave a few nets in violation; while it leaves fewer than the round before,
+the nets of its report get new global routes and are routed again, up to ``ECO_MUTE_REROUTE_FIRST_ROUNDS``
+rounds (1) here and ``ECO_MUTE_REROUTE_ROUNDS`` (4) after the second timing round, whose route this stage
+mends in the same way (``eco2_reroute``, which writes ``7_eco.odb``). ``ECO_MUTE_REROUTE_GLOBAL=no`` keeps
+the nets' global routes, as the first try did.
 
 The cut-point patch of eco-mute-02 (724 gates, placed at the plain mean of its pins, its neighbours free to
 move) routed with none of these: its detailed routes stalled between 22,000 and 68,000 violations, and the
@@ -171,7 +183,8 @@ Timing ECO and finishing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The two released rounds of ``flow/eco.tcl`` and ``flow/eco_route.tcl`` then run unchanged on the routed patch
-and its extraction, with ``DESIGN_DIR`` at the ECO's folder, and the released ``flow/finish.tcl`` writes the
+and its extraction, with ``DESIGN_DIR`` at the ECO's folder; the second writes ``7_eco_first.odb``, which
+``eco2_reroute`` mends as above into ``7_eco.odb``, and the released ``flow/finish.tcl`` writes the
 final database, netlist and GDS there. Every script reads its database and SPEF from ``DESIGN_DIR`` under the
 names that the rounds give them, so none needs a change.
 

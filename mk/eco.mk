@@ -287,20 +287,23 @@ $(ECO_MUTE_LAYOUT)/mute_first.odb: $(ECO_MUTE_STAMPS)/route.md5
 # with no they keep their global routes (the first try, runs/eco-mute-03.rst).
 # While a round's detailed route leaves fewer violations than the round
 # before, the nets named in its report are routed again in the next, up to
-# ECO_MUTE_REROUTE_ROUNDS rounds.
+# ECO_MUTE_REROUTE_ROUNDS rounds after the second timing round's route, and
+# ECO_MUTE_REROUTE_FIRST_ROUNDS after the patch's: the timing rounds route
+# the strip again, and the mending after them takes what they leave.
 ECO_MUTE_REROUTE_GLOBAL ?= yes
 ECO_MUTE_REROUTE_ROUNDS ?= 4
+ECO_MUTE_REROUTE_FIRST_ROUNDS ?= 1
 
 eco-mute-reroute: $(ECO_MUTE_LAYOUT)/mute.odb
 
 $(ECO_MUTE_STAMPS)/reroute.md5: $(ECO_MUTE_LAYOUT)/mute_first.odb FORCE
 	@mkdir -p $(@D)
-	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_ROUNDS)" > $@.scope
+	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_FIRST_ROUNDS)" > $@.scope
 	$(call update_stamp,$@.scope eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first.odb)
 
 $(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/reroute.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_FROM_NAME=mute_first ECO_TO=mute ECO_NAME=mute ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) \
-		ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_ROUNDS) \
+		ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_FIRST_ROUNDS) \
 		bash flow/eco_attempts.sh eco/mute_reroute.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),reroute)
 	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt
 
