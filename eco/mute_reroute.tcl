@@ -52,6 +52,18 @@ set rounds $::env(ECO_REROUTE_ROUNDS)
 if {![string is integer -strict $rounds] || $rounds < 1} {
     error "mute_reroute: ECO_REROUTE_ROUNDS is $rounds, not a whole number of at least 1"
 }
+# PASSES
+# Each detailed route of this stage stops after ECO_REROUTE_PASSES passes.
+# The patch's first mending came down from 3,472 violations after its first
+# pass to 2 after its thirtieth and 1 after its thirty-third, then stayed at 1
+# through the router's slow last passes (five minutes each from the
+# forty-third) until it was stopped after pass 44 (runs/eco-mute-04.rst): the
+# passes beyond 30 bought almost nothing there, and a further round or the
+# timing rounds take what is left.
+set passes $::env(ECO_REROUTE_PASSES)
+if {![string is integer -strict $passes] || $passes < 1} {
+    error "mute_reroute: ECO_REROUTE_PASSES is $passes, not a whole number of at least 1"
+}
 
 # The signal nets that a router report names, with their count of
 # violations. A named net that the database does not hold, or a report with
@@ -187,12 +199,13 @@ puts $log "attempt $attempt: $violations violations in $reports/${from_name}_drc
 if {[llength $nets]} {
     remove_fillers
     proc route_once {label} {
-        global reports eco_name log rewire_file block attempt
+        global reports eco_name log rewire_file block attempt passes
         # The router's reports of every fifth pass, from an earlier attempt or
         # route, go too, so that each one left is this route's.
         file delete -force $reports/${eco_name}_drc.rpt {*}[glob -nocomplain $reports/${eco_name}_drc.rpt-*.rpt]
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -drc_report_iter_step 5 \
+            -droute_end_iter $passes -verbose 1} message]
         set messages [utl::teeStringEnd]
         if {!$failed} {
             return

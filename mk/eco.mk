@@ -290,20 +290,22 @@ $(ECO_MUTE_LAYOUT)/mute_first.odb: $(ECO_MUTE_STAMPS)/route.md5
 # ECO_MUTE_REROUTE_ROUNDS rounds after the second timing round's route, and
 # ECO_MUTE_REROUTE_FIRST_ROUNDS after the patch's: the timing rounds route
 # the strip again, and the mending after them takes what they leave.
+# Each detailed route there stops after ECO_MUTE_REROUTE_PASSES passes.
 ECO_MUTE_REROUTE_GLOBAL ?= yes
 ECO_MUTE_REROUTE_ROUNDS ?= 4
 ECO_MUTE_REROUTE_FIRST_ROUNDS ?= 1
+ECO_MUTE_REROUTE_PASSES ?= 30
 
 eco-mute-reroute: $(ECO_MUTE_LAYOUT)/mute.odb
 
 $(ECO_MUTE_STAMPS)/reroute.md5: $(ECO_MUTE_LAYOUT)/mute_first.odb FORCE
 	@mkdir -p $(@D)
-	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_FIRST_ROUNDS)" > $@.scope
+	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_FIRST_ROUNDS) passes $(ECO_MUTE_REROUTE_PASSES)" > $@.scope
 	$(call update_stamp,$@.scope eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/mute_first.odb)
 
 $(ECO_MUTE_LAYOUT)/mute.odb: $(ECO_MUTE_STAMPS)/reroute.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=mute_first ECO_FROM_NAME=mute_first ECO_TO=mute ECO_NAME=mute ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) \
-		ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_FIRST_ROUNDS) \
+		ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_FIRST_ROUNDS) ECO_REROUTE_PASSES=$(ECO_MUTE_REROUTE_PASSES) \
 		bash flow/eco_attempts.sh eco/mute_reroute.tcl mute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),reroute)
 	@cat $(@D)/reports/mute_route.txt $(@D)/reports/mute_figures.txt $(@D)/reports/mute_summary.txt
 
@@ -375,12 +377,12 @@ $(ECO_MUTE_LAYOUT)/7_eco_first.odb: $(ECO_MUTE_STAMPS)/route.md5 $(ECO_MUTE_LAYO
 # extracts and reports the round's database again under that name.
 $(ECO_MUTE_STAMPS)/eco2_reroute.md5: $(ECO_MUTE_LAYOUT)/7_eco_first.odb FORCE
 	@mkdir -p $(@D)
-	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_ROUNDS)" > $@.scope
+	@echo "reroute_global $(ECO_MUTE_REROUTE_GLOBAL) rounds $(ECO_MUTE_REROUTE_ROUNDS) passes $(ECO_MUTE_REROUTE_PASSES)" > $@.scope
 	$(call update_stamp,$@.scope eco/mute_reroute.tcl $(ECO_ROUTE_INPUTS) $(ECO_MUTE_LAYOUT)/7_eco_first.odb)
 
 $(ECO_MUTE_LAYOUT)/7_eco.odb: $(ECO_MUTE_STAMPS)/eco2_reroute.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_FROM=7_eco_first ECO_FROM_NAME=eco2 ECO_TO=7_eco ECO_NAME=eco2_reroute \
-		ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_ROUNDS) \
+		ECO_REROUTE_GLOBAL=$(ECO_MUTE_REROUTE_GLOBAL) ECO_REROUTE_ROUNDS=$(ECO_MUTE_REROUTE_ROUNDS) ECO_REROUTE_PASSES=$(ECO_MUTE_REROUTE_PASSES) \
 		bash flow/eco_attempts.sh eco/mute_reroute.tcl eco2_reroute_rewire.txt $(call ECO_MUTE_OPENROAD,$(ECO_MUTE_ROUTE_THREADS)),eco2_reroute)
 	@cat $(@D)/reports/eco2_reroute_route.txt $(@D)/reports/eco2_reroute_figures.txt $(@D)/reports/eco2_reroute_summary.txt
 
