@@ -252,3 +252,15 @@ and ``resets``), which CI plays through ``make eco-mute-bench``.
        passed on the split patch; the frozen check of the ECO's configuration on the final database (not
        run yet on this patch).
      - no
+   * - 23
+     - The ECO's incremental global route allows congestion, so nets in the strip under the north macros are
+       sent over an SRAM on met1 and met2 and the detailed route cannot clear them; and every detailed route
+       there takes an hour or more, so the ECO from an empty folder does not fit in one run of the release.
+     - blocking (for the ECO)
+     - Nets left in violation get new global routes with congestion not allowed, and each mending route
+       stops after 30 passes, in rounds (``eco-mute-reroute``, ``eco2_reroute``; doc/eco_mute.rst). The
+       patch is to be repaired before its route, so that the first timing round changes few cells
+       (runs/eco-mute-04.rst).
+     - The router's count after the mending (2 violations after 30 passes on the patch, no short with an SRAM);
+       the stage times of the ECO's stages in the release run (not run yet).
+     - no

@@ -393,3 +393,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 22 after pass 62 of the route (two engine nets over an SRAM); 40 after the third antenna round
      - 39 nets after the route, 0 after three rounds
      - the split patch routes incrementally; the nets left in violation go to ``eco-mute-reroute`` (written, not run through); timing before the ECO rounds -48.582 ns at ss (the mute abort's 178 loads unbuffered)
+   * - ``eco-mute-04``
+     - ``965e71b`` (mending of the patch's route)
+     - the nets left in violation by the patch's route get new global routes with congestion not allowed, and a detailed route of 30 passes; then the antenna rounds; a probe of the first timing round on the route's database
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 (the mending's incremental global route, 128 nets)
+     - 2 after the mending's 30 passes (no short with an SRAM left); 12 after the first antenna round's 30 passes
+     - 11 nets, then 7; the second antenna round was stopped
+     - no database written; each detailed route costs an hour or more in the strip, so the next run repairs the patch before its route and routes it with the pass limit and mending rounds

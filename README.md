@@ -46,11 +46,18 @@ register, the engine's copy of it, or the engine's mute abort) is high. It adds 
 (the cut-point patch of `runs/eco-mute-02.rst` added 763 and swept 525), and equiv and rtl pass on it.
 Placed in free sites near their flops, with every start cell locked (11 moved), its 891 changed nets routed
 incrementally as the release's own timing ECO does: 12,738 violations after the first pass, 156 after the
-seventeenth, against 13,967 and 0 there. The route did not end clean, though: two engine nets kept 22
-violations over an SRAM after its last pass, and 40 remained after the three antenna rounds (which left no
-antenna violation); the stage that routes such nets again (`eco/mute_reroute.tcl`) has not run through (a first try stood at 39
-shorts with the same SRAM after 35 passes and was stopped),
-and before the timing ECO rounds the mute abort's 178 unbuffered loads leave `core_clk` at -48.6 ns at ss. So no ECO database has been finished, the timing ECO rounds and
+seventeenth, against 13,967 and 0 there. The route did not end clean: three engine nets kept 40 shorts with
+an SRAM, since the incremental global route (congestion allowed) had sent them over it on met1 and met2. The
+mending stage (`eco-mute-reroute`, `eco/mute_reroute.tcl`) now gives the nets in violation new global routes
+with congestion not allowed, routes them in rounds of at most 30 detailed-route passes, and also mends the
+second timing round's route (`runs/eco-mute-04.rst`, at `965e71b`): on the patch it left no short with an SRAM and 2
+violations after 30 passes, then 12 after the first antenna round; the second antenna round was stopped at the
+session's end, so no mended database exists yet. Each such detailed route takes an hour or more in the strip
+under the north SRAMs, and a probe of the first timing round changed 1,111 cells there (232 resized, 34
+buffers and clones, the rest neighbours moved by its legalization) for violations that lie mostly on the
+patch's own pins (at placement estimates 418 of 486 slew and capacitance pins, and the mute abort's 178 loads
+on one `nor2_1`), so the stages as they stand would not finish from an empty ECO folder within one session. The next change repairs
+the patch before its route. So no ECO database has been finished, the timing ECO rounds and
 the views of 1.1 have not run, and the frozen table, the ECO's planted faults and its own checks have run
 only on earlier layouts or stand-ins (the 1.0.1 files in the ECO's folders). `make signoff` runs the ECO
 after the released steps, so until it is finished it does not end; `make signoff SIGNOFF_ECO=no` signs off
