@@ -4,7 +4,7 @@ source eco/mute_lists.tcl
 set out $::env(ECO_LAYOUT_DIR)
 set reports $out/reports
 
-read_db $out/mute_scan.odb
+read_db $out/mute_repair.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/maroon_dpd_func.sdc
@@ -13,7 +13,7 @@ set_wire_parasitics
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # INCREMENTAL GLOBAL ROUTE OF THE CHANGED NETS
-# The nets that the patch, the placement and the scan stages changed lose
+# The nets that the patch, the placement, the scan and the repair stages changed lose
 # their wires and get new global routes, with the congestion iterations of
 # flow/eco.tcl. The incremental router reroutes a net only if its pins differ
 # from those that it read when it started, and these changes were made in
@@ -23,12 +23,12 @@ set route_scope $::env(ECO_ROUTE_SCOPE)
 if {$route_scope ni {changed region full}} {
     error "mute_global_route: ECO_ROUTE_SCOPE is $route_scope, not changed, region or full"
 }
-set changes [read_changes $out/scan]
+set changes [read_changes $out/repair]
 set nets {}
 foreach name [dict keys [dict get $changes nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "mute_global_route: $out/scan_nets_changed.txt names $name, which the database does not hold"
+        error "mute_global_route: $out/repair_nets_changed.txt names $name, which the database does not hold"
     }
     if {![$net isSpecial]} {
         lappend nets $net

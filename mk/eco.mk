@@ -237,6 +237,24 @@ $(ECO_MUTE_LAYOUT)/mute_scan.odb: $(ECO_MUTE_STAMPS)/scan.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) $(call ECO_MUTE_OPENROAD,1) eco/mute_scan.tcl,scan)
 	@cat $(@D)/reports/scan.txt $(@D)/scan_summary.txt
 
+# REPAIR BEFORE THE ROUTE
+# Slew and capacitance of the patch's own nets on placement parasitics, every
+# other net dont_touch, then legalization as in the placement stage
+# (eco/mute_repair.tcl).
+.PHONY: eco-mute-repair
+eco-mute-repair: $(ECO_MUTE_LAYOUT)/mute_repair.odb
+
+$(ECO_MUTE_STAMPS)/repair.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
+	@mkdir -p $(@D)
+	@echo "place_window $(ECO_MUTE_PLACE_WINDOW)" > $@.scope
+	$(call update_stamp,$@.scope eco/mute_repair.tcl eco/mute_lists.tcl flow/platform.tcl $(FUNC_SDC) \
+		$(ECO_MUTE_LAYOUT)/mute_scan.odb)
+
+$(ECO_MUTE_LAYOUT)/mute_repair.odb: $(ECO_MUTE_STAMPS)/repair.md5
+	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_PLACE_WINDOW="$(ECO_MUTE_PLACE_WINDOW)" \
+		$(call ECO_MUTE_OPENROAD,1) eco/mute_repair.tcl,repair)
+	@cat $(@D)/reports/repair.txt $(@D)/repair_summary.txt
+
 # INCREMENTAL GLOBAL ROUTE
 eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_first_repaired.odb
 
@@ -248,11 +266,11 @@ eco-mute-global-route: $(ECO_MUTE_LAYOUT)/mute_first_repaired.odb
 ECO_MUTE_ROUTE_SCOPE ?= changed
 ECO_MUTE_BOX_GUIDES ?= no
 
-$(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_scan.odb FORCE
+$(ECO_MUTE_STAMPS)/global_route.md5: $(ECO_MUTE_LAYOUT)/mute_repair.odb FORCE
 	@mkdir -p $(@D)
 	@echo "route_scope $(ECO_MUTE_ROUTE_SCOPE) box_guides $(ECO_MUTE_BOX_GUIDES)" > $@.scope
 	$(call update_stamp,$@.scope eco/mute_global_route.tcl eco/mute_lists.tcl flow/eco_fixes.tcl flow/platform.tcl $(FUNC_SDC) \
-		$(ECO_MUTE_LAYOUT)/mute_scan.odb)
+		$(ECO_MUTE_LAYOUT)/mute_repair.odb)
 
 $(ECO_MUTE_LAYOUT)/mute_first_repaired.odb: $(ECO_MUTE_STAMPS)/global_route.md5
 	$(call eco_mute_stage,$(ECO_MUTE_LAYOUT_ENV) ECO_ROUTE_SCOPE=$(ECO_MUTE_ROUTE_SCOPE) ECO_BOX_GUIDES=$(ECO_MUTE_BOX_GUIDES) \

@@ -174,7 +174,7 @@ eco-mute-check-floorplan: $(ECO_CHECKS_LAYOUT_INPUTS) $(ECO_CHECKS_SOURCE_INPUTS
 # list lacks fails the step, so that a new stage cannot go unchecked.
 .PHONY: eco-mute-check-no-512
 
-ECO_MUTE_STAGES := synth compare split cones patch place scan global_route route reroute eco1 eco1_route eco2 eco2_route eco2_reroute finish
+ECO_MUTE_STAGES := synth compare split cones patch place scan repair global_route route reroute eco1 eco1_route eco2 eco2_route eco2_reroute finish
 ECO_CHECKS_NO_512 := $(ECO_CHECKS_DIR)/no_512
 ECO_CHECKS_SIGNOFF_OUT ?= $(ECO_MUTE_SIGNOFF)
 
