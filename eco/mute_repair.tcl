@@ -69,15 +69,25 @@ foreach net [$block getNets] {
 }
 puts $log "patch nets free [dict size $patch_nets], other nets dont_touch $kept"
 
-proc violators {} {
+# Pins over the slew and capacitance limits, from the report written to
+# the file given.
+proc violators {report} {
+    report_check_types -max_slew -max_capacitance -violators -format end > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
     set slew 0
     set cap 0
-    foreach line [split [report_check_types -max_slew -max_capacitance -violators -format end] "\n"] {
+    set kind ""
+    foreach line [split $text "\n"] {
         if {[string match "max slew*" $line]} {
             set kind slew
         } elseif {[string match "max capacitance*" $line]} {
             set kind cap
         } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$kind eq ""} {
+                error "mute_repair: $report lists a violation under no limit"
+            }
             incr $kind
         }
     }
@@ -85,7 +95,7 @@ proc violators {} {
 }
 
 estimate_parasitics -placement
-lassign [violators] slew cap
+lassign [violators $reports/repair_violators_before.txt] slew cap
 puts $log "before: $slew pins over the slew limit, $cap over capacitance, worst setup slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns (placement parasitics)"
 repair_design -slew_margin 20 -cap_margin 20
 foreach net [$block getNets] {
@@ -117,7 +127,7 @@ if {[llength $changed_cells]} {
 check_placement -verbose -report_file_name $reports/repair_check.rpt
 global_connect
 estimate_parasitics -placement
-lassign [violators] slew cap
+lassign [violators $reports/repair_violators_after.txt] slew cap
 puts $log "after: $slew pins over the slew limit, $cap over capacitance, worst setup slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns (placement parasitics)"
 
 write_changes $block $before $pins_before $changes $out/repair
