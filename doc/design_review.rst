@@ -259,8 +259,8 @@ and ``resets``), which CI plays through ``make eco-mute-bench``.
      - blocking (for the ECO)
      - Nets left in violation get new global routes with congestion not allowed, and each mending route
        stops after 30 passes, in rounds (``eco-mute-reroute``, ``eco2_reroute``; doc/eco_mute.rst). The
-       patch is to be repaired before its route, so that the first timing round changes few cells
-       (runs/eco-mute-04.rst).
+       patch's own nets are repaired before its route (``eco-mute-repair``), so that the first timing round
+       changes fewer cells (runs/eco-mute-04.rst; judged at global route only).
      - The router's count after the mending (2 violations after 30 passes on the patch, no short with an SRAM);
        the stage times of the ECO's stages in the release run (not run yet).
      - no

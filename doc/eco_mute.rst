@@ -74,6 +74,7 @@ target                     script                                    writes (``b
 =========================  ========================================  ====================================================
 ``eco-mute-place``         ``eco/mute_place.tcl``                    ``mute_place.odb``, ``reports/place.txt``
 ``eco-mute-scan``          ``eco/mute_scan.tcl``                     ``mute_scan.odb``, ``reports/scan.txt``
+``eco-mute-repair``        ``eco/mute_repair.tcl``                   ``mute_repair.odb``, ``reports/repair.txt``
 ``eco-mute-global-route``  ``eco/mute_global_route.tcl``             ``mute_first_repaired.odb``, ``reports/mute_first_changes.txt``
 ``eco-mute-route``         ``flow/eco_route.tcl``                    ``mute_first.odb`` and its SPEF, ``reports/mute_first_*``
 ``eco-mute-reroute``       ``eco/mute_reroute.tcl``                  ``mute.odb`` and ``mute_*.spef``, ``reports/mute_*``
@@ -137,6 +138,18 @@ ff, with the 0.1 ns margin of ``flow/cts_shift.tcl``. A link below the margin ge
 front of its scan input, one at a time, and the new cells are legalized in the same window. The whole-design
 ``repair_timing -hold`` of the clock-tree stage is not used here, since it would work on every path of the
 design. Hold in function, which the swept cones' hold buffers served, is repaired by the released timing ECO.
+
+Repair before the route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch's cells come at the sizes of its mapping, and the mute abort's 178 loads hang on one ``nor2_1``.
+Routed so, the first timing round found its slew, capacitance and setup violations on the extracted patch
+and changed 1,111 cells in the strip (runs/eco-mute-04.rst). As the release repairs slew and capacitance at
+placement and global route, before its detailed route, ``eco-mute-repair`` (``eco/mute_repair.tcl``) runs
+``repair_design`` on placement parasitics with every signal net that no added cell touches dont_touch, so
+that only the patch's nets are buffered and sized (a start cell that drives one of them may be sized up),
+then legalizes the new and resized cells with the start cells outside ``ECO_MUTE_PLACE_WINDOW`` locked, as
+the placement stage does. Setup and hold stay with the timing rounds on the extracted route.
 
 Routing
 ~~~~~~~

@@ -132,3 +132,23 @@ the patch's cells, and a worst setup slack of -26.26 ns.
 
 Neither is a stage. The repair before the route needs the patch's nets buffered (the abort's 178 loads
 above all) with the estimate renewed after each change, and the start cells left as they are.
+
+Repair stage, judged at global route
+------------------------------------
+
+A third probe became the stage ``eco-mute-repair`` (``eco/mute_repair.tcl``, between scan and global
+route): every signal net that no added cell touches is
+dont_touch (111,111 nets; 859 patch nets free), and ``repair_design -slew_margin 20 -cap_margin 20`` runs on
+placement parasitics. In its probe it found 47 nets over the slew limit and 3 over capacitance, sized 46
+cells and put in 37 buffers on 19 nets in 6 s; afterwards no pin was over either limit, and the worst setup
+slack on placement parasitics went from -26.259 ns to -0.115 ns. The stage at ``8349ae2`` (development
+build, from the ``mute_scan.odb`` of eco-mute-03, 183 s): 474 pins over the slew limit and 12 over
+capacitance before, none after; 83 cells new or resized (37 buffers, 24 start cells sized up, the rest the
+patch's own); 28 start cells moved in all (11 before); worst setup slack -0.117 ns on placement parasitics. Its incremental global route (the stage
+of eco-mute-03, congestion allowed) rerouted 988 nets with an overflow of 1,798 and 249,745 um of wire
+(eco-mute-03: 891 nets, 1,584, 240,547 um).
+
+A probe of the same global route with congestion not allowed (50 iterations, as in the mending) on the
+repaired database ended with no overflow: 3,131 nets routed (the 988 and 2,143 that the router moved to make
+room), 465,315 um. The stage does not do this yet; the moved nets would lose their wires, as in the mending.
+No detailed route has run on the repaired patch.

@@ -402,4 +402,4 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 (the mending's incremental global route, 128 nets)
      - 2 after the mending's 30 passes (no short with an SRAM left); 12 after the first antenna round's 30 passes
      - 11 nets, then 7; the second antenna round was stopped
-     - no database written; each detailed route costs an hour or more in the strip, so the next run repairs the patch before its route and routes it with the pass limit and mending rounds
+     - no database written; each detailed route costs an hour or more in the strip; new stage ``eco-mute-repair`` (``8349ae2``) repairs the patch's own nets before the route (474 slew and 12 capacitance pins to none, worst setup -0.117 ns on placement parasitics), judged at global route only (overflow 1,798; 0 in a probe without congestion allowed)

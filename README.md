@@ -56,8 +56,11 @@ session's end, so no mended database exists yet. Each such detailed route takes 
 under the north SRAMs, and a probe of the first timing round changed 1,111 cells there (232 resized, 34
 buffers and clones, the rest neighbours moved by its legalization) for violations that lie mostly on the
 patch's own pins (at placement estimates 418 of 486 slew and capacitance pins, and the mute abort's 178 loads
-on one `nor2_1`), so the stages as they stand would not finish from an empty ECO folder within one session. The next change repairs
-the patch before its route. So no ECO database has been finished, the timing ECO rounds and
+on one `nor2_1`), so the stages as they stand would not finish from an empty ECO folder within one session. A new stage therefore
+repairs the patch before its route (`eco-mute-repair`, `eco/mute_repair.tcl`: `repair_design` on the patch's own
+nets, every other net dont_touch): on placement parasitics it took 474 slew and 12 capacitance pins to none
+and the worst setup slack from -26.3 to -0.12 ns with 37 buffers and 46 resized cells; it has been judged at
+global route only (overflow 1,798 with congestion allowed; none in a probe that did not allow it), not routed. So no ECO database has been finished, the timing ECO rounds and
 the views of 1.1 have not run, and the frozen table, the ECO's planted faults and its own checks have run
 only on earlier layouts or stand-ins (the 1.0.1 files in the ECO's folders). `make signoff` runs the ECO
 after the released steps, so until it is finished it does not end; `make signoff SIGNOFF_ECO=no` signs off
@@ -132,7 +135,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
 | `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, then the ECO of 1.1 (its views, sign-off, timing, own checks and region pictures; `SIGNOFF_ECO=no` leaves it out), one after another; without the ECO 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
 | `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy (`build/eco_mute/source`, whose `build/` links to `build/eco_mute/build`), its synthesis, register comparison with cut points, split of the changed pins (`eco-mute-split`), and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
-| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement (start cells locked, `ECO_MUTE_PLACE_WINDOW`), scan chains and incremental global route of the changed nets (`ECO_MUTE_ROUTE_SCOPE=changed`; `region` or `full` for comparison), then its detailed route and the route again of the nets it leaves in violation (`eco-mute-reroute`), the released timing ECO rounds and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
+| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement (start cells locked, `ECO_MUTE_PLACE_WINDOW`), scan chains, slew and capacitance repair of the patch's own nets (`eco-mute-repair`) and incremental global route of the changed nets (`ECO_MUTE_ROUTE_SCOPE=changed`; `region` or `full` for comparison), then its detailed route and the mending of the nets it leaves in violation (`eco-mute-reroute`: new global routes, rounds of at most 30 passes), the released timing ECO rounds with the same mending after the second (`eco2_reroute`) and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
 | `make eco-mute-views`, `make eco-mute-signoff`, `make eco-mute-checks`, `make eco-mute-timing` | the 1.1 views (`eco-mute-views-commit` to `views/1.1`), the ECO's sign-off in the copy, its own checks, and the patch's paths at ss and ff in both modes |
 | `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-record`, `make eco-mute-bench` | the change lists against the committed [frozen] table, pictures of the changed regions, the ECO's record (`eco/mute_signoff.csv`), and its lock, design and bench checks (a CI step) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
