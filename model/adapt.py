@@ -204,7 +204,7 @@ class AdaptEngine:
     def clock(self, comb=(0, 0), fb_pop=None, fb_reset_seen=False,
               cmd_toggle=0, cmd_capture=False, cmd_adapt=False, cmd_abort=False,
               host_req_toggle=0, host_write=False, host_addr=0, host_wdata=0,
-              cfg_auto=False, loop_gain=(UNITY, 0), mu_shift=24, threshold=96):
+              cfg_auto=False, loop_gain=(UNITY, 0), mu_shift=24, threshold=96, mute=False):
         t = self.cycle
         phase_b = t & 1
         slot = t >> 1
@@ -291,17 +291,11 @@ class AdaptEngine:
                 ended = ("ADAPT_DONE", "idle")
 
         # command slot boundary
+        aborting = False
         if phase_b and self.cmd_seen != self.cmd_ack:
             self.cmd_ack ^= 1
             if cmd_abort:
-                if self.mode != "idle":
-                    if self.mode == "adapt" and count == 2 * LMS_START_SLOT - 1:
-                        self.corr = out["corr"]
-                    changed = self.mode == "adapt" and count > 2 * LMS_START_SLOT
-                    ended = ("ABORTED", "idle")
-                    self.snapshot_valid = False
-                    if changed:
-                        self._raise("TABLES_CHANGED", edge)
+                aborting = True
             elif cmd_capture and not busy:
                 next_mode = "capture"
                 self.start = edge
@@ -312,6 +306,18 @@ class AdaptEngine:
             elif cmd_adapt and not busy and self.snapshot_valid:
                 next_mode = "adapt"
                 self.start = edge
+
+        # abort, or MUTE seen at a slot boundary
+        if phase_b and mute:
+            aborting = True
+        if aborting and self.mode != "idle":
+            if self.mode == "adapt" and count == 2 * LMS_START_SLOT - 1:
+                self.corr = out["corr"]
+            changed = self.mode == "adapt" and count > 2 * LMS_START_SLOT
+            ended = ("ABORTED", "idle")
+            self.snapshot_valid = False
+            if changed:
+                self._raise("TABLES_CHANGED", edge)
 
         if ended is not None:
             name, next_mode = ended

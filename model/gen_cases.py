@@ -10,7 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import adapt
 import registers
 from amplifier import Amplifier, loop_gain_word
-from maroon_dpd import CORE_PERIOD_PS, CORE_RESET, FB_RESET, FB_STOP, WRITE as WRITE_OPERATION, MaroonDpd, Source
+import predistorter
+from maroon_dpd import (CORE_PERIOD_PS, CORE_RESET, DAC_LATENCY, FB_RESET, FB_STOP, WRITE as WRITE_OPERATION,
+                        MaroonDpd, Source)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -39,6 +41,9 @@ UNDERFLOW = 0x38
 CAPTURE = 1
 ADAPT = 2
 ABORT = 4
+
+AUTO = 1 << registers.AUTO
+MUTE = 1 << registers.MUTE
 
 BUSY = 1 << registers.BUSY
 INIT_DONE = 1 << registers.INIT_DONE
@@ -170,6 +175,19 @@ class Plan:
             raise ValueError("command meant for slot %d lands in slot %d" % (slot, landed))
         return op
 
+    def handshake_for_slot(self, slot):
+        """The ctrl_clk edge h whose first slot boundary at or after h + 2 starts `slot`."""
+        boundary = self.slot_cycle(slot)
+        return boundary - 2 - boundary % 2
+
+    def write_in_slot(self, address, data, slot, expect=registers.OKAY):
+        """A register write whose handshake h makes `slot` the command slot of a command written at h."""
+        handshake = self.handshake_for_slot(slot)
+        op = self.write(address, data, at=handshake - 4, expect=expect)
+        if op.handshake != handshake:
+            raise ValueError("write meant for edge %d handshakes at %d" % (handshake, op.handshake))
+        return op
+
     def after_init(self):
         self.until(self.model.core_zero + 2 * 2 * adapt.INIT_SLOTS + 4)
 
@@ -237,6 +255,314 @@ def figures(model, window):
                 transfers[e] += 1
     valid = sum(model.out_lines[k][3] for k in range(start, end))
     return (end - start) / min(transfers), (end - start) / valid
+
+
+# MUTE
+
+def first_muted_sample(model, handshake):
+    """Start edge of the first DAC sample that a CONTROL write at edge `handshake` reaches."""
+    edge = handshake + 2
+    return edge + (edge - model.core_zero + 1) % 2
+
+
+def mute_value(model, on):
+    return (model.registers.values["CONTROL"] & AUTO) | (MUTE if on else 0)
+
+
+def check_visible(model, handshake):
+    """The samples on both sides of the first one that a MUTE write reaches must be nonzero without the mute, so
+    that the DAC shows a mute or unmute that acts one sample early or late."""
+    n = (first_muted_sample(model, handshake) - model.core_zero - DAC_LATENCY) // 2
+    if (0, 0) in (model.dac.get(n - 1, (0, 0)), model.dac.get(n, (0, 0))):
+        raise ValueError("MUTE written at edge %d meets a zero DAC sample" % handshake)
+
+
+def set_mute(plan, on):
+    """CONTROL.MUTE written with AUTO kept."""
+    op = plan.write(CONTROL, mute_value(plan.model, on))
+    check_visible(plan.model, op.handshake)
+    return op
+
+
+def mute_with_status(plan, delay, slot=None):
+    """MUTE set, and beside it a STATUS read that handshakes `delay` cycles after the write. A command that the
+    MUTE ends shows ABORTED in a read at h + 6, and not yet in one at h + 4. With `slot` the write makes it the
+    abort slot."""
+    model = plan.model
+    at = None if slot is None else plan.handshake_for_slot(slot) - 4
+    write = plan.start_write(CONTROL, mute_value(model, True), at=at)
+    read = plan.start_read(STATUS, at=write.issue + delay, overlap=True)
+    plan.finish(write, read)
+    if read.handshake != write.handshake + delay or (slot is not None and write.handshake != at + 4):
+        raise ValueError("MUTE write at %d and STATUS read at %d" % (write.handshake, read.handshake))
+    if bool(read.data & ABORTED) != (delay >= 6):
+        raise ValueError("STATUS read at %d gives 0x%08X" % (read.handshake, read.data))
+    check_visible(model, write.handshake)
+
+
+def mute_window(plan, cycles=240):
+    set_mute(plan, True)
+    plan.read(STATUS)
+    plan.idle(cycles)
+    set_mute(plan, False)
+    plan.idle(40)
+
+
+def snapshot_boundary(plan, c0, ca, before):
+    """Reference words of the slots on either side of an abort at slot ca. The word of slot ca - 1 is new, and
+    the word of slot ca must still hold the capture before, given as `before`."""
+    model = plan.model
+    new = model.x.get(ca - 1, (0, 0))
+    if before[ca - c0 - 1] == new or before[ca - c0] == model.x.get(ca, (0, 0)):
+        raise ValueError("reference words around slot %d match the capture before" % ca)
+    plan.read(registers.REF_SNAPSHOT_BASE + 4 * (ca - c0 - 1))
+    plan.read(registers.REF_SNAPSHOT_BASE + 4 * (ca - c0))
+
+
+def busiest_entries(model, count=2, slots=1000):
+    """Pairs of adjacent tap 0 entries that the recent combined samples interpolate between most often."""
+    indices = {}
+    for n in range(max(model.x) - slots, max(model.x)):
+        x = model.x.get(n, (0, 0))
+        k = predistorter.table_index(predistorter.squared_magnitude(x[0], x[1]))[0]
+        indices[k] = indices.get(k, 0) + 1
+    busiest = sorted(indices, key=lambda k: -indices[k])[:count]
+    return sorted({entry for k in busiest for entry in (k, min(k + 1, 511))})
+
+
+def mute_registers(plan):
+    """CONTROL.MUTE reads back, and a write with wstrb[0] low leaves it."""
+    plan.read(CONTROL, expect=0)
+    plan.write(CONTROL, MUTE, wstrb=0xE)
+    plan.read(CONTROL, expect=0)
+    plan.idle(40)
+    set_mute(plan, True)
+    plan.read(CONTROL, expect=MUTE)
+    plan.write(CONTROL, 0, wstrb=0xE)
+    plan.read(CONTROL, expect=MUTE)
+    plan.idle(40)
+    plan.write(CONTROL, 0xFFFF_FFFF)
+    plan.read(CONTROL, expect=AUTO | MUTE)
+    op = plan.write(CONTROL, ~MUTE & FULL, wstrb=0x1)
+    check_visible(plan.model, op.handshake)
+    plan.read(CONTROL, expect=AUTO)
+    plan.write(CONTROL, 0)
+    plan.idle(40)
+
+
+def mute_commands(plan):
+    """CAPTURE and ADAPT answer SLVERR while muted, every other COMMAND write OKAY, and none starts anything.
+    ADAPT after the unmute runs, and MUTE then ends it in the correlation. Needs SNAPSHOT_VALID."""
+    plan.write(IRQ_ENABLE, EVENTS)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID)
+    set_mute(plan, True)
+    for bits in (CAPTURE, ADAPT, CAPTURE | ADAPT):
+        plan.write(COMMAND, bits, expect=registers.SLVERR)
+        plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID)
+    plan.write(COMMAND, CAPTURE, wstrb=0xE)
+    for bits in (0, ABORT, ABORT | CAPTURE, ABORT | ADAPT):
+        plan.write(COMMAND, bits)
+    plan.idle(8)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID)
+    plan.irq_low()
+    set_mute(plan, False)
+
+    op, a0 = plan.command(ADAPT)
+    plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
+    plan.until(plan.slot_cycle(a0 + 30))
+    mute_with_status(plan, 4)
+    plan.wait_irq(100)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.write(STATUS, EVENTS)
+    plan.idle(40)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.irq_low()
+    set_mute(plan, False)
+    plan.fails(COMMAND, ADAPT)
+
+
+def mute_table_write(plan):
+    """Host table writes while muted answer OKAY and show at the DAC once unmuted."""
+    set_mute(plan, True)
+    entries = busiest_entries(plan.model)
+    for entry in entries:
+        plan.write(table_address(0, entry), 0x2000_0000)
+    plan.read(table_address(0, entries[0]), expect=0x2000_0000)
+    plan.idle(60)
+    set_mute(plan, False)
+    plan.idle(400)
+    for entry in entries:
+        plan.write(table_address(0, entry), 0x4000_0000)
+
+
+def capture_muted(plan, slot, abort_first=False):
+    """A capture that MUTE ends at slot c0 + `slot`, and an ABORT written right after it that finds the engine
+    idle. With `abort_first` the ABORT comes first and the MUTE finds the engine idle. The reference words on
+    either side of the abort slot show that slot exactly, so the snapshot before must be full. Returns with MUTE
+    set and the events cleared."""
+    before = list(plan.model.engine.ref)
+    op, c0 = plan.command(CAPTURE)
+    plan.read(STATUS, expect=BUSY | INIT_DONE)
+    if abort_first:
+        plan.until(plan.slot_cycle(c0 + slot) - 12)
+        op, ca = plan.command(ABORT)
+        set_mute(plan, True)
+    else:
+        ca = c0 + slot
+        plan.write_in_slot(CONTROL, (plan.model.registers.values["CONTROL"] & AUTO) | MUTE, ca)
+        plan.command(ABORT)
+    plan.wait_irq(100)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.write(STATUS, EVENTS)
+    plan.idle(40)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.irq_low()
+    snapshot_boundary(plan, c0, ca, before)
+    plan.fails(COMMAND, ADAPT)
+
+
+def adapt_muted(plan, slot, abort_after=False):
+    """An adaptation that MUTE ends at slot a0 + `slot`, on a new full snapshot. Returns a0, with MUTE set."""
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    op, a0 = plan.command(ADAPT)
+    plan.until(plan.slot_cycle(a0 + slot) - 40)
+    plan.write_in_slot(CONTROL, MUTE, a0 + slot)
+    if abort_after:
+        plan.command(ABORT)
+    return a0
+
+
+def mute_aborts(plan):
+    """MUTE against a capture, the correlation and LMS, alone and beside an ABORT. The engine must be idle with
+    IRQ_ENABLE at EVENTS, LOOP_GAIN matching the loop, and a full snapshot from an earlier capture."""
+    model = plan.model
+
+    # capture, ABORT and MUTE in both orders
+    capture_muted(plan, 100)
+    set_mute(plan, False)
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    capture_muted(plan, 60, abort_first=True)
+    set_mute(plan, False)
+
+    # correlation
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    corr = model.engine.corr
+    op, a0 = plan.command(ADAPT)
+    plan.until(plan.slot_cycle(a0 + 40))
+    mute_with_status(plan, 6)
+    plan.wait_irq(100)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.read(CORR_LAG)
+    plan.read(CORR_COUNTS)
+    plan.write(STATUS, EVENTS)
+    plan.read_tables([(0, 0), (0, 30), (1, 30), (2, 60)])
+    set_mute(plan, False)
+
+    # decision slot: no step runs, and the correlation results stay those of the adaptation before
+    a0 = adapt_muted(plan, adapt.LMS_START_SLOT)
+    if adapt.correlate(model.engine.ref, model.engine.fb, *model.engine.loop_gain) == corr:
+        raise ValueError("the muted search would load the results that it must keep")
+    plan.wait_irq(100)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.read(CORR_LAG)
+    plan.read(CORR_COUNTS)
+    plan.write(STATUS, EVENTS)
+    set_mute(plan, False)
+    plan.idle(200)
+
+    # LMS: the step read in the slot before the abort slot writes in the abort slot, and the ABORT written
+    # right after the MUTE finds the engine idle
+    a0 = adapt_muted(plan, adapt.LMS_START_SLOT + 41, abort_after=True)
+    plan.wait_irq(100)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED | TABLES_CHANGED)
+    plan.read(CORR_LAG)
+    plan.read(CORR_COUNTS)
+    plan.write(STATUS, EVENTS)
+    plan.idle(40)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.read_tables(touched_entries(model, a0, limit=24))
+    set_mute(plan, False)
+    plan.idle(400)
+
+
+def mute_auto(plan):
+    """MUTE in the wait of automatic mode and in an automatic capture. CONTROL.AUTO must be set, the engine
+    idle with IRQ_ENABLE at EVENTS, and the snapshot full."""
+    model = plan.model
+
+    # wait
+    op, c0 = plan.command(CAPTURE)
+    plan.until(plan.slot_cycle(c0 + 700))
+    plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
+    if model.engine.mode != "wait":
+        raise ValueError("automatic capture at slot %d is not waiting at slot %d" % (c0, c0 + 700))
+    mute_with_status(plan, 6, slot=c0 + 800)
+    plan.wait_irq(100)
+    plan.read(STATUS, expect=INIT_DONE | ABORTED)
+    plan.write(STATUS, EVENTS)
+    plan.until(plan.slot_cycle(c0 + 1024) + 200)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.irq_low()
+    plan.read_tables([(0, 0), (0, 40), (1, 40), (2, 100)])
+    set_mute(plan, False)
+    plan.fails(COMMAND, ADAPT)
+    plan.idle(200)
+
+    # capture, after the full capture that the wait ended
+    capture_muted(plan, 70)
+    set_mute(plan, False)
+    plan.idle(200)
+
+
+def on_sample_boundary(model):
+    """True when every ctrl_clk edge starts a phase-B cycle, and so a DAC sample."""
+    return model.core_zero % 2 == 1
+
+
+def core_reset(plan, earliest, boundary, length=9):
+    """rst_n low for `length` cycles from the first cycle at or after `earliest` after which ctrl_clk edges start
+    DAC samples (`boundary`) or fall inside them. Runs the model to the control release."""
+    model = plan.model
+    cycle = earliest + (earliest + length + 2 - int(boundary)) % 2
+    model.add_event(CORE_RESET, cycle, length)
+    model.run_until(cycle + length + 1)
+    plan.until(model.ctrl_release)
+    if on_sample_boundary(model) != boundary:
+        raise ValueError("reset at %d gives the wrong release cycle" % cycle)
+
+
+def mute_resets(plan):
+    """rst_n while muted restarts the block unmuted, and MUTE through the table initialization leaves it to run.
+    Each reset moves h to the other place in a DAC sample."""
+    model = plan.model
+
+    set_mute(plan, True)
+    plan.idle(100)
+    core_reset(plan, plan.next, not on_sample_boundary(model))
+    plan.read(CONTROL, at=model.ctrl_release, expect=0)
+    plan.write(CONTROL, MUTE)
+    plan.read(STATUS, expect=BUSY)
+    plan.fails(COMMAND, CAPTURE)
+    plan.fails(table_address(0, 5))
+    plan.read(CONTROL, expect=MUTE)
+    init_done(plan)
+    plan.read(STATUS, expect=INIT_DONE)
+    plan.read_tables([(0, 0), (0, 255), (0, 511), (1, 7), (2, 300)])
+    set_mute(plan, False)
+    plan.idle(100)
+    mute_window(plan)
+
+    set_mute(plan, True)
+    plan.idle(100)
+    core_reset(plan, plan.next, not on_sample_boundary(model))
+    plan.read(CONTROL, at=model.ctrl_release, expect=0)
+    plan.read(STATUS, expect=BUSY)
+    init_done(plan)
+    plan.idle(100)
+    mute_window(plan)
 
 
 # RUNS
@@ -423,6 +749,14 @@ def case_host():
     plan.irq_low()
     plan.read_snapshots([0, 1, 128, 255])
     plan.write(ROT_INC0, 405)
+
+    # DAC mute, with h on a DAC sample boundary
+    if not on_sample_boundary(model):
+        raise ValueError("host: ctrl_clk edges fall inside DAC samples")
+    mute_registers(plan)
+    mute_window(plan)
+    mute_table_write(plan)
+    mute_commands(plan)
     return model, 2, (0, 0)
 
 
@@ -554,6 +888,12 @@ def case_auto():
     plan.idle(8)
     results(plan, INIT_DONE | SNAPSHOT_VALID | ADAPT_DONE)
     plan.read_tables(touched_entries(model, c0 + 1024, limit=32))
+
+    # MUTE in automatic mode, with h on a DAC sample boundary
+    if not on_sample_boundary(model):
+        raise ValueError("auto: ctrl_clk edges fall inside DAC samples")
+    mute_window(plan)
+    mute_auto(plan)
     return model, 2, (0, 0)
 
 
@@ -620,6 +960,15 @@ def case_abort():
     plan.write(STATUS, EVENTS)
     plan.irq_low()
     plan.read_tables([(0, 0), (0, 30), (1, 30), (2, 60)])
+
+    # MUTE, with h inside a DAC sample
+    if on_sample_boundary(model):
+        raise ValueError("abort: ctrl_clk edges start DAC samples")
+    plan.write(LOOP_GAIN, 0x4000_0000)
+    mute_window(plan)
+    capture(plan)
+    plan.write(STATUS, EVENTS)
+    mute_aborts(plan)
     return model, 2, (0, 0)
 
 
@@ -705,6 +1054,10 @@ def case_resets():
     plan.write(IRQ_ENABLE, EVENTS)
     capture(plan)
     plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+
+    # MUTE through two more resets
+    mute_window(plan)
+    mute_resets(plan)
     return model, 2, (0, 0)
 
 

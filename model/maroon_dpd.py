@@ -178,6 +178,7 @@ class MaroonDpd:
 
         self.registers = registers.RegisterFile(taps=self.taps)
         self.rot_history = [(-1, self.registers.configuration()["rot_inc"])]
+        self.mute_history = [(cycle, 0)]
         self.event_seen = [0] * 7
         self.irq = 0
         self.cmd_toggle = 0
@@ -260,7 +261,7 @@ class MaroonDpd:
         # outputs of cycle k
         running = self.core_running(k)
         t = self.core_cycle(k)
-        if running and t >= DAC_LATENCY:
+        if running and t >= DAC_LATENCY and not self.dac_muted(k):
             dac = self.dac[(t - DAC_LATENCY) // 2]
         else:
             dac = (0, 0)
@@ -297,6 +298,21 @@ class MaroonDpd:
         if (k + 1) % 2 == 0 and self.ctrl_running(k + 1):
             self._ctrl_edge(k + 1, engine_out, underflow)
         self.cycle += 1
+
+    # MUTE
+
+    def muted_after(self, edge):
+        """CONTROL.MUTE as the control register holds it after absolute edge `edge`."""
+        for change, value in reversed(self.mute_history):
+            if change <= edge:
+                return value
+        return 0
+
+    def dac_muted(self, cycle):
+        """The DAC register loads the sample shown in `cycle` at edge E, the start of its phase-B cycle, from the
+        core's copy of MUTE, which took the control register at edge E - 1."""
+        start = cycle - (self.core_cycle(cycle) + 1) % 2
+        return self.muted_after(start - 2)
 
     # FEEDBACK CROSSING
 
@@ -366,7 +382,7 @@ class MaroonDpd:
             host_req_toggle=self.host_req_toggle, host_write=bool(self.host_write), host_addr=self.host_addr,
             host_wdata=self.host_wdata,
             cfg_auto=bool(config["auto"]), loop_gain=loop_gain, mu_shift=config["mu_shift"],
-            threshold=config["threshold"])
+            threshold=config["threshold"], mute=bool(self.muted_after(k - 1)))
 
         # E0 loads x(n) at the end of cycle 2n
         if t % 2 == 0:
@@ -514,6 +530,8 @@ class MaroonDpd:
                     underflow_clear = 1
                 if address in (0x2C, 0x30, 0x34) and response == registers.OKAY:
                     self.rot_history.append((op.handshake, self.registers.configuration()["rot_inc"]))
+                if address == registers.BY_NAME["CONTROL"].address:
+                    self.mute_history.append((op.handshake, self.registers.muted()))
         self._respond(op, registers.register_response_edge(op.handshake // 2 - 1))
         return clear, underflow_clear
 

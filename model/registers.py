@@ -26,6 +26,10 @@ TABLES_CHANGED = 14
 
 EVENT_MASK = 0x7F00
 
+# CONTROL BITS
+AUTO = 0
+MUTE = 1
+
 # COMMAND BITS
 CAPTURE = 0
 ADAPT = 1
@@ -46,7 +50,7 @@ class Register:
 REGISTERS = [
     Register("ID", 0x0000, ID_VALUE, 0, read_only=True),
     Register("CONFIG", 0x0004, 0, 0, read_only=True),
-    Register("CONTROL", 0x0008, 0, 0x0000_0001),
+    Register("CONTROL", 0x0008, 0, 0x0000_0003),
     Register("COMMAND", 0x000C, 0, 0x0000_0007, write_only=True),
     Register("STATUS", 0x0010, 0, 0, clear_on_one=EVENT_MASK),
     Register("IRQ_ENABLE", 0x0014, 0, EVENT_MASK),
@@ -184,6 +188,8 @@ class RegisterFile:
             return SLVERR, None
         if adapt and not core.snapshot_valid:
             return SLVERR, None
+        if (capture or adapt) and self.muted():
+            return SLVERR, None
         return OKAY, (int(capture), int(adapt), int(abort))
 
     def write(self, address, wdata, wstrb, core):
@@ -222,6 +228,9 @@ class RegisterFile:
         """Sets STATUS event bits (mask of bits 8 to 14); applied after a clear at the same edge."""
         self.events |= event_bits & EVENT_MASK
 
+    def muted(self):
+        return (self.values["CONTROL"] >> MUTE) & 1
+
     def irq(self):
         return int(bool(self.events & self.values["IRQ_ENABLE"] & EVENT_MASK))
 
@@ -229,7 +238,8 @@ class RegisterFile:
     def configuration(self):
         loop_gain = self.values["LOOP_GAIN"]
         return {
-            "auto": self.values["CONTROL"] & 1,
+            "auto": (self.values["CONTROL"] >> AUTO) & 1,
+            "mute": self.muted(),
             "loop_gain_i": loop_gain >> 16,
             "loop_gain_q": loop_gain & 0xFFFF,
             "mu_shift": self.values["MU_SHIFT"],

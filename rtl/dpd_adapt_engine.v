@@ -29,6 +29,7 @@ module dpd_adapt_engine #(
 
     // CONFIGURATION
     input  wire                 cfg_auto,
+    input  wire                 cfg_mute,
     input  wire [15:0]          cfg_loop_gain_i,
     input  wire [15:0]          cfg_loop_gain_q,
     input  wire [4:0]           cfg_mu_shift,
@@ -93,6 +94,7 @@ module dpd_adapt_engine #(
     reg  [1:0]   mode;
     reg  [14:0]  cmd_count;
     reg          cmd_seen;
+    reg          mute_seen;
     reg          host_seen;
     reg          write_pending;
     reg  [7:0]   init_count;
@@ -121,7 +123,11 @@ module dpd_adapt_engine #(
     // COMMAND SLOT
 
     wire command_edge  = phase_b & (cmd_seen ^ cmd_ack_toggle);
-    wire abort_now     = command_edge & cmd_abort & running;
+    // The mute's abort stays a net of its own in synthesis, so that the
+    // release 1.1 ECO can take each register's next state as the released
+    // one while it is low, and as the abort's while it is high.
+    (* keep *) wire mute_abort = phase_b & mute_seen & running;
+    wire abort_now     = (command_edge & cmd_abort & running) | mute_abort;
     wire start_capture = command_edge & ~cmd_abort & cmd_capture & ~busy;
     wire start_command_adapt = command_edge & ~cmd_abort & ~cmd_capture & cmd_adapt & ~busy & snapshot_valid;
 
@@ -197,10 +203,12 @@ module dpd_adapt_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_seen <= 1'b0;
+            mute_seen <= 1'b0;
             host_seen <= 1'b0;
             cmd_ack_toggle <= 1'b0;
         end else begin
             cmd_seen <= cmd_toggle;
+            mute_seen <= cfg_mute;
             host_seen <= host_req_toggle;
             if (command_edge)
                 cmd_ack_toggle <= ~cmd_ack_toggle;

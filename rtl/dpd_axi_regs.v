@@ -28,6 +28,7 @@ module dpd_axi_regs #(
 
     // CONFIGURATION
     output wire        cfg_auto,
+    output wire        cfg_mute,
     output wire [15:0] cfg_loop_gain_i,
     output wire [15:0] cfg_loop_gain_q,
     output reg  [4:0]  cfg_mu_shift,
@@ -114,6 +115,7 @@ module dpd_axi_regs #(
 
     // STORED REGISTERS
     reg         control_auto;
+    reg         control_mute;
     reg  [6:0]  irq_enable;
     reg  [31:0] loop_gain;
     reg  [6:0]  events;
@@ -175,7 +177,8 @@ module dpd_axi_regs #(
     wire       command_start = command_capture | command_adapt;
     wire       command_given = (command_bits != 3'd0);
 
-    wire command_refused = command_given & (command_in_flight | ~init_done | (command_start & busy) | (command_adapt & ~snapshot_valid));
+    wire command_refused = command_given & (command_in_flight | ~init_done | (command_start & busy) | (command_start & control_mute)
+                                            | (command_adapt & ~snapshot_valid));
     wire command_accept  = write_handshake & select_command & command_given & ~command_refused;
 
     wire write_refused = write_register_space ? (~select_writable | (select_command & command_refused)) : ~write_forward;
@@ -197,7 +200,7 @@ module dpd_axi_regs #(
         case (read_index)
             INDEX_ID:          register_value = ID_VALUE;
             INDEX_CONFIG:      register_value = TAPS;
-            INDEX_CONTROL:     register_value = {31'd0, control_auto};
+            INDEX_CONTROL:     register_value = {30'd0, control_mute, control_auto};
             INDEX_STATUS:      register_value = {17'd0, events, 5'd0, snapshot_valid, init_done, busy};
             INDEX_IRQ_ENABLE:  register_value = {17'd0, irq_enable, 8'd0};
             INDEX_LOOP_GAIN:   register_value = loop_gain;
@@ -395,6 +398,7 @@ module dpd_axi_regs #(
     always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             control_auto <= 1'b0;
+            control_mute <= 1'b0;
             irq_enable <= 7'd0;
             loop_gain <= 32'h4000_0000;
             cfg_mu_shift <= 5'd24;
@@ -403,8 +407,10 @@ module dpd_axi_regs #(
             rot_inc1 <= 9'd0;
             rot_inc2 <= 9'd107;
         end else begin
-            if (config_write & select_control)
+            if (config_write & select_control) begin
                 control_auto <= (control_auto & ~write_mask[0]) | write_data[0];
+                control_mute <= (control_mute & ~write_mask[1]) | write_data[1];
+            end
 
             if (config_write & select_irq_enable)
                 irq_enable <= irq_enable_written;
@@ -430,6 +436,7 @@ module dpd_axi_regs #(
     end
 
     assign cfg_auto = control_auto;
+    assign cfg_mute = control_mute;
     assign cfg_loop_gain_i = loop_gain[31:16];
     assign cfg_loop_gain_q = loop_gain[15:0];
 

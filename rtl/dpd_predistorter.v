@@ -8,6 +8,7 @@ module dpd_predistorter #(
     input  wire [15:0]          comb_i,
     input  wire [15:0]          comb_q,
     input  wire                 init_done,
+    input  wire                 mute,
     input  wire [2*TAPS-1:0]    tbl_csb,
     input  wire [2*TAPS-1:0]    tbl_web,
     input  wire [16*TAPS-1:0]   tbl_addr,
@@ -431,6 +432,15 @@ module dpd_predistorter #(
     wire [13:0] limit_q = rounded_q[18] ? 14'h2000 : 14'h1FFF;
 
     // E12 DAC REGISTER
+    reg dac_mute;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dac_mute <= 1'b0;
+        else
+            dac_mute <= mute;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dac_valid <= 1'b0;
@@ -440,8 +450,8 @@ module dpd_predistorter #(
         else begin
             dac_valid <= phase_a;
             if (phase_a) begin
-                dac_i <= fits_i ? rounded_i[13:0] : limit_i;
-                dac_q <= fits_q ? rounded_q[13:0] : limit_q;
+                dac_i <= dac_mute ? 14'd0 : fits_i ? rounded_i[13:0] : limit_i;
+                dac_q <= dac_mute ? 14'd0 : fits_q ? rounded_q[13:0] : limit_q;
             end
         end
     end

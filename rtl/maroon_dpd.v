@@ -88,6 +88,7 @@ module maroon_dpd #(
 
     // CONTROL TO CORE
     wire        cfg_auto;
+    wire        cfg_mute;
     wire [15:0] cfg_loop_gain_i;
     wire [15:0] cfg_loop_gain_q;
     wire [4:0]  cfg_mu_shift;
@@ -235,6 +236,7 @@ module maroon_dpd #(
         .comb_i    (comb_i),
         .comb_q    (comb_q),
         .init_done (init_done),
+        .mute      (cfg_mute),
         .tbl_csb   (tbl_csb),
         .tbl_web   (tbl_web),
         .tbl_addr  (tbl_addr),
@@ -289,6 +291,7 @@ module maroon_dpd #(
         .busy            (busy),
         .snapshot_valid  (snapshot_valid),
         .cfg_auto        (cfg_auto),
+        .cfg_mute        (cfg_mute),
         .cfg_loop_gain_i (cfg_loop_gain_i),
         .cfg_loop_gain_q (cfg_loop_gain_q),
         .cfg_mu_shift    (cfg_mu_shift),
@@ -337,6 +340,7 @@ module maroon_dpd #(
         .s_axi_rready     (s_axi_rready),
         .irq              (irq),
         .cfg_auto         (cfg_auto),
+        .cfg_mute         (cfg_mute),
         .cfg_loop_gain_i  (cfg_loop_gain_i),
         .cfg_loop_gain_q  (cfg_loop_gain_q),
         .cfg_mu_shift     (cfg_mu_shift),

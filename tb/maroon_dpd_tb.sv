@@ -3,8 +3,8 @@
 module maroon_dpd_tb;
 
     // CASE LIMITS
-    localparam MAX_CYCLES = 65536;
-    localparam MAX_FB_WORDS = 32768;
+    localparam MAX_CYCLES = 131072;
+    localparam MAX_FB_WORDS = 65536;
     localparam MAX_FB_EDGES = 40000;
     localparam MAX_OPERATIONS = 1024;
     localparam MAX_EVENTS = 256;

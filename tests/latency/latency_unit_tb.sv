@@ -59,6 +59,7 @@ module latency_unit_tb;
         .comb_i    (comb_i),
         .comb_q    (comb_q),
         .init_done (init_done),
+        .mute      (1'b0),
         .tbl_csb   (tbl_csb),
         .tbl_web   (tbl_web),
         .tbl_addr  (tbl_addr),
