@@ -74,8 +74,15 @@ $(KIT_DIR)/views.md5: $(KIT_DIR)/kit.done FORCE
 # SYNTHESIS
 synth: $(DESIGN_DIR)/1_synth.v
 
-$(STAMPS)/synth.md5: FORCE
-	$(call update_stamp,design.json $(RTL_FILES) $(RTL_INCLUDES) flow/synth.tcl flow/abc_delay.script)
+# Synthesis reads the top and the file list of design.json, not its bench
+# runs, so its stamp takes those two alone.
+$(STAMPS)/design_files.txt: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; d = json.load(open("design.json")); print(d["top"]); print("\n".join(d["files"]))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.md5: $(STAMPS)/design_files.txt FORCE
+	$(call update_stamp,$(STAMPS)/design_files.txt $(RTL_FILES) $(RTL_INCLUDES) flow/synth.tcl flow/abc_delay.script)
 
 $(DESIGN_DIR)/1_synth.v: $(STAMPS)/synth.md5 $(KIT_DIR)/views.md5
 	$(call run_stage,yosys -c flow/synth.tcl,1_synth)
