@@ -18,6 +18,7 @@ module dpd_adapt_engine #(
     // TABLE PORT
     output wire [2*TAPS-1:0]    tbl_csb,
     output wire [2*TAPS-1:0]    tbl_web,
+    output wire [4*TAPS-1:0]    tbl_wmask,
     output wire [16*TAPS-1:0]   tbl_addr,
     output wire [64*TAPS-1:0]   tbl_din,
     input  wire [64*TAPS-1:0]   tbl_dout,
@@ -47,6 +48,7 @@ module dpd_adapt_engine #(
     input  wire                 host_write,
     input  wire [13:0]          host_addr,
     input  wire [31:0]          host_wdata,
+    input  wire [3:0]           host_wstrb,
     output reg                  host_ack_toggle,
     output reg  [31:0]          host_rdata,
     output reg                  host_error,
@@ -378,6 +380,7 @@ module dpd_adapt_engine #(
         .clk  (clk),
         .csb  (~(ref_write | ref_read)),
         .web  (~ref_write),
+        .wmask (4'hF),
         .addr (ref_address),
         .din  ({comb_i, comb_q}),
         .dout (ref_dout)
@@ -387,6 +390,7 @@ module dpd_adapt_engine #(
         .clk  (clk),
         .csb  (~(fb_write | fb_read)),
         .web  (~fb_write),
+        .wmask (4'hF),
         .addr (fb_address),
         .din  ({{4{fb_pop_i[11]}}, fb_pop_i, {4{fb_pop_q[11]}}, fb_pop_q}),
         .dout (fb_dout)
@@ -881,6 +885,7 @@ module dpd_adapt_engine #(
             assign tbl_csb[2*m+1] = ~use_bank_1;
             assign tbl_web[2*m] = ~write_enable;
             assign tbl_web[2*m+1] = ~write_enable;
+            assign tbl_wmask[4*m +: 4] = (init_write | lms_access) ? 4'hF : host_wstrb;
             assign tbl_addr[16*m +: 8] = address;
             assign tbl_addr[16*m+8 +: 8] = address;
             assign tbl_din[64*m +: 32] = data;

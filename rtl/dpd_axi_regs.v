@@ -49,6 +49,7 @@ module dpd_axi_regs #(
     output reg         host_write,
     output reg  [13:0] host_addr,
     output reg  [31:0] host_wdata,
+    output reg  [3:0]  host_wstrb,
     input  wire        host_ack_toggle,
     input  wire [31:0] host_rdata,
     input  wire        host_error,
@@ -191,6 +192,11 @@ module dpd_axi_regs #(
     wire        read_snapshot     = (read_address[13:9] == 5'b00110);
     wire        read_forward      = (read_table & ({30'd0, read_tap} < TAPS)) | read_snapshot;
 
+    // The core's status bits are read as they stand, so the events read with them include those
+    // raised since the last ctrl_clk edge.
+    wire [6:0]  event_raised = event_toggle ^ event_seen;
+    wire [6:0]  events_now = events | event_raised;
+
     reg  [31:0] register_value;
     reg         register_mapped;
 
@@ -201,7 +207,7 @@ module dpd_axi_regs #(
             INDEX_ID:          register_value = ID_VALUE;
             INDEX_CONFIG:      register_value = TAPS;
             INDEX_CONTROL:     register_value = {30'd0, control_mute, control_auto};
-            INDEX_STATUS:      register_value = {17'd0, events, 5'd0, snapshot_valid, init_done, busy};
+            INDEX_STATUS:      register_value = {17'd0, events_now, 5'd0, snapshot_valid, init_done, busy};
             INDEX_IRQ_ENABLE:  register_value = {17'd0, irq_enable, 8'd0};
             INDEX_LOOP_GAIN:   register_value = loop_gain;
             INDEX_MU_SHIFT:    register_value = {27'd0, cfg_mu_shift};
@@ -374,11 +380,13 @@ module dpd_axi_regs #(
             host_write <= 1'b0;
             host_addr <= 14'd0;
             host_wdata <= 32'd0;
+            host_wstrb <= 4'd0;
         end else if (host_start) begin
             host_req_toggle <= ~host_req_toggle;
             host_write <= host_write_start;
             host_addr <= host_write_start ? write_address : read_address;
             host_wdata <= host_write_start ? write_data : 32'd0;
+            host_wstrb <= host_write_start ? s_axi_wstrb : 4'd0;
         end
     end
 
@@ -441,7 +449,6 @@ module dpd_axi_regs #(
     assign cfg_loop_gain_q = loop_gain[15:0];
 
     // EVENTS AND INTERRUPT
-    wire [6:0] event_raised = event_toggle ^ event_seen;
     wire [6:0] event_clear = (write_handshake & select_status) ? write_data[14:8] : 7'd0;
     wire [6:0] events_next = (events & ~event_clear) | event_raised;
 

@@ -87,12 +87,29 @@ module dpd_ensemble_input (
     end
 
     // UNDERFLOW COUNT
-    // A clear at the edge of an underflow leaves a count of one, so that no underflow is lost.
+    // The clear comes from a ctrl_clk register and is high at two core edges. It acts once, at the
+    // first of them, which is one edge after the write, so an underflow at that edge or the one
+    // before it stays counted.
+    reg         clear_seen;
+    reg         underflow_before;
+
+    wire        clear_now = underflow_clear && !clear_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_seen <= 1'b0;
+            underflow_before <= 1'b0;
+        end else begin
+            clear_seen <= underflow_clear;
+            underflow_before <= underflow;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             underflow_count <= 8'd0;
-        else if (underflow_clear)
-            underflow_count <= {7'd0, underflow};
+        else if (clear_now)
+            underflow_count <= {7'd0, underflow_before} + {7'd0, underflow};
         else if (underflow && underflow_count != 8'hFF)
             underflow_count <= underflow_count + 8'd1;
     end

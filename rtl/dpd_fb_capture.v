@@ -63,13 +63,13 @@ module dpd_fb_capture (
         end
     end
 
+    // The words have no reset. The read side sees a feedback reset two core edges late and may pop
+    // in between, so a cleared word would reach the snapshot as data.
     genvar w;
     generate
         for (w = 0; w < 8; w = w + 1) begin : g_word
-            always @(posedge fb_clk or negedge fb_side_rst_n) begin
-                if (!fb_side_rst_n)
-                    fifo_word[w] <= 24'd0;
-                else if (input_loaded && write_pointer == w)
+            always @(posedge fb_clk) begin
+                if (input_loaded && write_pointer == w)
                     fifo_word[w] <= {input_i, input_q};
             end
         end

@@ -11,6 +11,7 @@ module dpd_predistorter #(
     input  wire                 mute,
     input  wire [2*TAPS-1:0]    tbl_csb,
     input  wire [2*TAPS-1:0]    tbl_web,
+    input  wire [4*TAPS-1:0]    tbl_wmask,
     input  wire [16*TAPS-1:0]   tbl_addr,
     input  wire [64*TAPS-1:0]   tbl_din,
     output wire [64*TAPS-1:0]   tbl_dout,
@@ -188,6 +189,7 @@ module dpd_predistorter #(
                 .clk  (clk),
                 .csb  (csb_bank0),
                 .web  (web_bank0),
+                .wmask (tbl_wmask[4*m +: 4]),
                 .addr (address_bank0),
                 .din  (tbl_din[64*m +: 32]),
                 .dout (data_bank0)
@@ -197,6 +199,7 @@ module dpd_predistorter #(
                 .clk  (clk),
                 .csb  (csb_bank1),
                 .web  (web_bank1),
+                .wmask (tbl_wmask[4*m +: 4]),
                 .addr (address_bank1),
                 .din  (tbl_din[64*m+32 +: 32]),
                 .dout (data_bank1)

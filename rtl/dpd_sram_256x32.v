@@ -3,6 +3,7 @@ module dpd_sram_256x32 (
     input  wire        clk,
     input  wire        csb,
     input  wire        web,
+    input  wire [3:0]  wmask,              // byte write enables
     input  wire [7:0]  addr,
     input  wire [31:0] din,
     output wire [31:0] dout
@@ -12,7 +13,7 @@ module dpd_sram_256x32 (
         .clk0   (clk),
         .csb0   (csb),
         .web0   (web),
-        .wmask0 (4'hF),
+        .wmask0 (wmask),
         .addr0  (addr),
         .din0   (din),
         .dout0  (dout),

@@ -105,6 +105,7 @@ module maroon_dpd #(
     wire        host_write;
     wire [13:0] host_addr;
     wire [31:0] host_wdata;
+    wire [3:0]  host_wstrb;
     wire        host_ack_toggle;
     wire [31:0] host_rdata;
     wire        host_error;
@@ -223,6 +224,7 @@ module maroon_dpd #(
     // PREDISTORTER
     wire [2*TAPS-1:0]  tbl_csb;
     wire [2*TAPS-1:0]  tbl_web;
+    wire [4*TAPS-1:0]  tbl_wmask;
     wire [16*TAPS-1:0] tbl_addr;
     wire [64*TAPS-1:0] tbl_din;
     wire [64*TAPS-1:0] tbl_dout;
@@ -239,6 +241,7 @@ module maroon_dpd #(
         .mute      (cfg_mute),
         .tbl_csb   (tbl_csb),
         .tbl_web   (tbl_web),
+        .tbl_wmask (tbl_wmask),
         .tbl_addr  (tbl_addr),
         .tbl_din   (tbl_din),
         .tbl_dout  (tbl_dout),
@@ -284,6 +287,7 @@ module maroon_dpd #(
         .fb_reset_seen   (fb_reset_seen),
         .tbl_csb         (tbl_csb),
         .tbl_web         (tbl_web),
+        .tbl_wmask       (tbl_wmask),
         .tbl_addr        (tbl_addr),
         .tbl_din         (tbl_din),
         .tbl_dout        (tbl_dout),
@@ -305,6 +309,7 @@ module maroon_dpd #(
         .host_write      (host_write),
         .host_addr       (host_addr),
         .host_wdata      (host_wdata),
+        .host_wstrb      (host_wstrb),
         .host_ack_toggle (host_ack_toggle),
         .host_rdata      (host_rdata),
         .host_error      (host_error),
@@ -357,6 +362,7 @@ module maroon_dpd #(
         .host_write       (host_write),
         .host_addr        (host_addr),
         .host_wdata       (host_wdata),
+        .host_wstrb       (host_wstrb),
         .host_ack_toggle  (host_ack_toggle),
         .host_rdata       (host_rdata),
         .host_error       (host_error),

@@ -62,6 +62,7 @@ module latency_unit_tb;
         .mute      (1'b0),
         .tbl_csb   (tbl_csb),
         .tbl_web   (tbl_web),
+        .tbl_wmask ({4*TAPS{1'b1}}),
         .tbl_addr  (tbl_addr),
         .tbl_din   (tbl_din),
         .tbl_dout  (tbl_dout),
