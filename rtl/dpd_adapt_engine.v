@@ -125,10 +125,7 @@ module dpd_adapt_engine #(
     // COMMAND SLOT
 
     wire command_edge  = phase_b & (cmd_seen ^ cmd_ack_toggle);
-    // The mute's abort stays a net of its own in synthesis, so that the
-    // release 1.1 ECO can take each register's next state as the released
-    // one while it is low, and as the abort's while it is high.
-    (* keep *) wire mute_abort = phase_b & mute_seen & running;
+    wire mute_abort    = phase_b & mute_seen & running;
     wire abort_now     = (command_edge & cmd_abort & running) | mute_abort;
     wire start_capture = command_edge & ~cmd_abort & cmd_capture & ~busy;
     wire start_command_adapt = command_edge & ~cmd_abort & ~cmd_capture & cmd_adapt & ~busy & snapshot_valid;
