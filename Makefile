@@ -271,11 +271,8 @@ early: $(DESIGN_DIR)/5_place.odb
 # when not. It then builds every stage to GDS and the hand-off views, runs the
 # sign-off command and then our own checks. The views come first, because the
 # sign-off command compares the committed set in views/ with them and plants
-# faults in them. The DAC mute ECO of release 1.1 follows on the same build
-# (mk/eco.mk): its views, its sign-off in the patched copy, the timing of its
-# new crossings, its own checks and the pictures of its changed regions. Each
-# step runs even when an earlier one fails, and the summary counts the steps
-# that passed and failed.
+# faults in them. Each step runs even when an earlier one fails, and the
+# summary counts the steps that passed and failed.
 .PHONY: signoff signoff-run preflight
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -290,11 +287,8 @@ signoff-run: $(DESIGN_DIR)/8_final.gds
 	rm -rf $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(REPORTS)/signoff_run.log
 
-# SIGNOFF_ECO=no leaves the ECO's steps out, for release 1.0.1 alone.
-SIGNOFF_ECO ?= yes
 SIGNOFF_STEPS := finish views signoff-run scan-sim reset-x latency check-utilization check-clocks \
-	check-floorplan check-no-512-all port-distance \
-	$(if $(filter yes,$(SIGNOFF_ECO)),eco-mute-views eco-mute-signoff eco-mute-timing eco-mute-checks eco-mute-regions)
+	check-floorplan check-no-512-all port-distance
 
 # The steps run one after another, since make sessions side by side would
 # rewrite the same content stamps at once.
@@ -315,7 +309,7 @@ signoff:
 # CI
 # Each step runs even when an earlier one fails, and the summary line counts
 # the steps that passed and failed.
-CI_STEPS := preflight model-test bench eco-mute-bench mutants reset-x latency place early check-floorplan check-no-512
+CI_STEPS := preflight model-test bench mutants reset-x latency place early check-floorplan check-no-512
 
 ci:
 	@passed=0; failed=0; \
