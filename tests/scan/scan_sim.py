@@ -570,7 +570,9 @@ def check_chain(chain, details, words, strobes):
         expected_reset += "?" if value is None else str(value ^ tail_parity[position + 1])
     expected_pattern = "".join(str(words[cycle][k] ^ tail_parity[0]) for cycle in range(len(strobes) - length))
 
-    unknown = sum(1 for bit in observed if bit not in "01")
+    # A flop without a reset (the feedback FIFO words) may still be unknown when its first strobe comes.
+    unknown = sum(1 for cycle, bit in enumerate(observed)
+                  if bit not in "01" and not (cycle < len(expected_reset) and expected_reset[cycle] == "?"))
     reset_errors = sum(1 for seen, wanted in zip(observed, expected_reset) if wanted != "?" and seen != wanted)
     pattern_errors = sum(1 for seen, wanted in zip(observed[length:], expected_pattern) if seen != wanted)
     first = None
