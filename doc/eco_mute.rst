@@ -1,10 +1,15 @@
-DAC mute ECO (release 1.1)
-==========================
+DAC mute ECO
+============
 
-Release 1.1 adds the DAC output mute (``CONTROL[1]`` MUTE, doc/interface.rst) to the signed-off layout of
-release 1.0.1 (the layout of 1.0) as a functional ECO. The released RTL, scripts and constraints stay as they are, so that the
-stages of the Makefile still rebuild the frozen database, and the change is applied to that database by the
-stages of ``mk/eco.mk``. Every stage writes into its own folder under ``build/eco_mute``.
+The DAC output mute (``CONTROL[1]`` MUTE, doc/interface.rst) was first built as a functional ECO on the
+signed-off layout of release 1.0.1. Release 1.1 holds the mute together with four RTL repairs and is laid out
+anew from its RTL, so the ECO is not part of the build or of CI. Its scripts stay in ``eco/``, with their make
+files in ``eco/mk`` and their sign-off configuration in ``eco/signoff``, and they run at commit ``7952889``,
+where those files still lay in ``mk/`` and ``signoff/``. This note describes them as they run there.
+
+At that commit the released RTL, scripts and constraints are those of 1.0.1, so that the stages of the
+Makefile rebuild the frozen database, and the change is applied to that database by the stages of
+``mk/eco.mk``. Every stage writes into its own folder under ``build/eco_mute``.
 
 The patched copy of the checkout is ``build/eco_mute/source``. Its ``build`` folder is a link to
 ``build/eco_mute/build``, which holds the ECO's design folder under the flow's name (``maroon_dpd``), a copy of
