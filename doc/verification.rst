@@ -24,6 +24,7 @@ event                                     time
 ``core_clk`` rising edge k                t_k = k P + P/2
 ``ctrl_clk`` rising and falling           rises at t_k for even k, falls at t_k for odd k
 ``ens*``, AXI master and resets           driven for absolute cycle k at t_k + P/4
+``fb_rst_n`` of an event with offset o     falls at t_cycle + o P/64 and rises at t_(cycle+length) + o P/64
 outputs of absolute cycle k               sampled at t_k + 3P/4
 ``fb_clk`` rising edge j, locked           t_(2j+1+offset) + P/2, falling a core period later
 ``fb_clk`` rising edge j, free-running     line j of ``fbclk.hex``, falling halfway to edge j+1
@@ -151,15 +152,20 @@ from the issue cycle to the issue cycle plus the limit minus one. Op 4 passes wh
 cycle. Both act at the output sample of their cycle, so a write or a read due in the cycle in which one of them
 ends counts as late.
 
-``evt.hex`` holds one 64-bit event a line: cycle (63:32), kind (31:24), 0 (23:16) and length (15:0).
+``evt.hex`` holds one 64-bit event a line: cycle (63:32), kind (31:24), offset (23:16) and length (15:0).
 
 ====  ==================================================================================================
 kind  event
 ====  ==================================================================================================
 1     ``rst_n`` low from t_cycle + P/4 for ``length`` core cycles
-2     ``fb_rst_n`` low likewise
+2     ``fb_rst_n`` low likewise, or with a nonzero offset o from t_cycle + o P/64 for ``length`` core cycles
 3     ``fb_clk`` held low from the first fb edge after t_cycle for ``length`` core cycles (0 means to the end)
 ====  ==================================================================================================
+
+The offset is 0 for kinds 1 and 3. For kind 2 it lies between 1 and 63 and is not a multiple of 16, so a moved
+``fb_rst_n`` change never shares a time with a clock edge, an input change or an output sample. A separate
+process of the bench plays it. The generator keeps every ``fb_clk`` edge at least 50 ps from it, and an event
+may not move the pin in a cycle that another event moves.
 
 While ``fb_clk`` is stopped the feedback words still change at the times of their fb cycles, as an observation
 receiver would keep sending them. The stopped edges do not sample them.
@@ -236,6 +242,9 @@ the RTL or of a case, and failed:
    * - FIFO read pointer not cleared by the feedback reset, fifoearly
      - ``cycle 3005 s_axi_rdata of operation 35 at 0x3400 expected 0x1200085 actual 0x0`` (fifolate and
        fbppm fail likewise). The resets run passes this fault.
+   * - ``fb_rst_n`` offset of 16, or two events moving the pin in one cycle, fbword
+     - ``error in case ...: event 1 of kind 2 has offset 16`` and ``event 1 moves fb_rst_n in a cycle that
+       another event moves``
 
 Each mismatch prints a line with the absolute cycle, the field, the expected and the actual value. The bench
 stops after 10 mismatches. Its last line is ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that goes
@@ -313,6 +322,29 @@ fifoearly     ``fb_clk`` locked at twice the core period with its edges 0.1 P af
               register and table contents, checked as in resetaxi. A capture follows every reset and its
               snapshot words 0, 1, 128 and 255 are read back.
 fifolate      the same with the edges 0.6 P after a core edge
+underflow     ``UNDERFLOW`` cleared beside an empty pop, with ensembles 0 and 1 offering nothing and the counts
+              read before and after each clear. With h odd the handshake edge h lies 3 and 1 core edges before
+              the pop and 1 after it, and after a core reset that makes h even, 2 before, at the pop's edge
+              and 2 after. A pop at h or later must stay counted (count 1) and a pop before h must be cleared
+              (count 0). A write with every strobe low at the pop's edge leaves the count counting.
+status        ``STATUS`` read at the first ``ctrl_clk`` edge after the edge that ends a command, which must
+              show ``BUSY`` low with the outcome's event: ``TIMEOUT`` with ``fb_clk`` stopped, ``FB_RESET``
+              with the reset seen in either parity of cycle, ``CAPTURE_DONE``, and ``NO_LOCK`` (``THRESHOLD``
+              at 511) before and ``ADAPT_DONE`` after a core reset that moves the ``ctrl_clk`` edges to the
+              other parity. An ``ABORT`` has ``STATUS`` read beside it at h+4, the first edge after its end
+              (``ABORTED``), and at h+2, the last edge before it (``BUSY`` high, no event).
+fbword        ``fb_clk`` at 25.39 ns, so that the feedback snapshot fills last. ``fb_rst_n`` falls 0.95 ns
+              after core edge P-1 or 0.95 ns before edge P, where P pops the capture's last feedback word,
+              and again one cycle earlier. A fall in cycle P-1 must end with ``CAPTURE_DONE`` and
+              ``SNAPSHOT_VALID``, and a fall in cycle P-2 with ``FB_RESET``. In both the last word written
+              into the snapshot is the observed word, read back with the one before it. A capture follows
+              each, with its words checked.
+strobes       table writes with some or all strobes low: ``wstrb`` 0xC and 0x3 on tap 1 entry 14, 0 on tap 2
+              entry 176, single bytes and pairs on tap 0 entry 300, each read back. Two tap 0 entries that the
+              signal uses take a full word, then each half and then no strobe, so the DAC output shows every
+              byte. A strobed write and a read of the entry issued in one cycle. Strobed and strobeless
+              writes answer SLVERR during the initialization, for tap 3 and while a capture runs, and change
+              nothing.
 ============  ==================================================================================================
 
 The first twelve runs are the bench of ``design.json``. The others stand under ``[[extra_bench]]`` in
@@ -321,9 +353,35 @@ bench. resetaxi, resetboth, fifoearly, fifolate and a second resets run start fr
 register, memory and variable (Verilator's ``+verilator+rand+reset+2`` with seeds 3 to 7), so each reset
 meets a different start state as well as the random contents that the runs write.
 
-All runs together must stay under 40 s in Verilator. In a build at ``-O1`` the twenty runs take about 5 s
-together, and the longest, phase45, has 54,294 cycles. With the cases of release 1.1 the longest is abort,
-with 74,204 cycles.
+The four runs after fifolate were played on an RTL with the four faults below, and each failed on its own
+fault. The other runs that failed there are named with the fault that their mismatches show, and the rest
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - fault
+     - runs that fail
+     - first failing line
+   * - ``underflow_clear`` taken at both core edges of its ``ctrl_clk`` cycle, each setting the count to
+       the pop of that edge
+     - underflow
+     - ``cycle 1191 s_axi_rdata of operation 5 at 0x0038 expected 0x101 actual 0x100``
+   * - ``STATUS`` events from the control register alone, loaded at the first ``ctrl_clk`` edge after the
+       outcome
+     - status, auto, abort
+     - status: ``cycle 3095 s_axi_rdata of operation 1 at 0x0010 expected 0x802 actual 0x2``
+   * - ``fb_rst_n`` clears the FIFO words at once, while the read side pops for two more edges
+     - fbword
+     - ``cycle 1617 s_axi_rdata of operation 5 at 0x37fc expected 0xfdd90173 actual 0x0``
+   * - a table write stores the strobed bytes and zeros in the others
+     - strobes, axi
+     - strobes: ``cycle 1083 s_axi_rdata of operation 5 at 0x1838 expected 0xfea42f73 actual 0xfea40000``
+
+All runs together must stay under 40 s in Verilator. In the sign-off tool's build the twelve runs of
+``design.json`` take 3.8 s, and the twenty-four runs together take about 8 s. The four runs after fifolate add
+55,138 cycles, 42,684 of them in status, and the longest run is abort, with 74,202 cycles.
 
 DAC mute
 --------
@@ -350,8 +408,8 @@ The abort slot ca of a command that ``MUTE`` ends is fixed from both sides where
 capture the reference words of slots ca-1 and ca are read back, the first new and the second still from the
 capture before. In LMS the number of steps written shows in the tables and in the DAC output after the unmute,
 and in the decision slot in ``TABLES_CHANGED`` and the correlation results. In the correlation and in the wait
-of automatic mode a ``STATUS`` read beside the ``MUTE`` write bounds it from one side: at h+4 it must not yet
-show ``ABORTED`` (host) and at h+6 it must (abort, auto).
+of automatic mode a ``STATUS`` read beside the ``MUTE`` write bounds it from one side: at h+2 it must not yet
+show ``ABORTED`` (host) and at h+4 it must (abort, auto).
 
 ============  ==================================================================================================
 run           cases added for the mute
@@ -567,8 +625,10 @@ sign-off tool's ``bench`` check.
        delay on ``ens0_i[0]``: ``FAIL views sdc func: 5 of 30751 pins differ from the committed SDC``
    * - ``model-test``
      - pytest of the reference model: front-end gain, the loop-delay correlation in every quadrant, LMS
-       convergence on a compressing amplifier, table indexing and the port timing of the model (in the
-       patched copy of release 1.1 also the DAC mute, ``model/test_mute.py``).
+       convergence on a compressing amplifier, table indexing and the port timing of the model, with the
+       ``UNDERFLOW`` clear beside a pop, ``STATUS`` at the end of a command, the feedback word after a fall
+       of ``fb_rst_n`` and table write strobes (in the patched copy of release 1.1 also the DAC mute,
+       ``model/test_mute.py``).
      - ``lms_step_sign.patch``, the in-phase LMS step negated: ``FAILED
        model/test_model.py::test_lms_reduces_the_error_of_a_compressing_amplifier``
    * - ``latency``, ``reset-x``

@@ -33,6 +33,15 @@ def snapshot_word(sample):
     return join_gain(sample[0], sample[1])
 
 
+def merge_bytes(old, new, wstrb):
+    """The entry after a host write: strobed bytes from the write, the others kept."""
+    mask = 0
+    for byte in range(4):
+        if (wstrb >> byte) & 1:
+            mask |= 0xFF << (8 * byte)
+    return (old & ~mask) | (new & mask)
+
+
 # CORRELATION
 
 def quadrant(loop_gain_i, loop_gain_q):
@@ -203,7 +212,7 @@ class AdaptEngine:
 
     def clock(self, comb=(0, 0), fb_pop=None, fb_reset_seen=False,
               cmd_toggle=0, cmd_capture=False, cmd_adapt=False, cmd_abort=False,
-              host_req_toggle=0, host_write=False, host_addr=0, host_wdata=0,
+              host_req_toggle=0, host_write=False, host_addr=0, host_wdata=0, host_wstrb=0xF,
               cfg_auto=False, loop_gain=(UNITY, 0), mu_shift=24, threshold=96, mute=False):
         t = self.cycle
         phase_b = t & 1
@@ -242,8 +251,9 @@ class AdaptEngine:
             if busy or kind == "none" or (kind != "table" and host_write) or tap >= self.taps:
                 host_presented = (True, 0)
             elif kind == "table" and host_write:
-                self._write(slot, tap, index, host_wdata)
-                requests.append((2 * tap + (index & 1), "write", index >> 1, host_wdata))
+                value = merge_bytes(self.tables[tap][index], host_wdata, host_wstrb)
+                self._write(slot, tap, index, value)
+                requests.append((2 * tap + (index & 1), "write", index >> 1, value))
                 host_presented = (False, 0)
             elif kind == "table":
                 requests.append((2 * tap + (index & 1), "read", index >> 1, None))

@@ -175,9 +175,14 @@ class EnsembleInput:
         self.ready = False
         self.sample = (0, 0)
         self.underflow_count = 0
+        self.underflow_before = False  # empty pop at the edge before
 
     def step(self, valid, word, pop, clear):
-        """Edge at the end of this cycle. Outputs are read before the call."""
+        """Edge at the end of this cycle. Outputs are read before the call.
+
+        `clear` is high at the one edge after the UNDERFLOW write's handshake edge, and the count then keeps
+        the empty pops of both edges.
+        """
         accepted = valid and self.ready
         underflow = pop and not self.words
         if pop:
@@ -185,8 +190,9 @@ class EnsembleInput:
         if accepted:
             self.words.append(word)
         if clear:
-            self.underflow_count = 1 if underflow else 0
+            self.underflow_count = int(self.underflow_before) + int(underflow)
         elif underflow:
             self.underflow_count = min(255, self.underflow_count + 1)
+        self.underflow_before = underflow
         self.ready = len(self.words) < FIFO_DEPTH
         return accepted

@@ -8,11 +8,12 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import adapt
+import frontend
 import registers
 from amplifier import Amplifier, loop_gain_word
 import predistorter
 from maroon_dpd import (CORE_PERIOD_PS, CORE_RESET, DAC_LATENCY, FB_RESET, FB_STOP, WRITE as WRITE_OPERATION,
-                        MaroonDpd, Source)
+                        Event, MaroonDpd, Source)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -286,7 +287,7 @@ def set_mute(plan, on):
 
 def mute_with_status(plan, delay, slot=None):
     """MUTE set, and beside it a STATUS read that handshakes `delay` cycles after the write. A command that the
-    MUTE ends shows ABORTED in a read at h + 6, and not yet in one at h + 4. With `slot` the write makes it the
+    MUTE ends shows ABORTED in a read at h + 4, and not yet in one at h + 2. With `slot` the write makes it the
     abort slot."""
     model = plan.model
     at = None if slot is None else plan.handshake_for_slot(slot) - 4
@@ -295,7 +296,7 @@ def mute_with_status(plan, delay, slot=None):
     plan.finish(write, read)
     if read.handshake != write.handshake + delay or (slot is not None and write.handshake != at + 4):
         raise ValueError("MUTE write at %d and STATUS read at %d" % (write.handshake, read.handshake))
-    if bool(read.data & ABORTED) != (delay >= 6):
+    if bool(read.data & ABORTED) != (delay >= 4):
         raise ValueError("STATUS read at %d gives 0x%08X" % (read.handshake, read.data))
     check_visible(model, write.handshake)
 
@@ -370,7 +371,7 @@ def mute_commands(plan):
     op, a0 = plan.command(ADAPT)
     plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
     plan.until(plan.slot_cycle(a0 + 30))
-    mute_with_status(plan, 4)
+    mute_with_status(plan, 2)
     plan.wait_irq(100)
     plan.read(STATUS, expect=INIT_DONE | ABORTED)
     plan.write(STATUS, EVENTS)
@@ -452,7 +453,7 @@ def mute_aborts(plan):
     corr = model.engine.corr
     op, a0 = plan.command(ADAPT)
     plan.until(plan.slot_cycle(a0 + 40))
-    mute_with_status(plan, 6)
+    mute_with_status(plan, 4)
     plan.wait_irq(100)
     plan.read(STATUS, expect=INIT_DONE | ABORTED)
     plan.read(CORR_LAG)
@@ -499,7 +500,7 @@ def mute_auto(plan):
     plan.read(STATUS, expect=BUSY | INIT_DONE | SNAPSHOT_VALID)
     if model.engine.mode != "wait":
         raise ValueError("automatic capture at slot %d is not waiting at slot %d" % (c0, c0 + 700))
-    mute_with_status(plan, 6, slot=c0 + 800)
+    mute_with_status(plan, 4, slot=c0 + 800)
     plan.wait_irq(100)
     plan.read(STATUS, expect=INIT_DONE | ABORTED)
     plan.write(STATUS, EVENTS)
@@ -1509,6 +1510,292 @@ def case_fifolate():
     return reset_fifo_case(62, 0.6), 2, (0, 0)
 
 
+# UNDERFLOW CLEAR BESIDE A POP
+
+def clear_beside_pop(plan, ensemble, distance, wstrb=0xF):
+    """An UNDERFLOW write whose handshake edge h lies `distance` core edges before an empty pop of `ensemble`
+    (after it when negative), with the counts read before and after."""
+    model = plan.model
+    plan.read(UNDERFLOW)
+    earliest = max(plan.next, model.last_done + 2) + 4 + distance
+    pop_cycle = frontend.POP_CYCLE[ensemble]
+    frame = -(-(earliest - model.core_zero - pop_cycle - 1) // 40)
+    pop = model.core_zero + 40 * frame + pop_cycle + 1
+    h = pop - distance
+    if h % 2:
+        raise ValueError("handshake edge %d is no ctrl_clk edge" % h)
+    op = plan.write(UNDERFLOW, 0, wstrb=wstrb, at=h - 4)
+    if op.handshake != h:
+        raise ValueError("UNDERFLOW write meant for edge %d handshakes at %d" % (h, op.handshake))
+    before = model.inputs[ensemble].underflow_count
+    read = plan.read(UNDERFLOW)
+    count = (read.data >> (8 * ensemble)) & 0xFF
+    if wstrb and count != int(h <= pop):
+        raise ValueError("count %d after a clear at edge %d beside the pop at %d" % (count, h, pop))
+    if not wstrb and count < 2:
+        raise ValueError("count %d after a write without strobes, %d before" % (count, before))
+    plan.idle(80)
+
+
+def clears_beside_pops(plan):
+    """Each ensemble without a source pops an empty FIFO in every frame. Clears with h from three edges before
+    its pop to two after it, as the ctrl_clk parity allows."""
+    distances = (3, 1, -1) if on_sample_boundary(plan.model) else (2, 0, -2)
+    for ensemble in (0, 1):
+        for distance in distances:
+            clear_beside_pop(plan, ensemble, distance)
+    clear_beside_pop(plan, 0, distances[1], wstrb=0)
+
+
+def case_underflow():
+    rng = np.random.default_rng(71)
+    valid = (lambda cycle: False, lambda cycle: False, None)
+    model = MaroonDpd(release_edge=5, fb_offset=1, sources=sources(rng, 1024, valid=valid),
+                      amplifier=Amplifier(gain=1.0, compression=0.1, delay=5))
+    plan = Plan(model)
+    plan.after_init()
+    clears_beside_pops(plan)
+    core_reset(plan, plan.next, not on_sample_boundary(model))
+    init_done(plan)
+    clears_beside_pops(plan)
+    return model, 2, (0, 0)
+
+
+# STATUS AT THE END OF A COMMAND
+
+def outcome_edge(model, name, limit=20000):
+    """Absolute edge at which the running command ends with `name`, found on a copy of the model."""
+    probe = copy.deepcopy(model)
+    logged = len(probe.engine.event_log)
+    for _ in range(limit):
+        probe.step()
+        ended = [edge for edge, event in probe.engine.event_log[logged:] if event == name]
+        if ended:
+            return probe.core_zero + ended[0]
+    raise ValueError("no %s within %d cycles of cycle %d" % (name, limit, model.cycle))
+
+
+def first_edge_after(edge):
+    return edge + 2 - edge % 2
+
+
+def status_at_end(plan, name, expect):
+    """A STATUS read with its handshake at the first ctrl_clk edge after the command's end."""
+    h = first_edge_after(outcome_edge(plan.model, name))
+    read = plan.read(STATUS, at=h - 4, expect=expect)
+    if read.handshake != h:
+        raise ValueError("STATUS read meant for edge %d handshakes at %d" % (h, read.handshake))
+    plan.write(STATUS, EVENTS)
+
+
+def abort_with_status(plan, delay):
+    """ABORT, and beside it a STATUS read at h + `delay`. The abort slot starts at h + 2 or h + 3, so the read at
+    h + 4 is the first after the end and the read at h + 2 the last before it."""
+    write = plan.start_write(COMMAND, ABORT)
+    read = plan.start_read(STATUS, at=write.issue + delay, overlap=True)
+    plan.finish(write, read)
+    end = plan.slot_cycle(plan.slot_after(write))
+    if read.handshake != write.handshake + delay or first_edge_after(end) != write.handshake + 4:
+        raise ValueError("ABORT at %d ends at %d, STATUS read at %d" % (write.handshake, end, read.handshake))
+    if read.data != (INIT_DONE | ABORTED if delay == 4 else BUSY | INIT_DONE):
+        raise ValueError("STATUS read at %d gives 0x%08X" % (read.handshake, read.data))
+    plan.write(STATUS, EVENTS)
+
+
+def outcomes_with_status(plan, adaptation_end):
+    """Each outcome read in STATUS at the first ctrl_clk edge after its edge, an abort also at the last edge before
+    it, and an adaptation that ends with `adaptation_end`."""
+    model = plan.model
+
+    # TIMEOUT, with fb_clk stopped
+    op, c0 = plan.command(CAPTURE)
+    stop = plan.slot_cycle(c0) + 1
+    model.add_event(FB_STOP, stop, 2 * 1024 + 200)
+    status_at_end(plan, "TIMEOUT", INIT_DONE | TIMEOUT)
+    plan.until(stop + 2 * 1024 + 300)
+
+    # ABORTED, read at the last edge before the end and at the first after it
+    for delay in (2, 4):
+        op, c0 = plan.command(CAPTURE)
+        plan.until(plan.slot_cycle(c0 + 100))
+        abort_with_status(plan, delay)
+
+    # FB_RESET, seen at each parity
+    for parity in (0, 1):
+        op, c0 = plan.command(CAPTURE)
+        model.add_event(FB_RESET, plan.slot_cycle(c0 + 60) + parity, LENGTH)
+        status_at_end(plan, "FB_RESET", INIT_DONE | FB_RESET_EVENT)
+        plan.idle(40)
+
+    # CAPTURE_DONE
+    plan.command(CAPTURE)
+    status_at_end(plan, "CAPTURE_DONE", INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+
+    # NO_LOCK or ADAPT_DONE
+    event = {"NO_LOCK": NO_LOCK, "ADAPT_DONE": ADAPT_DONE}[adaptation_end]
+    if adaptation_end == "NO_LOCK":
+        # R(d*) is at most 384, so no search locks above this threshold
+        plan.write(THRESHOLD, 511)
+    plan.command(ADAPT)
+    status_at_end(plan, adaptation_end, INIT_DONE | SNAPSHOT_VALID | event)
+    plan.write(THRESHOLD, 96)
+
+
+def case_status():
+    rng = np.random.default_rng(72)
+    model = MaroonDpd(release_edge=5, fb_offset=0, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=1.0, compression=0.2, delay=6))
+    plan = Plan(model)
+    plan.after_init()
+    if not on_sample_boundary(model):
+        raise ValueError("status: the first part needs ctrl_clk edges on odd core edges")
+    outcomes_with_status(plan, "NO_LOCK")
+    core_reset(plan, plan.next, False)
+    init_done(plan)
+    outcomes_with_status(plan, "ADAPT_DONE")
+    return model, 2, (0, 0)
+
+
+# FEEDBACK WORD AFTER A FALL OF FB_RST_N
+
+SLOW_FB_PERIOD_PS = 25390
+PIN_GUARD_PS = 50
+
+
+def filling_edge(model, limit=3000):
+    """Edge that pops the last feedback word of the running capture, found on a copy of the model. The reference
+    snapshot must be full by then."""
+    probe = copy.deepcopy(model)
+    started = False
+    for _ in range(limit):
+        probe.step()
+        engine = probe.engine
+        started = started or engine.mode == "capture"
+        if started and engine.fb_count == adapt.SNAPSHOT_WORDS:
+            if engine.ref_count != adapt.SNAPSHOT_WORDS:
+                raise ValueError("the feedback snapshot fills first, at %d" % (probe.cycle - 1))
+            return probe.cycle - 1
+    raise ValueError("no full feedback snapshot within %d cycles of %d" % (limit, model.cycle))
+
+
+def fb_reset_at_fill(plan, before, offset):
+    """fb_rst_n falls in core cycle P - `before`, offset/64 of a period after its edge, where P is the edge that
+    pops the capture's last feedback word. The fall in cycle P - 1 is seen after the filling cycle, so the
+    capture completes with that word. The fall in cycle P - 2 is seen in it, which ends the capture with
+    FB_RESET."""
+    model = plan.model
+    op, c0 = plan.command(CAPTURE)
+    fill = filling_edge(model)
+    event = Event(FB_RESET, fill - before, LENGTH, offset)
+    for time in event.pin_times():
+        if any(abs(edge - time) < PIN_GUARD_PS for edge in model.fb_edges):
+            raise ValueError("fb_rst_n at %d ps meets an fb_clk edge" % time)
+    model.add_event(FB_RESET, fill - before, LENGTH, offset)
+    plan.wait_irq(2000)
+    if before == 1:
+        word = model.engine.fb[adapt.SNAPSHOT_WORDS - 1]
+        if model.engine.fb_count != adapt.SNAPSHOT_WORDS or word in (None, (0, 0)):
+            raise ValueError("capture at slot %d holds no observed last word" % c0)
+        plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    else:
+        plan.read(STATUS, expect=INIT_DONE | FB_RESET_EVENT)
+    plan.write(STATUS, EVENTS)
+    plan.read(registers.FB_SNAPSHOT_BASE + 4 * 255)
+    plan.read(registers.FB_SNAPSHOT_BASE + 4 * 254)
+
+    # the next capture after the release
+    plan.idle(20)
+    capture(plan)
+    plan.read(STATUS, expect=INIT_DONE | SNAPSHOT_VALID | CAPTURE_DONE)
+    plan.write(STATUS, EVENTS)
+    snapshot_check(plan, (0, 1, 254, 255))
+
+
+def case_fbword():
+    rng = np.random.default_rng(73)
+    ppm = (FB_PERIOD_PS / SLOW_FB_PERIOD_PS - 1) * 1e6
+    model = MaroonDpd(release_edge=4, sources=sources(rng, 2048),
+                      amplifier=Amplifier(gain=1.0, compression=0.1, delay=5),
+                      fb_edges=free_clock(2 * CORE_PERIOD_PS + 3000, [(16000 * CORE_PERIOD_PS, ppm)]))
+    plan = Plan(model)
+    plan.after_init()
+    plan.write(IRQ_ENABLE, EVENTS)
+    # offset 5 is 0.95 ns after the edge and 59 is 0.95 ns before the next one
+    for before in (1, 2):
+        for offset in (5, 59):
+            fb_reset_at_fill(plan, before, offset)
+    return model, 2, (0, 0)
+
+
+# TABLE WRITE STROBES
+
+def case_strobes():
+    rng = np.random.default_rng(74)
+    model = MaroonDpd(release_edge=4, fb_offset=0, sources=sources(rng, 1024),
+                      amplifier=Amplifier(gain=1.0, compression=0.1, delay=7))
+    plan = Plan(model)
+
+    # during the initialization
+    plan.fails(table_address(1, 14), 0xFEA4_D08C, wstrb=0xC)
+    plan.fails(table_address(2, 176), 0x5824_7E7E, wstrb=0)
+    plan.after_init()
+    plan.write(IRQ_ENABLE, EVENTS)
+
+    # one half, the other half, no strobe
+    plan.write(table_address(1, 14), 0x015B_2F73)
+    plan.write(table_address(1, 14), 0xFEA4_D08C, wstrb=0xC)
+    plan.read(table_address(1, 14), expect=0xFEA4_2F73)
+    plan.write(table_address(1, 14), 0x3C1E_0A55, wstrb=0x3, data_delay=2, hold=1)
+    plan.read(table_address(1, 14), expect=0xFEA4_0A55)
+    plan.write(table_address(2, 176), 0xA7DB_8F81)
+    plan.write(table_address(2, 176), 0x5824_7E7E, wstrb=0, address_delay=1)
+    plan.read(table_address(2, 176), expect=0xA7DB_8F81)
+
+    # single bytes and byte pairs
+    entry = table_address(0, 300)
+    plan.write(entry, 0x1122_3344)
+    for wstrb in (0x1, 0x2, 0x4, 0x8, 0x5, 0xA, 0x6, 0x9, 0xE, 0x7):
+        plan.write(entry, int(rng.integers(0, 1 << 32)), wstrb=wstrb)
+        plan.read(entry)
+
+    # taps at or above TAPS
+    plan.fails(table_address(3, 14), 0xFEA4_D08C, wstrb=0xC)
+    plan.fails(table_address(3, 14), 0x5824_7E7E, wstrb=0)
+
+    # tap 0 entries that the signal uses, so the DAC shows each half
+    entries = busiest_entries(model)
+    for entry in entries:
+        plan.write(table_address(0, entry), 0x3C00_0800)
+    plan.idle(200)
+    for entry in entries:
+        plan.write(table_address(0, entry), 0x4400_0000, wstrb=0xC)
+    plan.idle(200)
+    for entry in entries:
+        plan.write(table_address(0, entry), 0xC000_F800, wstrb=0x3)
+    plan.idle(200)
+    for entry in entries:
+        plan.write(table_address(0, entry), 0, wstrb=0)
+    plan.read(table_address(0, entries[0]), expect=0x4400_F800)
+    plan.idle(200)
+
+    # a strobed write and a read of the entry issued in one cycle
+    write = plan.start_write(table_address(1, 14), 0x0000_1234, wstrb=0x3)
+    read = plan.start_read(table_address(1, 14), at=write.issue, overlap=True)
+    plan.finish(write, read)
+    if read.data != 0xFEA4_1234:
+        raise ValueError("read beside the strobed write gives 0x%08X" % read.data)
+
+    # while the engine is busy
+    op, c0 = plan.command(CAPTURE)
+    plan.fails(table_address(1, 14), 0x7777_7777, wstrb=0xC)
+    plan.fails(table_address(1, 14), 0x7777_7777, wstrb=0)
+    plan.wait_irq(2000)
+    plan.write(STATUS, EVENTS)
+    plan.read(table_address(1, 14), expect=0xFEA4_1234)
+    plan.idle(100)
+    return model, 2, (0, 0)
+
+
 RUNS = {
     "workload": case_workload,
     "host": case_host,
@@ -1529,6 +1816,10 @@ RUNS = {
     "resetboth": case_resetboth,
     "fifoearly": case_fifoearly,
     "fifolate": case_fifolate,
+    "underflow": case_underflow,
+    "status": case_status,
+    "fbword": case_fbword,
+    "strobes": case_strobes,
 }
 
 

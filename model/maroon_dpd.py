@@ -29,6 +29,11 @@ FB_RESET = 2
 FB_STOP = 3
 
 
+def edge_time(k):
+    """Bench time of core edge k in ps."""
+    return k * CORE_PERIOD_PS + CORE_PERIOD_PS / 2
+
+
 @dataclass
 class AxiOp:
     kind: int
@@ -67,14 +72,25 @@ class AxiOp:
         return (seen << 16) | (self.data_delay << 12) | (self.address_delay << 8) | self.hold
 
 
+# A reset pin changes a quarter period after its core edge, or with an offset at offset/64 of a period.
+OFFSET_STEPS = 64
+
+
 @dataclass
 class Event:
     kind: int
     cycle: int
     length: int
+    offset: int = 0
 
     def word(self):
-        return (self.cycle << 32) | (self.kind << 24) | (self.length & 0xFFFF)
+        return (self.cycle << 32) | (self.kind << 24) | (self.offset << 16) | (self.length & 0xFFFF)
+
+    def pin_times(self):
+        """Fall and rise of a reset pin in ps. The reset from time 0 falls at once."""
+        delay = CORE_PERIOD_PS / 4 if self.offset == 0 else self.offset * CORE_PERIOD_PS / OFFSET_STEPS
+        fall = edge_time(self.cycle) + delay if self.cycle > 0 else 0
+        return fall, edge_time(self.cycle + self.length) + delay
 
     def covers(self, cycle):
         return self.cycle <= cycle and (self.length == 0 or cycle < self.cycle + self.length)
@@ -139,15 +155,26 @@ class MaroonDpd:
 
     # EVENTS
 
-    def add_event(self, kind, cycle, length):
+    def add_event(self, kind, cycle, length, offset=0):
         if cycle <= self.cycle:
             raise ValueError("event at cycle %d lies in the past" % cycle)
         if kind == FB_STOP and self.fb_edges is not None:
             raise ValueError("a clock stop needs the locked feedback clock")
-        self.events.append(Event(kind, cycle, length))
+        if offset and (kind != FB_RESET or offset % (OFFSET_STEPS // 4) == 0 or not 0 < offset < OFFSET_STEPS):
+            raise ValueError("offset %d of a kind %d event" % (offset, kind))
+        self.events.append(Event(kind, cycle, length, offset))
 
     def _pin_low(self, kind, cycle):
         return any(event.kind == kind and event.covers(cycle) for event in self.events)
+
+    def _resets_low_at(self, time):
+        """Either reset pin low at `time` in ps, as the fb_clk reset synchronizer sees them."""
+        for event in self.events:
+            if event.kind in (CORE_RESET, FB_RESET):
+                fall, rise = event.pin_times()
+                if fall <= time < rise:
+                    return True
+        return False
 
     def _fb_clock_runs(self, j):
         """A stop holds fb_clk low from the first fb edge after the start of its cycle, for its length."""
@@ -187,6 +214,7 @@ class MaroonDpd:
         self.host_write = 0
         self.host_addr = 0
         self.host_wdata = 0
+        self.host_wstrb = 0
         self.underflow_clear = 0
         self.fb_pops = {}
         self.fb_popped = None
@@ -247,16 +275,18 @@ class MaroonDpd:
     def step(self):
         k = self.cycle
         early = late = ()
+        change = edge_time(k) + CORE_PERIOD_PS / 4
+        falls = sorted(event.pin_times()[0] for event in self.events if event.kind == FB_RESET and event.cycle == k)
         if self.fb_edges is not None:
             early, late = self._fb_edges_in(k)
             previous_dac = self.dac_trace[-1] if self.dac_trace else (0, 0)
             for j in early:
-                self._fb_edge(k, j, previous_dac, k - 1)
+                falls = self._fb_resets_before(k, falls, self.fb_edges[j])
+                self._fb_edge(k, j, previous_dac, self.fb_edges[j])
+        falls = self._fb_resets_before(k, falls, change)
         for event in self.events:
             if event.kind == CORE_RESET and event.cycle == k and k > 0:
                 self._core_reset(k)
-            if event.kind == FB_RESET and event.cycle == k:
-                self._fb_reset(k)
 
         # outputs of cycle k
         running = self.core_running(k)
@@ -285,9 +315,13 @@ class MaroonDpd:
         # feedback edge in the middle of cycle k, or the free-running edges after the inputs changed
         if self.fb_edges is not None:
             for j in late:
-                self._fb_edge(k, j, dac, k)
+                falls = self._fb_resets_before(k, falls, self.fb_edges[j])
+                self._fb_edge(k, j, dac, self.fb_edges[j])
         elif (k - 1 - self.fb_offset) >= 0 and (k - 1 - self.fb_offset) % 2 == 0:
-            self._fb_edge(k, (k - 1 - self.fb_offset) // 2, dac, k)
+            time = edge_time(k) + CORE_PERIOD_PS / 2
+            falls = self._fb_resets_before(k, falls, time)
+            self._fb_edge(k, (k - 1 - self.fb_offset) // 2, dac, time)
+        self._fb_resets_before(k, falls, edge_time(k + 1))
 
         # edge k + 1
         engine_out = None
@@ -316,20 +350,27 @@ class MaroonDpd:
 
     # FEEDBACK CROSSING
 
+    def _fb_resets_before(self, k, falls, time):
+        """Applies the falls of fb_rst_n in cycle k that come before `time` and returns the others."""
+        for fall in falls:
+            if fall < time:
+                self._fb_reset(k)
+        return [fall for fall in falls if fall >= time]
+
     def _fb_reset(self, k):
-        # The FIFO words clear at once, but the read side stops only when the synchronized reset arrives, so
-        # the pops of the next two edges still happen and carry zero words.
-        self.fb_pops = {edge: (-1, (0, 0)) for edge in self.fb_pops if edge <= k + 2}
+        # The write side stops at once, and the read side clears at the end of cycle k + 2, so the pops of
+        # the next two edges still happen. The FIFO words are kept, so they carry words written before the fall.
+        self.fb_pops = {edge: word for edge, word in self.fb_pops.items() if edge <= k + 2}
         self.fb_input = None
         self.fb_sync_edges = 0
 
-    def _fb_edge(self, k, j, dac, pin_cycle):
-        """fb_clk edge j in cycle k, which sees the reset pins as driven for pin_cycle."""
+    def _fb_edge(self, k, j, dac, time):
+        """fb_clk edge j in cycle k at `time` in ps."""
         word = self.amplifier.observe(j, dac)
         self.fb_words.append(word)
         if not self._fb_clock_runs(j):
             return
-        if self._pin_low(FB_RESET, pin_cycle) or self._pin_low(CORE_RESET, pin_cycle):
+        if self._resets_low_at(time):
             self.fb_sync_edges = 0
             self.fb_input = None
             return
@@ -357,6 +398,7 @@ class MaroonDpd:
             word = (predistorter.signed(i, 12), predistorter.signed(q, 12))
             pop = frame_cycle == frontend.POP_CYCLE[e]
             self.inputs[e].step(valid, word, pop, bool(self.underflow_clear))
+        self.underflow_clear = 0
 
         if frame_cycle == 39:
             frame = t // 40
@@ -380,7 +422,7 @@ class MaroonDpd:
             cmd_toggle=self.cmd_toggle, cmd_capture=bool(self.cmd_bits[0]), cmd_adapt=bool(self.cmd_bits[1]),
             cmd_abort=bool(self.cmd_bits[2]),
             host_req_toggle=self.host_req_toggle, host_write=bool(self.host_write), host_addr=self.host_addr,
-            host_wdata=self.host_wdata,
+            host_wdata=self.host_wdata, host_wstrb=self.host_wstrb,
             cfg_auto=bool(config["auto"]), loop_gain=loop_gain, mu_shift=config["mu_shift"],
             threshold=config["threshold"], mute=bool(self.muted_after(k - 1)))
 
@@ -396,22 +438,21 @@ class MaroonDpd:
 
     # CONTROL DOMAIN
 
-    def _status(self, out, underflow):
+    def _status(self, out, underflow, raising):
         return registers.CoreStatus(
             busy=out["busy"], init_done=out["init_done"], snapshot_valid=out["snapshot_valid"],
             corr_lag=out["corr"][0], corr_real=out["corr"][1], corr_imag=out["corr"][2],
             underflow=tuple(underflow),
-            command_in_flight=self.cmd_toggle != out["cmd_ack_toggle"])
+            command_in_flight=self.cmd_toggle != out["cmd_ack_toggle"], raising=raising)
 
     def _ctrl_edge(self, edge, out, underflow):
         """Control edge at absolute edge `edge`, with the core outputs of the cycle before it."""
-        status = self._status(out, underflow)
-        clear, underflow_clear = self._slave_edge(edge, out, status)
-
         raised = 0
         for index in range(7):
             if out["event_toggle"][index] != self.event_seen[index]:
                 raised |= 1 << (8 + index)
+        status = self._status(out, underflow, raised)
+        clear, underflow_clear = self._slave_edge(edge, out, status)
         self.event_seen = list(out["event_toggle"])
         self.registers.events &= ~clear
         self.registers.raise_events(raised)
@@ -510,7 +551,7 @@ class MaroonDpd:
         underflow_clear = 0
         if registers.is_memory_address(address):
             if registers.goes_to_core(address, True, self.taps):
-                self._host_request(op, True, registers.table_write_data(op.data, op.wstrb))
+                self._host_request(op, True, op.data, op.wstrb)
                 return clear, underflow_clear
             op.resp = registers.SLVERR
         else:
@@ -539,7 +580,7 @@ class MaroonDpd:
         address = op.address & 0xFFFC
         if registers.is_memory_address(address):
             if registers.goes_to_core(address, False, self.taps):
-                self._host_request(op, False, 0)
+                self._host_request(op, False, 0, 0)
                 return
             op.resp = registers.SLVERR
             op.data = 0
@@ -549,12 +590,13 @@ class MaroonDpd:
             op.data = value if response == registers.OKAY else 0
         self._respond(op, registers.register_response_edge(op.handshake // 2 - 1))
 
-    def _host_request(self, op, write, data):
+    def _host_request(self, op, write, data, wstrb):
         op.host = True
         self.host_req_toggle ^= 1
         self.host_write = int(write)
         self.host_addr = (op.address >> 2) & 0x3FFF
         self.host_wdata = data
+        self.host_wstrb = wstrb
 
     # TIME
 

@@ -108,11 +108,6 @@ def goes_to_core(address, write, taps):
     return False
 
 
-def table_write_data(wdata, wstrb):
-    """A table write stores the strobed bytes and zero in the others."""
-    return wdata & strobe_mask(wstrb)
-
-
 @dataclass
 class CoreStatus:
     busy: bool = False
@@ -123,6 +118,7 @@ class CoreStatus:
     corr_imag: int = 0
     underflow: tuple = (0, 0, 0)
     command_in_flight: bool = False
+    raising: int = 0               # event bits that this control edge sets
 
 
 @dataclass
@@ -163,7 +159,7 @@ class RegisterFile:
             return 0, OKAY
         if name == "STATUS":
             live = int(core.busy) | (int(core.init_done) << INIT_DONE) | (int(core.snapshot_valid) << SNAPSHOT_VALID)
-            return live | self.events, OKAY
+            return live | self.events | core.raising, OKAY
         if name == "CORR_LAG":
             return core.corr_lag & 0x3F, OKAY
         if name == "CORR_COUNTS":

@@ -46,6 +46,10 @@ plusargs = [
     "+test=fifoearly +verilator+rand+reset+2 +verilator+seed+5",
     "+test=fifolate +verilator+rand+reset+2 +verilator+seed+6",
     "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=underflow",
+    "+test=status",
+    "+test=fbword",
+    "+test=strobes",
 ]
 
 # STRUCTURE
@@ -69,7 +73,7 @@ reason = "Gray-coded FIFO write pointer from fb_clk into core_clk, three stages 
 scheme = "qualified"
 from = ["u_fb_capture.fifo_word"]
 to = ["fb_pop_i", "fb_pop_q"]
-reason = "FIFO words are read only where the synchronised write pointer shows them written and held"
+reason = "FIFO words are read only where the synchronised write pointer shows them written and held, and no reset clears them"
 
 [[crossing]]
 scheme = "reset"

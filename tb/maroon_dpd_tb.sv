@@ -10,6 +10,7 @@ module maroon_dpd_tb;
     localparam MAX_EVENTS = 256;
     localparam MAX_MISMATCHES = 10;
     localparam NO_END = 32'h7FFF_FFFF;
+    localparam OFFSET_STEPS = 64;               // a moved fb_rst_n change is offset/64 of a period after its edge
 
     // Outputs are judged from this cycle on. A random start without a falling rst_n edge is cleared only by the
     // first clock edges, and every domain has seen two of them by then.
@@ -161,6 +162,7 @@ module maroon_dpd_tb;
     // RESET AND CLOCK-STOP SCHEDULE
     bit           core_reset_high [0:MAX_CYCLES-1];
     bit           fb_reset_high [0:MAX_CYCLES-1];
+    byte unsigned fb_reset_offset [0:MAX_CYCLES-1];   // 0 where fb_rst_n changes with the other inputs
     integer       stop_first [0:MAX_EVENTS-1];   // first suppressed fb edge
     integer       stop_end [0:MAX_EVENTS-1];     // first fb edge that runs again
 
@@ -285,6 +287,7 @@ module maroon_dpd_tb;
         integer length;
         integer kind;
         integer cycle;
+        integer offset;
         logic [63:0] entry;
 
         for (i = 0; i < 16; i = i + 1)
@@ -365,9 +368,9 @@ module maroon_dpd_tb;
                     case_error($sformatf("feedback clock edge %0d at %0d ps is not after edge %0d", i, fb_edge_ps[i], i - 1));
         end
         if (event_count > 0) begin
-            events[event_count - 1] = {40'd0, 8'hFF, 16'd0};
+            events[event_count - 1] = {32'd0, 8'hFF, 24'd0};
             $readmemh({case_folder, "evt.hex"}, events, 0, event_count - 1);
-            if (events[event_count - 1][23:16] !== 8'h00)
+            if (events[event_count - 1][31:24] === 8'hFF)
                 case_error($sformatf("evt.hex has fewer than %0d lines", event_count));
         end
         if (finished)
@@ -390,6 +393,7 @@ module maroon_dpd_tb;
         for (k = 0; k < cycles; k = k + 1) begin
             core_reset_high[k] = (k >= reset_release);
             fb_reset_high[k] = (k >= reset_release);
+            fb_reset_offset[k] = 0;
         end
 
         // Events
@@ -398,16 +402,26 @@ module maroon_dpd_tb;
             cycle = entry[63:32];
             kind = entry[31:24];
             length = entry[15:0];
+            offset = entry[23:16];
             stop_first[i] = 0;
             stop_end[i] = 0;
             if (cycle >= cycles)
                 case_error($sformatf("event %0d at cycle %0d of %0d", i, cycle, cycles));
+            if (offset != 0 && (kind != EVENT_FB_RESET || offset >= OFFSET_STEPS || offset % (OFFSET_STEPS / 4) == 0))
+                case_error($sformatf("event %0d of kind %0d has offset %0d", i, kind, offset));
             if (kind == EVENT_CORE_RESET) begin
                 for (k = cycle; k < cycle + length && k < cycles; k = k + 1)
                     core_reset_high[k] = 0;
             end else if (kind == EVENT_FB_RESET) begin
                 for (k = cycle; k < cycle + length && k < cycles; k = k + 1)
                     fb_reset_high[k] = 0;
+                if (offset != 0) begin
+                    if (fb_reset_offset[cycle] != 0 || (cycle + length < cycles && fb_reset_offset[cycle + length] != 0))
+                        case_error($sformatf("event %0d moves fb_rst_n in a cycle that another event moves", i));
+                    fb_reset_offset[cycle] = offset;
+                    if (cycle + length < cycles)
+                        fb_reset_offset[cycle + length] = offset;
+                end
             end else if (kind == EVENT_FB_STOP && fb_edge_count > 0) begin
                 case_error($sformatf("event %0d stops the free-running feedback clock", i));
             end else if (kind == EVENT_FB_STOP) begin
@@ -468,7 +482,8 @@ module maroon_dpd_tb;
         logic free;
 
         rst_n = core_reset_high[k];
-        fb_rst_n = fb_reset_high[k];
+        if (fb_reset_offset[k] == 0)
+            fb_rst_n = fb_reset_high[k];
         {ens2_valid, ens2_i, ens2_q, ens1_valid, ens1_i, ens1_q, ens0_valid, ens0_i, ens0_q} = stimulus[k][74:0];
 
         // Master in reset
@@ -947,6 +962,22 @@ module maroon_dpd_tb;
                 {fb_i, fb_q} = 24'd0;
             #(rise_ns + (next_ns - rise_ns) / 2.0 - $realtime);
             fb_clk = 1'b0;
+        end
+    end
+
+    // MOVED FEEDBACK RESET
+    // An fb_rst_n event with an offset changes the pin at its own time in the cycle, which the case keeps clear
+    // of the quarters of the period and of every fb_clk edge.
+    initial begin : moved_feedback_reset
+        integer k;
+
+        #1;
+        wait (loaded === 1'b1 || finished);
+        for (k = 0; k < cycles && !finished; k = k + 1) begin
+            if (fb_reset_offset[k] != 0) begin
+                #(k * period_ns + period_ns / 2.0 + fb_reset_offset[k] * period_ns / OFFSET_STEPS - $realtime);
+                fb_rst_n = fb_reset_high[k];
+            end
         end
     end
 
