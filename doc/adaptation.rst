@@ -10,6 +10,9 @@ command at edge h+1, and the command takes effect at the first slot boundary at 
 the command slot, c0 for a capture, a0 for an adaptation and ca for an abort. A ``ctrl_clk`` edge is also a
 ``core_clk`` edge, so the command slot follows from h alone.
 
+A ``CAPTURE`` or ``ADAPT`` is judged on ``BUSY``, ``INIT_DONE``, ``SNAPSHOT_VALID`` and ``MUTE`` as a register
+read at its handshake edge h would return them, that is in cycle h-1.
+
 Capture
 ~~~~~~~
 
@@ -22,13 +25,14 @@ Capture
 * ``SNAPSHOT_VALID`` is cleared in the command slot, because the capture overwrites both snapshots.
   ``CONTROL.AUTO`` is taken in the command slot as well.
 * The capture succeeds when both snapshots hold 256 words. At the end of the cycle in which the last word is
-  written, ``SNAPSHOT_VALID`` is set and the ``CAPTURE_DONE`` event is raised, or, in automatic mode, the
+  written, ``SNAPSHOT_VALID`` is set, and the ``CAPTURE_DONE`` event is raised or, in automatic mode, the
   engine waits for slot c0 + 1024 and starts an adaptation there (a0 = c0 + 1024). Automatic mode starts at a
   fixed slot, so the table writes stay predictable although the feedback words cross an asynchronous
   boundary.
 * The capture fails with ``TIMEOUT`` if both snapshots are not full at the start of slot c0 + 1024, and with
   ``FB_RESET`` if the feedback reset is seen in the core domain at any cycle from 2 c0 to the end of the
-  capture. A failed capture clears ``SNAPSHOT_VALID``.
+  capture. A failed capture clears ``SNAPSHOT_VALID``. In automatic mode the capture ends when both snapshots
+  are full, so ``fb_rst_n`` in the wait has no effect.
 * A last word written in cycle 2 c0 + 2047 still completes the capture. ``FB_RESET`` wins when the reset is
   seen in the cycle that would complete the capture or end it by time-out.
 
@@ -41,15 +45,18 @@ through three ``core_clk`` registers (a two-stage synchronizer and one more stag
 ``core_clk`` edge after the write. The pointer is in the third register from edge k1+2, and the word is popped at
 edge k1+3. The core side pops at most one word a cycle.
 
-The feedback reset is synchronized into the core domain by two registers and clears the read side
-synchronously. The pointer takes one stage more, so the clear always arrives no later than a write pointer that
-the reset has returned to zero, and no stale word is popped. The core reset is synchronized into the
-``fb_clk`` domain in the same way, so both pointers are held at zero while either reset is asserted.
+The feedback reset reaches the read side through two ``core_clk`` registers (Resets) and clears it
+synchronously at the end of the first cycle in which it is seen. The pointer takes one stage more, so the clear
+always arrives no later than a write pointer that the reset has returned to zero, and no stale word is popped.
+A word popped after ``fb_rst_n`` falls and before the read side sees it is a word written before the fall.
+The core reset reaches the write side through the ``fb_clk`` reset synchronizer below, so both pointers are
+held at zero while either reset is asserted.
 
 On the ``fb_clk`` side both reset pins are combined ahead of one ``dpd_reset_sync``. Either reset therefore
-clears the write side at once, even with ``fb_clk`` stopped, and the release takes two ``fb_clk`` edges. The
-first edge after the release loads the input registers, and the first word is written at the edge after that.
-The FIFO is never full, because the core side pops one word a cycle and ``fb_clk`` is half the core rate.
+clears the input registers and the write pointer at once, even with ``fb_clk`` stopped, and the release takes
+two ``fb_clk`` edges. The first edge after the release loads the input registers, and the first word is
+written at the edge after that. The FIFO is never full, because the core side pops one word a cycle and
+``fb_clk`` is half the core rate.
 
 Correlation
 ~~~~~~~~~~~
@@ -148,10 +155,11 @@ Host access
 The host reaches the tables and snapshots through phase B as well. A request registered in the control
 domain at edge h reaches the core at edge h+1, and the macro captures it at the first edge at or after h+2
 that starts a phase-B cycle. If the engine is busy in the cycle before that edge, the access does nothing
-and answers SLVERR. Table entry k of tap m is the 32-bit word at its bank address. The snapshots are read-only
-from the host.
+and answers SLVERR. Table entry k of tap m is the 32-bit word at its bank address. A table write passes the
+write strobes to the macro's byte write mask, so only the strobed bytes change, and a write with every strobe
+low changes nothing. The snapshots are read-only from the host.
 
 A snapshot read keeps the same timing as a table read, although the snapshot macros belong to the engine. A
 write to a snapshot, an address outside the tables and snapshots and a table of a tap at or above ``TAPS``
-answer SLVERR at the same edge. ``host_rdata`` holds the word from the edge at which ``host_ack_toggle``
-changes until the next host access or command.
+answer SLVERR with the timing of a register access. ``host_rdata`` holds the word from the edge at which
+``host_ack_toggle`` changes until the next host access or command.

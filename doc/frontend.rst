@@ -186,8 +186,10 @@ popped a frame later. ``in_ready`` is a register that is high when the FIFO hold
 that edge. It is low during reset and rises at the end of cycle 0, so a source transfers its first word at the
 end of cycle 1 at the earliest.
 
-``underflow_clear`` is a level. An edge with the clear high sets the count to 0, or to 1 if that edge also
-pops an empty FIFO, so no underflow is lost to a clear.
+``underflow_clear`` comes from a ``ctrl_clk`` register, so a write of ``UNDERFLOW`` at h holds it high at
+core edges h+1 and h+2. The count acts on it once, at the first edge at which it is high, and is set there to
+the number of empty pops at that edge and the edge before. The count then equals the number of empty pops at
+edges h and later (saturating).
 
 Ports
 ~~~~~

@@ -222,21 +222,24 @@ the traffic, and the DAC output never waits.
 Resets
 ------
 
-Both resets are active low and assert asynchronously. Each is released through a two-stage synchronizer in
-every domain that it clears. No port accepts a transfer while the logic behind it is in reset.
+Both resets are active low. Each asserts asynchronously and is released through a two-stage synchronizer in
+every domain that it clears, except the FIFO read side, which sees ``fb_rst_n`` through two ``core_clk``
+registers. A fall of ``fb_rst_n`` in core cycle t is seen in the core domain from cycle t+2. No port accepts
+a transfer while the logic behind it is in reset. Neither reset clears the FIFO words.
 
 =============  =============  =============================  =====================================================
 reset          minimum low    clocks during reset            what it clears
 =============  =============  =============================  =====================================================
 ``rst_n``      100 ns         ``core_clk`` and ``ctrl_clk``  the core and control domains (time base, every
                               must run, ``fb_clk`` may stop  pipeline, the engine, the registers, the FIFO read
-                                                             side) and the FIFO write side through its own
-                                                             synchronizer. The tables are initialized again.
+                                                             side) and the feedback input registers and FIFO
+                                                             write pointer through their own synchronizer. The
+                                                             tables are initialized again.
 ``fb_rst_n``   100 ns         ``core_clk`` must run,         the ``fb_clk`` domain (input registers, FIFO write
-                              ``fb_clk`` may stop            side) and the FIFO read side through a ``core_clk``
-                                                             synchronizer. A running capture ends with
-                                                             ``FB_RESET``. The forward path, the tables and the
-                                                             registers are untouched.
+                              ``fb_clk`` may stop            pointer) and, from cycle t+2, the FIFO read side. A
+                                                             running capture ends with ``FB_RESET``. The
+                                                             forward path, the tables and the registers are
+                                                             untouched.
 =============  =============  =============================  =====================================================
 
 100 ns is four cycles of ``ctrl_clk`` and ``fb_clk`` and eight of ``core_clk``. It covers the synchronizer of the
@@ -280,7 +283,8 @@ The tester shifts as follows.
 * ``scan_in`` changes 12 ns after a rising edge and ``scan_out`` is strobed 12 ns before the next rising edge,
   which are the shift budgets.
 * A bit applied to ``scan_in[k]`` appears at ``scan_out[k]`` after exactly the length of chain k in clock
-  edges. The first strobes after a reset show the reset values of the chain's last flops.
+  edges. The first strobes after a reset show the reset values of the chain's last flops. A feedback FIFO
+  word has no reset, so its strobe may be unknown.
 * For capture the tester lowers ``scan_en`` and keeps ``test_mode`` high, so that it controls the resets
   through their pins.
 

@@ -76,9 +76,9 @@ AXI4-Lite slave
 Every channel completes in order and the slave holds no more than one write and one read. On the write side
 the slave waits until both ``awvalid`` and ``wvalid`` are high, then raises ``awready`` and ``wready``
 together for one cycle. Address and data are taken at that handshake edge h. ``wstrb`` is honoured for
-registers; a table write with any strobe low is done as a full-word write of the masked merge with zeros in
-the unstrobed bytes. The read side raises ``arready`` for one cycle once ``arvalid`` is high and no read is
-outstanding. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``.
+registers and tables. A table write writes only the strobed bytes of the entry, and every other byte keeps its
+value. The read side raises ``arready`` for one cycle once ``arvalid`` is high and no read is outstanding.
+``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``.
 
 * A register write takes effect at h, and ``bvalid`` rises at the next edge.
 * A register read returns the value that the register held in the cycle before h, and ``rvalid`` rises at
@@ -91,9 +91,10 @@ outstanding. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``
 * A register read and a register write at the same edge are both taken; a read of the register being
   written returns the old value.
 
-Address bits 1:0 are ignored. A write with every strobe low changes nothing and answers OKAY, for
-``COMMAND`` and ``UNDERFLOW`` too. ``COMMAND`` reads as 0. ``CORR_COUNTS`` gives both counts as 10-bit
-two's complement fields without sign extension.
+Address bits 1:0 are ignored. A write with every strobe low changes nothing. To a writable register
+(``COMMAND`` and ``UNDERFLOW`` included) it answers OKAY, to a table it is answered as any table write, and to
+a read-only register, a snapshot or an unmapped address it answers SLVERR. ``COMMAND`` reads as 0.
+``CORR_COUNTS`` gives both counts as 10-bit two's complement fields without sign extension.
 
 Responses: OKAY, or SLVERR for an unmapped address, a table address of a tap at or above ``TAPS``, a write to
 a read-only register or a snapshot, a table or snapshot access while the engine is busy, and the command
@@ -108,15 +109,17 @@ address         name               content
 0x0000          ``ID``             read-only 0x4D44_5044, then ``TAPS`` in ``CONFIG``
 0x0004          ``CONFIG``         read-only: [3:0] ``TAPS``
 0x0008          ``CONTROL``        [0] ``AUTO``: a capture chains into an adaptation;
-                                   [1] ``MUTE``: the DAC output is 0 (from release 1.1)
+                                   [1] ``MUTE``: the DAC output is 0 (from release 1.1);
+                                   reset 0
 0x000C          ``COMMAND``        write-only: [0] ``CAPTURE``, [1] ``ADAPT``, [2] ``ABORT``
 0x0010          ``STATUS``         see below
-0x0014          ``IRQ_ENABLE``     [14:8] enables for the event bits of ``STATUS``
+0x0014          ``IRQ_ENABLE``     [14:8] enables for the event bits of ``STATUS``; reset 0
 0x0018          ``LOOP_GAIN``      [31:16] C_I, [15:0] C_Q; reset 0x4000_0000
 0x001C          ``MU_SHIFT``       [4:0]; reset 24
-0x0020          ``THRESHOLD``      [8:0]; reset 96
-0x0024          ``CORR_LAG``       read-only [5:0] d*
-0x0028          ``CORR_COUNTS``    read-only [25:16] R(d*), [9:0] I(d*), both signed
+0x0020          ``THRESHOLD``      [8:0], unsigned; reset 96
+0x0024          ``CORR_LAG``       read-only [5:0] d*; reset 0
+0x0028          ``CORR_COUNTS``    read-only [25:16] R(d*), [9:0] I(d*), both signed;
+                                   reset 0
 0x002C          ``ROT_INC0``       [8:0] phase increment of ensemble 0; reset 405 (-107)
 0x0030          ``ROT_INC1``       [8:0] ensemble 1; reset 0
 0x0034          ``ROT_INC2``       [8:0] ensemble 2; reset 107
@@ -127,14 +130,16 @@ address         name               content
 0x3400-0x37FF   ``FB_SNAPSHOT``    fb[j] at 0x3400 + 4 j, read-only
 ==============  =================  ==========================================================
 
+Reserved bits read 0 and ignore writes.
+
 ``STATUS``:
 
-=====  ===================  ====  ========================================================
+=====  ===================  ====  ===========================================================================
 bit    name                 kind  meaning
-=====  ===================  ====  ========================================================
+=====  ===================  ====  ===========================================================================
 0      ``BUSY``             RO    a command or the table initialization is running
 1      ``INIT_DONE``        RO    the tables have been initialized since reset
-2      ``SNAPSHOT_VALID``   RO    the last capture succeeded and no reset has followed
+2      ``SNAPSHOT_VALID``   RO    the last capture succeeded and neither ``rst_n`` nor an abort has followed
 8      ``CAPTURE_DONE``     W1C   a capture succeeded (not raised in automatic mode)
 9      ``ADAPT_DONE``       W1C   an adaptation ran its 188 LMS steps
 10     ``NO_LOCK``          W1C   R(d*) was not above ``THRESHOLD``; no table written
@@ -142,10 +147,13 @@ bit    name                 kind  meaning
 12     ``FB_RESET``         W1C   a capture overlapped the feedback reset
 13     ``ABORTED``          W1C   a command was aborted
 14     ``TABLES_CHANGED``   W1C   an aborted adaptation had written entries
-=====  ===================  ====  ========================================================
+=====  ===================  ====  ===========================================================================
 
-``irq`` is high while any event bit of ``STATUS`` and its enable are both set. Writing 1 to an event bit
-clears it; an event raised at the same edge as its clear stays set.
+A read at h returns the whole status of cycle h-1. An outcome sets its event bit in the cycle that its edge
+starts, the cycle in which ``BUSY`` goes low. ``irq`` rises at the first ``ctrl_clk`` edge after that edge and
+falls at the edge h of a write that clears the event or its enable. An ``IRQ_ENABLE`` write at h that enables
+a set event raises ``irq`` at h. Writing 1 to an event bit at h clears it, except that an event whose edge is
+h-2 or h-1 stays set.
 
 Where requests meet
 -------------------
@@ -167,12 +175,15 @@ any ``COMMAND`` bit during the table initialization     SLVERR, no effect
 ``ABORT`` during LMS                                    steps read before the abort slot are written,
                                                         ``ABORTED`` and ``TABLES_CHANGED``
 capture with ``fb_clk`` stopped                         ``TIMEOUT`` at slot c0 + 1024
-capture overlapping ``fb_rst_n``                        ``FB_RESET``
+capture overlapping ``fb_rst_n``                        ``FB_RESET``; a capture that fills before the core
+                                                        sees the reset succeeds with words written before
+                                                        the fall
 ``rst_n`` during any command                            everything restarts; tables initialized again
 two LMS updates of one entry in consecutive steps       the second reads the first's result
 full-scale sample in LMS                                entry 511 is updated, never entry 0
 several ``COMMAND`` bits in one write                   ``ABORT`` wins; ``CAPTURE`` with ``ADAPT`` is a
                                                         capture
+``UNDERFLOW`` written at h, empty pop at h or h+1       the pop is counted
 ``ROT_INCE`` written                                    used from the next frame that starts two or more
                                                         cycles after the write
 ``MUTE`` rising during a capture or the correlation     as ``ABORT`` written at h: ``ABORTED`` at slot ca,

@@ -1,18 +1,23 @@
-Both resets are active low and assert asynchronously. Each is released through a two-stage synchronizer
-(``dpd_reset_sync``) in every domain that it clears. With ``test_mode`` high the synchronizers are bypassed
-and the reset pins act directly, so a tester controls reset in capture. While it shifts, the tester holds both
-resets released, and the shift constraints hold them high.
+Both resets are active low. Each asserts asynchronously and is released through a two-stage synchronizer
+(``dpd_reset_sync``) in every domain that it clears, except the FIFO read side, which sees ``fb_rst_n``
+through two ``core_clk`` registers. A fall of ``fb_rst_n`` in core cycle t is seen in the core domain from
+cycle t+2. With ``test_mode`` high the synchronizers are bypassed and the reset pins act directly, so a tester
+controls reset in capture. While it shifts, the tester holds both resets released, and the shift constraints
+hold them high.
 
 ======================  ===============================================================================
 reset                   what it clears
 ======================  ===============================================================================
 ``rst_n``               the core and control domains: time base, every pipeline, the engine, the
-                        registers, the FIFO read side; and, synchronized into ``fb_clk``, the FIFO write
-                        side. The tables are written again by the initialization.
-``fb_rst_n``            the ``fb_clk`` domain: input registers and FIFO write side; and, synchronized
-                        into ``core_clk``, the FIFO read side. A running capture ends with ``FB_RESET``.
-                        The forward path, the tables and the registers are untouched.
+                        registers, the FIFO read side; and, synchronized into ``fb_clk``, the input
+                        registers and FIFO write pointer. The tables are written again by the
+                        initialization.
+``fb_rst_n``            the ``fb_clk`` domain: input registers and FIFO write pointer; and, from cycle
+                        t+2 in the core domain, the FIFO read side. A running capture ends with
+                        ``FB_RESET``. The forward path, the tables and the registers are untouched.
 ======================  ===============================================================================
+
+Neither reset clears the FIFO words.
 
 Minimum length. A reset must stay low for at least 100 ns, four cycles of ``ctrl_clk`` and ``fb_clk`` and
 eight of ``core_clk``. That covers the two-stage synchronizer of the slowest clock it clears and the two-stage

@@ -160,12 +160,13 @@ module                      clock       function
 Boundaries between units:
 
 * Table port. Macro index b + 2 m is bank b of tap m. The engine drives ``tbl_csb``, ``tbl_web``,
-  ``tbl_addr`` (8 bits a macro) and ``tbl_din`` (32 bits a macro) during phase-A cycles; the predistorter
-  puts them on the macro inputs then, and its own read address during phase-B cycles. ``tbl_dout`` is every
-  macro's raw read data. The engine registers it at the end of the phase-B cycle of its access.
+  ``tbl_addr`` (8 bits a macro), ``tbl_din`` (32 bits a macro) and the byte write mask ``tbl_wmask`` (4 bits
+  a tap, for both banks) during phase-A cycles; the predistorter puts them on the macro inputs then, and its
+  own read address during phase-B cycles. ``tbl_dout`` is every macro's raw read data. The engine registers it
+  at the end of the phase-B cycle of its access.
 * Host port, control to core. ``host_req_toggle`` changes for each table or snapshot access and holds
-  ``host_write``, ``host_addr`` (word address, bits 15:2) and ``host_wdata`` until ``host_ack_toggle``
-  follows it. ``host_rdata`` and ``host_error`` are valid once it has.
+  ``host_write``, ``host_addr`` (word address, bits 15:2), ``host_wdata`` and the write strobes ``host_wstrb`` until
+  ``host_ack_toggle`` follows it. ``host_rdata`` and ``host_error`` are valid once it has.
 * Command port. ``cmd_toggle`` changes for each accepted ``COMMAND`` write and holds ``cmd_capture``,
   ``cmd_adapt`` and ``cmd_abort``. ``cmd_ack_toggle`` follows it in the command slot. While the two differ,
   a command is in flight.

@@ -637,7 +637,8 @@ sign-off tool's ``bench`` check.
 
 In shift the scan simulation holds ``rst_n`` and ``fb_rst_n`` low together for eight 40 ns cycles with the
 clocks running and releases them 12 ns after a rising edge, in the cycle of the first ``scan_in`` bit, so the
-first strobes show each flop's reset value. It runs at zero delay and with one waveform on all three clocks,
+first strobes show each flop's reset value. A flop without a reset (the feedback FIFO words) may show an
+unknown value at its strobe, and every other strobe must be 0 or 1. It runs at zero delay and with one waveform on all three clocks,
 so shift timing is left to the shift mode of the timing sign-off. Chains swapped within themselves are found only
 by the comparison with the stitching report of the same placement.
 
