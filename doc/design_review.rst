@@ -8,8 +8,8 @@ later change of the architecture, reviewed in the same way.
 
 Runs named ``test=NAME`` are runs of the top-level testbench (``verification.rst``). The twelve of
 ``design.json`` are played by the bench check. The runs of the extra bench in ``signoff/maroon_dpd.toml``
-(``axi``, ``fbppm``, ``fbcoarse``, ``resetaxi``, ``resetboth``, ``fifoearly``, ``fifolate`` and a second
-``resets``) are played only by the coverage and mutant checks, which fail when any run fails. The other runs
+(``axi``, ``fbppm``, ``fbcoarse``, ``resetaxi``, ``resetboth``, ``fifoearly``, ``fifolate``, a second
+``resets``, ``underflow``, ``status``, ``fbword`` and ``strobes``) are played only by the coverage and mutant checks, which fail when any run fails. The other runs
 are flow runs recorded in ``runs/``.
 
 CI runs ``make ci``, whose steps are the model tests, the bench, coverage and mutants, ``reset-x``,
@@ -169,11 +169,14 @@ Second review
      - ``fb_rst_n`` alone can clear the read side between edges, or let a stale word through before the clear arrives.
      - serious
      - The core side clears synchronously, and the write pointer takes one stage more than the reset, so the clear is first.
+       No reset clears the FIFO words, so a word popped before the core side sees ``fb_rst_n`` is one written
+       before the fall.
      - ``test=fifoearly`` and ``test=fifolate`` (extra bench) start ``fb_rst_n`` alone, ``rst_n`` alone and
        both from each of the eight cycles after an ``fb_clk`` edge, which covers the input register, the FIFO
        write, the three pointer stages and the pop, and ``test=fbppm`` moves ``fb_clk`` through every phase.
-       ``test=resets`` passes with the read pointer left uncleared by the feedback reset, so it does not cover
-       this case.
+       ``test=fbword`` drops ``fb_rst_n`` just before and just after the pop of a capture's last feedback word
+       and reads that word back. ``test=resets`` passes with the read pointer left uncleared by the feedback
+       reset, so it does not cover this case.
      - through coverage and mutants only
    * - 16
      - An abort during LMS cannot leave the tables untouched.
@@ -193,9 +196,9 @@ Second review
 Release 1.1
 -----------
 
-The DAC mute (interface, DAC mute) was reviewed in the same way before the patch was written. The runs are
-those of the patched copy's bench (``eco/mute.patch`` adds the mute cases to ``host``, ``abort``, ``auto``
-and ``resets``), which CI plays through ``make eco-mute-bench``.
+The DAC mute (interface, DAC mute) was reviewed in the same way before its RTL was written. Its cases are in
+``host``, ``abort``, ``auto`` and ``resets``. Rows 22 and 23 concern the ECO on the 1.0.1 database, which
+release 1.1 no longer uses, since it is laid out anew from its RTL (doc/eco_mute.rst).
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +233,9 @@ and ``resets``), which CI plays through ``make eco-mute-bench``.
      - serious
      - The forward path, the table reads and the predistorter keep running while muted, so the output resumes
        with the latency of 1.0.
-     - Every run with a mute compares the output after the unmute cycle for cycle. ``make latency`` on the
-       1.1 RTL runs in ``make eco-mute-checks``.
-     - the comparison yes, ``latency`` on 1.1 no
+     - Every run with a mute compares the output after the unmute cycle for cycle, and ``make latency``
+       measures the predistorter's latency.
+     - yes
    * - 21
      - A mute survives ``rst_n``, or a write with ``wstrb[0]`` low sets it.
      - serious
@@ -245,7 +248,7 @@ and ``resets``), which CI plays through ``make eco-mute-bench``.
        around the abort and mute terms, so the patch is large, lands in the strip under the north macros and
        does not route incrementally.
      - blocking (for the ECO)
-     - Each changed pin chooses between its released next state, taken from the start database, and the
+     - Release 1.1 is laid out from its RTL. For the ECO, which stays outside the build: each changed pin chooses between its released next state, taken from the start database, and the
        cofactor of its new cone with its split net high (``eco-mute-split``, doc/eco_mute.rst); the new cells
        start by their flops and take free sites (runs/eco-mute-03.rst).
      - The sign-off command's equiv (patched database against the new synthesis) and rtl checks, which
@@ -257,7 +260,7 @@ and ``resets``), which CI plays through ``make eco-mute-bench``.
        sent over an SRAM on met1 and met2 and the detailed route cannot clear them; and every detailed route
        there takes an hour or more, so the ECO from an empty folder does not fit in one run of the release.
      - blocking (for the ECO)
-     - Nets left in violation get new global routes with congestion not allowed, and each mending route
+     - Release 1.1 is laid out from its RTL. For the ECO: nets left in violation get new global routes with congestion not allowed, and each mending route
        stops after 30 passes, in rounds (``eco-mute-reroute``, ``eco2_reroute``; doc/eco_mute.rst). The
        patch's own nets are repaired before its route (``eco-mute-repair``), so that the first timing round
        changes fewer cells (runs/eco-mute-04.rst; judged at global route only).
