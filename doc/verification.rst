@@ -646,7 +646,9 @@ by the comparison with the stitching report of the same placement.
 Mutants that survive
 --------------------
 
-The sign-off mutants are caught by the runs above, apart from the four below. Each changes no value at the
+The sign-off mutants are caught by the runs above, apart from the four below. On the 1.1 RTL the mutants
+check caught 96.7% of all mutants and 90.0% of the control mutants, and the first three below survived. The
+fourth survived on the 1.0 RTL and was not drawn on 1.1. Each changes no value at the
 ports in any run that the specification allows, so no test can catch it.
 
 =========================================================  ============================================================
