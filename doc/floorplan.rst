@@ -17,8 +17,8 @@ height H solves
 
 where A is the scan-inserted cell area, measured in the scan stage's database. H is rounded up to a whole
 micron, and the core edges then snap to the site and row grid, so the utilization lands within a few tenths of
-a point of 48%. The floorplan stage computes the outline from the measured
-area on every run and writes the figures to ``reports/floorplan.txt``.
+a point of 48%. The floorplan stage sets the outline that this gave for the frozen netlist, and writes the
+utilization of the netlist that it places to ``reports/floorplan.txt``.
 
 ===============================  ==========================
 item                             value (``place-03``)    
@@ -32,7 +32,8 @@ arrangement                      unturned rows
 ===============================  ==========================
 
 The netlist of ``place-03`` has 105,332 cells (7,510 flops), well above the planned 36,000, and its area sets this
-outline. It is the frozen netlist, so this is the frozen outline (RTL freeze in the specification).
+outline. It is the frozen netlist, so this is the frozen outline (RTL freeze in the specification). Release
+1.1 synthesizes to 105,421 cells (105,666 for 1.0.1) and is placed in the same outline.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~

@@ -57,10 +57,12 @@ for {set tap 0} {$tap < $taps} {incr tap} {
 }
 
 # OUTLINE
-# The core holds the cells at the target utilization in the area that macros
-# and halos leave free. The die is 1.5 times as wide as it is tall.
+# Fixed at RTL freeze (doc/floorplan.rst): 1.5 : 1, with the frozen netlist's
+# cells at 48% of the area that macros and halos leave free. A later netlist
+# is placed in the same outline, and the report gives its utilization.
 set utilization 0.48
-set aspect 1.5
+set die_width 2178.0
+set die_height 1452.0
 set halo 10.0
 set core_margin 5.0
 set site_width 0.46
@@ -70,14 +72,6 @@ set macro_width [expr {[[$sram getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
 set macro_count [llength $macros]
 set blocked_area [expr {$macro_count * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
-set core_target [expr {$cell_area / $utilization + $blocked_area}]
-
-# Solve (aspect * H - 2 m) (H - 2 m) = core_target for the die height H.
-set a $aspect
-set b [expr {-2.0 * $core_margin * ($aspect + 1)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a))}]
-set die_width [expr {$aspect * $die_height}]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
