@@ -403,3 +403,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 2 after the mending's 30 passes (no short with an SRAM left); 12 after the first antenna round's 30 passes
      - 11 nets, then 7; the second antenna round was stopped
      - no database written; each detailed route costs an hour or more in the strip; new stage ``eco-mute-repair`` (``8349ae2``) repairs the patch's own nets before the route (474 slew and 12 capacitance pins to none, worst setup -0.117 ns on placement parasitics), judged at global route only (overflow 1,798; 0 in a probe without congestion allowed)
+   * - ``layout-1.1-01``
+     - ``12fb23f``
+     - 1.1 RTL from synthesis; detailed route stopped in its fourth iteration
+     - -0.126 (global route)
+     - -0.884 (global route)
+     - -0.005 (ctrl_clk, global route)
+     - 0
+     - 32,596 after iteration 2
+     - 760,937 (placement)
+     - the floorplan solved a 2,176.5 x 1,451.0 um outline from the new cell area; the stage now sets the frozen outline (``52e63ea``)

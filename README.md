@@ -20,60 +20,34 @@ which `signoff-08` and `signoff-09` took as built; black none, green three quart
 
 ## Status
 
+Version 1.1 is **not laid out and not signed off**. Its RTL adds the DAC mute (`CONTROL[1]`,
+`doc/interface.rst`, DAC mute) to 1.0.1 and repairs four faults seen at the ports: an `UNDERFLOW` write lost
+an empty pop at its handshake edge or one cycle later, `STATUS` showed `BUSY` low without the outcome's event
+for one `ctrl_clk` cycle, a capture that filled just after `fb_rst_n` fell held a cleared feedback word with
+`SNAPSHOT_VALID` set, and a table write with strobes low wrote zeros into the unstrobed bytes. Each has a
+bench run that failed before the repair and passes after it (`underflow`, `status`, `fbword`, `strobes`;
+`doc/verification.rst`). On the 1.1 RTL the bench, coverage (99.9% lines, 98.5% branches), mutants (96.7%
+and 90.0%), `reset-x` and `latency` (12 cycles) pass.
+
+Release 1.1 is laid out anew from its RTL, in the outline fixed at RTL freeze, rather than patched onto the
+1.0.1 database. The DAC mute ECO (`eco/`, with its make files in `eco/mk` and its sign-off configuration in
+`eco/signoff`; `doc/eco_mute.rst`) is outside the build and CI, and runs at `7952889`. The first layout run
+of 1.1 (`runs/layout-1.1-01.rst`) solved the outline from the new cell area and came out 1.5 um narrower
+than the frozen one, so it was stopped in detailed routing; the floorplan stage now sets the frozen outline.
+The second run (`runs/layout-1.1-02.rst`) was stopped at the end of its session, so no routed database,
+views or sign-off run of 1.1 exist yet. On this machine each early detailed-route iteration takes 12 to 15
+minutes, so the whole flow takes longer than one session. The views in `views/` are those of 1.0.1.
+
+Open for 1.1: the layout to GDS, the views (`make views-commit`), `make signoff` with `SIGNOFF PASS`, and the
+release run from a clean checkout.
+
 Version 1.0.1 (`8167ade`) is **signed off from a clean checkout**. `make signoff SIGNOFF_ARGS=--release` in
 a clean clone with an empty `build/` built every stage and the views, and ended in `SIGNOFF PASS` (32 passed;
 not applicable: frozen, levels; 15 of 15 planted faults caught, `record` 17 of 17, `rebuilt` 6 of 6) with
 the own checks 11 passed, 0 failed, in 4 h 4 min on ten threads (`runs/release-1.0.1.rst`,
 `doc/release-1.0.1.rst`); `signoff run signoff/maroon_dpd.toml --release` on its build passed again. The
-figures in the table come from that run. Every stage gave the counts of
-`signoff-09`, and the layout and the committed views are those of version 1.0.
-
-Version 1.0 (`1d27736`) was not signed off from a clean checkout: `make signoff` from an empty `build/`
-ended in `SIGNOFF FAIL` on two planted faults (`runs/release-1.0-empty.rst`). One fault's command read the
-logs of the one-round ECO, which only a long-lived build still held, and the machine lacked pytest, which
-`make signoff` did not check for before its stages. Both are fixed at `2a44033` and `8167ade`: one stage
-list for the rules and the checks, `make preflight` before the first stage (`runs/preflight-01.rst`), and
-no check reading a file of an older run.
-
-Release 1.1 (the DAC mute, `CONTROL[1]`, as a functional ECO on the 1.0.1 final database) is open and
-**not signed off**. Its specification (`doc/interface.rst`, DAC mute), the patch with the RTL, model and bench
-(`eco/mute.patch`; runs in `doc/verification.rst`) and the ECO's make stages (`mk/eco.mk`, `doc/eco_mute.rst`)
-are in, and so are its sign-off configuration (`signoff/maroon_dpd_mute.toml` with its generated [frozen]
-table, its 15 planted faults and its views entries), its own checks (`mk/eco_checks.mk`), its views targets
-and its CI step. The patch is now split (`runs/eco-mute-03.rst`): each of the 196 changed pins takes its
-released next state from the start database, or the cofactor of its new cone while its split net (the mute
-register, the engine's copy of it, or the engine's mute abort) is high. It adds 365 cells and removes none
-(the cut-point patch of `runs/eco-mute-02.rst` added 763 and swept 525), and equiv and rtl pass on it.
-Placed in free sites near their flops, with every start cell locked (11 moved), its 891 changed nets routed
-incrementally as the release's own timing ECO does: 12,738 violations after the first pass, 156 after the
-seventeenth, against 13,967 and 0 there. The route did not end clean: three engine nets kept 40 shorts with
-an SRAM, since the incremental global route (congestion allowed) had sent them over it on met1 and met2. The
-mending stage (`eco-mute-reroute`, `eco/mute_reroute.tcl`) now gives the nets in violation new global routes
-with congestion not allowed, routes them in rounds of at most 30 detailed-route passes, and also mends the
-second timing round's route (`runs/eco-mute-04.rst`, at `965e71b`): on the patch it left no short with an SRAM and 2
-violations after 30 passes, then 12 after the first antenna round; the second antenna round was stopped at the
-session's end, so no mended database exists yet. Each such detailed route takes an hour or more in the strip
-under the north SRAMs, and a probe of the first timing round changed 1,111 cells there (232 resized, 34
-buffers and clones, the rest neighbours moved by its legalization) for violations that lie mostly on the
-patch's own pins (at placement estimates 418 of 486 slew and capacitance pins, and the mute abort's 178 loads
-on one `nor2_1`), so the stages as they stand would not finish from an empty ECO folder within one session. A new stage therefore
-repairs the patch before its route (`eco-mute-repair`, `eco/mute_repair.tcl`: `repair_design` on the patch's own
-nets, every other net dont_touch): on placement parasitics it took 474 slew and 12 capacitance pins to none
-and the worst setup slack from -26.3 to -0.12 ns with 37 buffers and 46 resized cells; it has been judged at
-global route only (overflow 1,798 with congestion allowed; none in a probe that did not allow it), not routed. So no ECO database has been finished, the timing ECO rounds and
-the views of 1.1 have not run, and the frozen table, the ECO's planted faults and its own checks have run
-only on earlier layouts or stand-ins (the 1.0.1 files in the ECO's folders). `make signoff` runs the ECO
-after the released steps, so until it is finished it does not end; `make signoff SIGNOFF_ECO=no` signs off
-1.0.1 alone.
-
-Closed since `signoff-08`: `electrical` (6 slew pins at ss, all loads of `net15346`, to none). The second ECO
-round's slew repair had split that net with a `buf_16`, which the legalization put beside its loads, but the net from the new buffer
-kept the old net's guide length as its measure, so its 3,464 um incremental global route (for pins 341 um
-apart) was not boxed and the routed net carried 0.49 pF; it now gets box guides like the buffer's input net,
-and carries 0.11 pF. Every class of misses that `signoff-02` listed is closed: port nets and `electrical`, antennas, clock
-trees (slew, port-register skew, the `ctrl_clk` match), the router's count, and timing after the ECO.
-
-Open for 1.0.1: nothing under sign-off. The notes below list what passes but stands near a limit or is not covered.
+figures in the table below come from that run and describe 1.0.1, whose RTL lacks the mute and the four
+repairs. Every class of misses that `signoff-02` listed is closed for 1.0.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -121,7 +95,7 @@ Not failing, but noted:
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs `make preflight`, the model's own tests, the bench,
-the ECO configuration's lock, design and bench checks on the patched copy, coverage and mutants under the sign-off command, the four-state reset simulation and the latency check, the flow through detailed placement, the early sign-off
+coverage and mutants under the sign-off command, the four-state reset simulation and the latency check, the flow through detailed placement, the early sign-off
 run on the placed database, and the floorplan and 512x32 checks, and ends with a line `N passed, N failed`.
 
 | command | what it does |
@@ -133,11 +107,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, each checked before it is copied there |
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
-| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, then the ECO of 1.1 (its views, sign-off, timing, own checks and region pictures; `SIGNOFF_ECO=no` leaves it out), one after another; without the ECO 4 h 4 min from an empty `build/` in `release-1.0.1` (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30) |
-| `make eco-mute-logic` | release 1.1, work in progress: the DAC mute ECO's patched copy (`build/eco_mute/source`, whose `build/` links to `build/eco_mute/build`), its synthesis, register comparison with cut points, split of the changed pins (`eco-mute-split`), and patch on the start database (`ECO_MUTE_START`, the final database by default), then equiv and rtl in the copy |
-| `make eco-mute-route`, `make eco-mute-eco`, `make eco-mute-finish` | the ECO's placement (start cells locked, `ECO_MUTE_PLACE_WINDOW`), scan chains, slew and capacitance repair of the patch's own nets (`eco-mute-repair`) and incremental global route of the changed nets (`ECO_MUTE_ROUTE_SCOPE=changed`; `region` or `full` for comparison), then its detailed route and the mending of the nets it leaves in violation (`eco-mute-reroute`: new global routes, rounds of at most 30 passes), the released timing ECO rounds with the same mending after the second (`eco2_reroute`) and the finishing stage, all in `build/eco_mute/build/maroon_dpd` (`doc/eco_mute.rst`) |
-| `make eco-mute-views`, `make eco-mute-signoff`, `make eco-mute-checks`, `make eco-mute-timing` | the 1.1 views (`eco-mute-views-commit` to `views/1.1`), the ECO's sign-off in the copy, its own checks, and the patch's paths at ss and ff in both modes |
-| `make eco-mute-frozen`, `make eco-mute-regions`, `make eco-mute-record`, `make eco-mute-bench` | the change lists against the committed [frozen] table, pictures of the changed regions, the ECO's record (`eco/mute_signoff.csv`), and its lock, design and bench checks (a CI step) |
+| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, one after another; 4 h 4 min from an empty `build/` in `release-1.0.1` on an earlier machine (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30), longer on this one (`runs/layout-1.1-02.rst`) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -162,3 +132,5 @@ OpenROAD, KLayout, Verilator, Icarus, Python 3 with numpy and pytest, and the sk
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review, verification plan |
 | `runs/` | run table and run records |
+| `eco/` | the DAC mute ECO on the 1.0.1 database, its make files and sign-off configuration; outside the build and CI, run at `7952889` |
+| `views/` | hand-off LEF, Liberty and SDC (those of 1.0.1) |
