@@ -16,4 +16,17 @@ Stages
 stage               seconds  result
 ==================  =======  ========================================================================
 floorplan, grid     10, 11   2,178.0 x 1,452.0 um, 48.10%
+placement           2,451    128,017 cells, 761,699 um2; core_clk WNS -0.105 ns (3 endpoints, TNS
+                             -0.260 ns, placement parasitics)
+clock trees         779      core_clk setup +0.095 ns at ss; hold +0.034 ns (core_clk), +0.052 ns
+                             (ctrl_clk), +0.056 ns (fb_clk) at ff; mean register arrivals at ss
+                             4.156 ns (core_clk) and 4.090 ns (ctrl_clk)
+shift hold          100
+global route        1,222    overflow 0, 4,923,777 um; core_clk setup -0.242 ns (11 endpoints, TNS
+                             -0.841 ns) at ss; hold +0.086 ns (core_clk), +0.084 ns (ctrl_clk) at ff
 ==================  =======  ========================================================================
+
+The congestion picture of the global route is ``runs/congestion_global_1.1.png`` (``make congestion`` on this
+run's database): no gcell outside the macros over capacity, 0.99 of capacity at worst. The placement picture is
+``runs/layout_placed_1.1.png``. Setup at global route stands near that of ``release-1.0.1``'s detailed route
+(-0.239 ns on 7 endpoints, flow extraction), which its ECO rounds repaired.

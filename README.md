@@ -18,6 +18,9 @@ which `signoff-08` and `signoff-09` took as built; black none, green three quart
 
 ![global-route congestion](runs/congestion_global.png)
 
+The placement and the global-route congestion of 1.1 (`layout-1.1-02`, not routed yet) are
+`runs/layout_placed_1.1.png` and `runs/congestion_global_1.1.png`.
+
 ## Status
 
 Version 1.1 is **not laid out and not signed off**. Its RTL adds the DAC mute (`CONTROL[1]`,
@@ -76,7 +79,24 @@ repairs. Every class of misses that `signoff-02` listed is closed for 1.0.1.
 | coverage | 90% lines and branches | 99.9% lines (1,251 of 1,252), 98.5% branches (585 of 594) | `release-1.0.1` |
 | mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; survivors that the ports cannot show, listed in `doc/verification.rst` | `release-1.0.1` |
 
-Not failing, but noted:
+Measured on 1.1 so far (the RTL checks on the RTL and bench of `5c4c0e7`, which later commits leave
+unchanged; the layout in `layout-1.1-02` at `52e63ea`, stopped in detailed routing):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| outline | fixed at RTL freeze | 2,178.0 x 1,452.0 um, as 1.0.1 | `layout-1.1-02` |
+| starting utilization | 48% | 48.10% of the free area | `layout-1.1-02` (floorplan report) |
+| cells | at most 1.5 times 105,000 | 105,421 synthesized, 128,017 placed | `layout-1.1-02` |
+| core clock | 81.92 MHz at ss_100C_1v60 | setup -0.242 ns on 11 endpoints at global route; the route, the ECO rounds and sign-off have not run | `layout-1.1-02` |
+| hold at ff_n40C_1v95 | no violation | +0.086 ns at global route | `layout-1.1-02` |
+| routing | met1 to met4 | global-route overflow 0 (`runs/congestion_global_1.1.png`); detailed route not finished | `layout-1.1-02` |
+| DAC and ensemble throughput | 2 and 40 cycles a sample | 2 and 40 | bench |
+| predistorter latency | at most 14 core cycles | 12 | `make latency` |
+| coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `make mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 90.0% | `make mutants` |
+| no unknown control output after reset | four-state simulation | none in 1,400 samples, 82 output bits | `make reset-x` |
+
+Not failing in 1.0.1, but noted:
 - After routing the `ctrl_clk` tree arrives 0.419 ns after `core_clk`'s mean at ss and 0.027 ns after it at
   ff (`check-clocks`' mean register arrivals, 4.569 against 4.150 ns and 1.582 against 1.555 ns); the tree
   stage printed +0.025 and -0.089 ns on placement parasitics. Port-register skew passes, and so does setup
