@@ -353,8 +353,8 @@ bench. resetaxi, resetboth, fifoearly, fifolate and a second resets run start fr
 register, memory and variable (Verilator's ``+verilator+rand+reset+2`` with seeds 3 to 7), so each reset
 meets a different start state as well as the random contents that the runs write.
 
-The four runs after fifolate were played on an RTL with the four faults below, and each failed on its own
-fault. The other runs that failed there are named with the fault that their mismatches show, and the rest
+The four runs after fifolate were played on the RTL of ``297f1ba``, before the repair of the four faults
+below, and each failed on its own fault. The other runs that failed there are named with the fault that their mismatches show, and the rest
 passed.
 
 .. list-table::
@@ -386,9 +386,8 @@ All runs together must stay under 40 s in Verilator. In the sign-off tool's buil
 DAC mute
 --------
 
-Release 1.1 adds ``CONTROL.MUTE`` (interface, DAC mute) through the patch ``eco/mute.patch``, which
-changes the model, the case generator and the bench limits with the RTL. The runs below are those of the
-patched copy, whose cases the patched generator writes. Its cases are appended to host, abort, auto and
+Release 1.1 adds ``CONTROL.MUTE`` (interface, DAC mute) to the RTL, the model, the case generator and the
+bench limits. Its cases are appended to host, abort, auto and
 resets, because ``design.json`` already holds the twelve runs that the sign-off tool takes for a bench. The
 part of each of those runs that was there before is unchanged cycle for cycle. The axi run and the reset runs
 of the extra bench write ``CONTROL`` with random data, so they mute the DAC at random as well.
@@ -438,7 +437,7 @@ resets        a mute of 240 cycles. ``rst_n`` while muted, then ``CONTROL`` read
               ``rst_n`` while muted again and a last mute.
 ============  ==================================================================================================
 
-The model's tests of the mute are in ``model/test_mute.py`` of the patched copy (``make model-test`` there). Each command phase is run
+The model's tests of the mute are in ``model/test_mute.py``. Each command phase is run
 twice, ended once by ``MUTE`` and once by an ``ABORT`` written at the same edge, in both release cycles, and
 the two must leave the same events, table writes and results.
 
@@ -627,8 +626,7 @@ sign-off tool's ``bench`` check.
      - pytest of the reference model: front-end gain, the loop-delay correlation in every quadrant, LMS
        convergence on a compressing amplifier, table indexing and the port timing of the model, with the
        ``UNDERFLOW`` clear beside a pop, ``STATUS`` at the end of a command, the feedback word after a fall
-       of ``fb_rst_n`` and table write strobes (in the patched copy of release 1.1 also the DAC mute,
-       ``model/test_mute.py``).
+       of ``fb_rst_n`` and table write strobes and the DAC mute (``model/test_mute.py``).
      - ``lms_step_sign.patch``, the in-phase LMS step negated: ``FAILED
        model/test_model.py::test_lms_reduces_the_error_of_a_compressing_amplifier``
    * - ``latency``, ``reset-x``
