@@ -38,6 +38,9 @@ order of its placement report; ``tests/scan/scan_sim.py``, seed 1)::
     SCAN SIM PASS: 8 chains, lengths 1177 1177 1178 1177 1177 1178 232 224, 7520 flops, 1434 shift cycles, 256 s
 
 Chain 7 showed 152 unknown strobes, each at the position of a FIFO word, which has no reset. The script of
-``605de9d`` counts every unknown strobe as a failure, so the script now passes over an unknown strobe only
-where the flop has no reset. The final netlist's run (``make scan-sim``) and the planted fault
+``605de9d``, which counts every unknown strobe as a failure, fails on the same netlist::
+
+    SCAN SIM FAIL: chain 7: 152 unknown, 0 reset and 0 pattern bits wrong from strobe None, pattern seen after 224 shifts, length 224
+
+so the script now passes over an unknown strobe only where the flop has no reset. The final netlist's run (``make scan-sim``) and the planted fault
 ``scan_flop_held_in_reset`` have not run on 1.1.
