@@ -42,7 +42,9 @@ views or sign-off run of 1.1 exist yet. On this machine each early detailed-rout
 minutes, so the whole flow takes longer than one session. The views in `views/` are those of 1.0.1.
 
 Open for 1.1: the layout to GDS, the views (`make views-commit`), `make signoff` with `SIGNOFF PASS`, and the
-release run from a clean checkout.
+release run from a clean checkout. Not yet run on 1.1: the timing ECO rounds (tuned on the 1.0 netlist), the
+scan simulation of the final netlist and the planted faults. The detailed route is one stage that cannot be
+resumed, and on this machine it alone takes hours, so a session that ends during it loses it.
 
 Version 1.0.1 (`8167ade`) is **signed off from a clean checkout**. `make signoff SIGNOFF_ARGS=--release` in
 a clean clone with an empty `build/` built every stage and the views, and ended in `SIGNOFF PASS` (32 passed;
@@ -107,10 +109,9 @@ Not failing in 1.0.1, but noted:
   macros' east side (`doc/design_review.rst`, row 10).
 - The rtl check's comparison is not a full proof: 1,246 of 23,713 compare points rest on 20,000 random
   cycles (sign-off's note), and equivalence is compared with `scan_en` and `test_mode` low.
-- CI takes 27 to 34 minutes against an aim of 20, most of it in timing-driven placement: `.ci/run` on a clean
-  clone with an empty HOME took 1,589 s at `01d07d5` (placement 1,297 s) and 2,021 s at `1bf9886`, where
-  its first 13 minutes ran beside a sign-off run (placement 1,704 s); 10 passed, 0 failed at `1bf9886`, with
-  `make preflight` as the new first step.
+- CI is over its aim of 20 minutes, most of it in timing-driven placement: the last CI that ran, at
+  `7952889`, took 2,818 s. On this machine placement alone took 2,451 s in `layout-1.1-02`, and the early
+  sign-off run 363 s and the mutants 316 s in separate runs, so CI is expected to take about an hour.
 
 ## Use
 
