@@ -24,7 +24,21 @@ clock trees         779      core_clk setup +0.095 ns at ss; hold +0.034 ns (cor
 shift hold          100
 global route        1,222    overflow 0, 4,923,777 um; core_clk setup -0.242 ns (11 endpoints, TNS
                              -0.841 ns) at ss; hold +0.086 ns (core_clk), +0.084 ns (ctrl_clk) at ff
+detailed route      stopped  363 violations after iteration 16, about 1 h 40 min after its start
 ==================  =======  ========================================================================
+
+Router violations after each detailed-route iteration (``7_route.log``), then the run was stopped at the end
+of its session, in iteration 17:
+
+=========  ======  ======  ======  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+iteration  0       1       2       3      4      5      6      7    8    9    10   11   12   13   14   15
+=========  ======  ======  ======  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+count      60,079  35,480  33,335  8,514  2,340  1,286  1,056  819  785  716  580  529  412  379  370  370
+=========  ======  ======  ======  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Iteration 16 left 363. The first three iterations took 11 min 51 s, 9 min 51 s and 8 min 52 s. ``route-02``
+on the 1.0 netlist stood at 277 after iteration 8 and 28 after iteration 17, so this route converges more
+slowly. No routed database was written, so nothing after global route exists for 1.1.
 
 The congestion picture of the global route is ``runs/congestion_global_1.1.png`` (``make congestion`` on this
 run's database): no gcell outside the macros over capacity, 0.99 of capacity at worst. The placement picture is

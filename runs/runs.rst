@@ -413,3 +413,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 32,596 after iteration 2
      - 760,937 (placement)
      - the floorplan solved a 2,176.5 x 1,451.0 um outline from the new cell area; the stage now sets the frozen outline (``52e63ea``)
+   * - ``layout-1.1-02``
+     - ``52e63ea``
+     - 1.1 RTL in the frozen outline (48.10%); detailed route stopped in iteration 17 at the end of the session
+     - -0.242 (global route)
+     - -0.841 (global route)
+     - +0.084 (ctrl_clk, global route)
+     - 0
+     - 363 after iteration 16
+     - 761,699 (placement)
+     - the frozen outline holds the 1.1 netlist; the route converges more slowly than ``route-02`` and does not end within the session's time left after placement

@@ -37,8 +37,9 @@ Release 1.1 is laid out anew from its RTL, in the outline fixed at RTL freeze, r
 `eco/signoff`; `doc/eco_mute.rst`) is outside the build and CI, and runs at `7952889`. The first layout run
 of 1.1 (`runs/layout-1.1-01.rst`) solved the outline from the new cell area and came out 1.5 um narrower
 than the frozen one, so it was stopped in detailed routing; the floorplan stage now sets the frozen outline.
-The second run (`runs/layout-1.1-02.rst`) was stopped at the end of its session, so no routed database,
-views or sign-off run of 1.1 exist yet. On this machine each early detailed-route iteration takes 12 to 15
+The second run (`runs/layout-1.1-02.rst`, frozen outline, 48.10%) reached global route with no overflow and
+was stopped at the end of its session in detailed routing (363 violations after 16 iterations), so no routed
+database, views or sign-off run of 1.1 exist yet. On this machine each early detailed-route iteration takes 12 to 15
 minutes, so the whole flow takes longer than one session. The views in `views/` are those of 1.0.1.
 
 Open for 1.1: the layout to GDS, the views (`make views-commit`), `make signoff` with `SIGNOFF PASS`, and the
