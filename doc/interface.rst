@@ -152,8 +152,8 @@ bit    name                 kind  meaning
 A read at h returns the whole status of cycle h-1. An outcome sets its event bit in the cycle that its edge
 starts, the cycle in which ``BUSY`` goes low. ``irq`` rises at the first ``ctrl_clk`` edge after that edge and
 falls at the edge h of a write that clears the event or its enable. An ``IRQ_ENABLE`` write at h that enables
-a set event raises ``irq`` at h. Writing 1 to an event bit at h clears it, except that an event whose edge is
-h-2 or h-1 stays set.
+an event whose edge is before h raises ``irq`` at h. Writing 1 to an event bit at h clears it, except that an
+event whose edge is h-2, h-1 or h stays set.
 
 Where requests meet
 -------------------
