@@ -243,6 +243,14 @@ proc eco_repair_slew_extracted {block sdc margin passes keep_cells port_cells do
 # half-perimeter) 3,464 um of guides, which were not boxed since the old net
 # had run down the gap; routed, it carried 0.49 pF and left 1.25 to 1.27 ns
 # of slew at six pins at ss, the only pins over the limit in that run.
+# The SRAMs block met1 and met2 over their whole outline and met3 over most of
+# it, so a box that covers a macro gives guides on those layers where no wire
+# may run: in layout-1.1-05 nine such nets (net15221, whose box of 566 x 469 um
+# covers u_predistorter.gen_tap[0].u_table_bank0.u_macro) ended the ECO route
+# with 275 shorts against that macro after 54 iterations. The guides on met1
+# to met3 therefore leave out every global-route cell that lies wholly inside
+# a macro (eco_box_minus_macros); met4 keeps the whole box, and the cells at a
+# macro's edge, where its pins are, keep every layer.
 # Returns the names of the nets so treated.
 proc eco_guide_length {net} {
     set length 0
@@ -251,6 +259,46 @@ proc eco_guide_length {net} {
         set length [expr {$length + max([$box dx], [$box dy])}]
     }
     return $length
+}
+
+# The rectangles of the box {x0 y0 x1 y1} outside the rectangles of
+# 'holes', as vertical slabs.
+proc eco_box_minus_macros {box holes} {
+    lassign $box bx0 by0 bx1 by1
+    set xs [list $bx0 $bx1]
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        foreach x [list $hx0 $hx1] {
+            if {$x > $bx0 && $x < $bx1} {
+                lappend xs $x
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set rects {}
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        set covered {}
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            if {$hx0 <= $xa && $hx1 >= $xb && $hy1 > $by0 && $hy0 < $by1} {
+                lappend covered [list [expr {max($hy0, $by0)}] [expr {min($hy1, $by1)}]]
+            }
+        }
+        set y $by0
+        foreach interval [lsort -integer -index 0 $covered] {
+            lassign $interval ya yb
+            if {$ya > $y} {
+                lappend rects [list $xa $y $xb $ya]
+            }
+            set y [expr {max($y, $yb)}]
+        }
+        if {$y < $by1} {
+            lappend rects [list $xa $y $xb $by1]
+        }
+    }
+    return $rects
 }
 
 proc eco_guard_detours {block nets before always report} {
@@ -272,6 +320,25 @@ proc eco_guard_detours {block nets before always report} {
     }
     set li1 [$tech findLayer li1]
     set dbu [$block getDbUnitsPerMicron]
+    # The global-route cells wholly inside each macro.
+    set holes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set hx0 [expr {$x0 + int(ceil(double([$bbox xMin] - $x0) / $pitch_x)) * $pitch_x}]
+        set hy0 [expr {$y0 + int(ceil(double([$bbox yMin] - $y0) / $pitch_y)) * $pitch_y}]
+        set hx1 [expr {$x0 + int(floor(double([$bbox xMax] - $x0) / $pitch_x)) * $pitch_x}]
+        set hy1 [expr {$y0 + int(floor(double([$bbox yMax] - $y0) / $pitch_y)) * $pitch_y}]
+        if {$hx1 > $hx0 && $hy1 > $hy0} {
+            lappend holes [list $hx0 $hy0 $hx1 $hy1]
+        }
+    }
+    if {[llength $holes] == 0} {
+        error "eco: no macro found for the guides to leave out"
+    }
+    set clipped_layers [list [$tech findLayer met1] [$tech findLayer met2] [$tech findLayer met3]]
     set channel [open $report w]
     puts $channel "# net guide_um_before guide_um_after pin_box_um"
     set treated {}
@@ -327,8 +394,15 @@ proc eco_guard_detours {block nets before always report} {
         foreach box $kept {
             odb::dbGuide_create $net $li1 $li1 [odb::new_Rect {*}$box] 0
         }
+        set outside [eco_box_minus_macros [list $gx0 $gy0 $gx1 $gy1] $holes]
         foreach layer $layers {
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+            if {[lsearch -exact $clipped_layers $layer] >= 0} {
+                foreach rect $outside {
+                    odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$rect] 0
+                }
+            } else {
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+            }
         }
         puts $channel [format "%s %.1f %.1f %.1fx%.1f" $name [expr {double($old) / $dbu}] [expr {double($new) / $dbu}] \
             [expr {double($gx1 - $gx0) / $dbu}] [expr {double($gy1 - $gy0) / $dbu}]]
