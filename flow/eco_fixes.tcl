@@ -244,13 +244,17 @@ proc eco_repair_slew_extracted {block sdc margin passes keep_cells port_cells do
 # had run down the gap; routed, it carried 0.49 pF and left 1.25 to 1.27 ns
 # of slew at six pins at ss, the only pins over the limit in that run.
 # The SRAMs block met1 and met2 over their whole outline and met3 over most of
-# it, so a box that covers a macro gives guides on those layers where no wire
-# may run: in layout-1.1-05 nine such nets (net15221, whose box of 566 x 469 um
-# covers u_predistorter.gen_tap[0].u_table_bank0.u_macro) ended the ECO route
-# with 275 shorts against that macro after 54 iterations. The guides on met1
-# to met3 therefore leave out every global-route cell that lies wholly inside
-# a macro (eco_box_minus_macros); met4 keeps the whole box, and the cells at a
-# macro's edge, where its pins are, keep every layer.
+# it, and their supply pins fill much of met4, so a box that covers a macro
+# gives guides where few or no wires may run. In layout-1.1-05 nine such nets
+# (net15221, whose box of 566 x 469 um covers
+# u_predistorter.gen_tap[0].u_table_bank0.u_macro) ended the ECO route with
+# 275 shorts against that macro on met1 and met2 after 54 iterations; with
+# only met4 left over the macro, the route stood at 2,154 violations after 6
+# iterations, 1,034 of them on met4 and 545 against the macro. The box
+# therefore leaves out, on every layer, the global-route cells that lie inside
+# a macro by more than one cell (eco_box_minus_macros), so the cells at a
+# macro's edge, where its pins are, keep every layer. Where that splits the
+# box, met4 keeps the whole box and only met1 to met3 leave the macro out.
 # Returns the names of the nets so treated.
 proc eco_guide_length {net} {
     set length 0
@@ -301,6 +305,40 @@ proc eco_box_minus_macros {box holes} {
     return $rects
 }
 
+# Whether the rectangles 'rects' form one connected region, two rectangles
+# being joined where they share an edge of some length or overlap.
+proc eco_rects_connected {rects} {
+    set count [llength $rects]
+    if {$count == 0} {
+        return 0
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set parent($i) $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $rects $i] ax0 ay0 ax1 ay1
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $rects $j] bx0 by0 bx1 by1
+            set ox [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+            set oy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+            if {($ox >= 0 && $oy > 0) || ($ox > 0 && $oy >= 0)} {
+                set a $i
+                while {$parent($a) != $a} { set a $parent($a) }
+                set b $j
+                while {$parent($b) != $b} { set b $parent($b) }
+                set parent($a) $b
+            }
+        }
+    }
+    set roots {}
+    for {set i 0} {$i < $count} {incr i} {
+        set a $i
+        while {$parent($a) != $a} { set a $parent($a) }
+        lappend roots $a
+    }
+    return [expr {[llength [lsort -unique $roots]] == 1}]
+}
+
 proc eco_guard_detours {block nets before always report} {
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {
@@ -320,17 +358,17 @@ proc eco_guard_detours {block nets before always report} {
     }
     set li1 [$tech findLayer li1]
     set dbu [$block getDbUnitsPerMicron]
-    # The global-route cells wholly inside each macro.
+    # The global-route cells inside each macro by more than one cell.
     set holes {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
         set bbox [$inst getBBox]
-        set hx0 [expr {$x0 + int(ceil(double([$bbox xMin] - $x0) / $pitch_x)) * $pitch_x}]
-        set hy0 [expr {$y0 + int(ceil(double([$bbox yMin] - $y0) / $pitch_y)) * $pitch_y}]
-        set hx1 [expr {$x0 + int(floor(double([$bbox xMax] - $x0) / $pitch_x)) * $pitch_x}]
-        set hy1 [expr {$y0 + int(floor(double([$bbox yMax] - $y0) / $pitch_y)) * $pitch_y}]
+        set hx0 [expr {$x0 + (int(ceil(double([$bbox xMin] - $x0) / $pitch_x)) + 1) * $pitch_x}]
+        set hy0 [expr {$y0 + (int(ceil(double([$bbox yMin] - $y0) / $pitch_y)) + 1) * $pitch_y}]
+        set hx1 [expr {$x0 + (int(floor(double([$bbox xMax] - $x0) / $pitch_x)) - 1) * $pitch_x}]
+        set hy1 [expr {$y0 + (int(floor(double([$bbox yMax] - $y0) / $pitch_y)) - 1) * $pitch_y}]
         if {$hx1 > $hx0 && $hy1 > $hy0} {
             lappend holes [list $hx0 $hy0 $hx1 $hy1]
         }
@@ -338,6 +376,7 @@ proc eco_guard_detours {block nets before always report} {
     if {[llength $holes] == 0} {
         error "eco: no macro found for the guides to leave out"
     }
+    set split_boxes 0
     set clipped_layers [list [$tech findLayer met1] [$tech findLayer met2] [$tech findLayer met3]]
     set channel [open $report w]
     puts $channel "# net guide_um_before guide_um_after pin_box_um"
@@ -395,8 +434,12 @@ proc eco_guard_detours {block nets before always report} {
             odb::dbGuide_create $net $li1 $li1 [odb::new_Rect {*}$box] 0
         }
         set outside [eco_box_minus_macros [list $gx0 $gy0 $gx1 $gy1] $holes]
+        set split [expr {![eco_rects_connected $outside]}]
+        if {$split} {
+            incr split_boxes
+        }
         foreach layer $layers {
-            if {[lsearch -exact $clipped_layers $layer] >= 0} {
+            if {!$split || [lsearch -exact $clipped_layers $layer] >= 0} {
                 foreach rect $outside {
                     odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$rect] 0
                 }
@@ -408,6 +451,7 @@ proc eco_guard_detours {block nets before always report} {
             [expr {double($gx1 - $gx0) / $dbu}] [expr {double($gy1 - $gy0) / $dbu}]]
         lappend treated $name
     }
+    puts $channel "boxes_split_by_a_macro $split_boxes"
     puts $channel "nets_given_box_guides [llength $treated]"
     close $channel
     return $treated
