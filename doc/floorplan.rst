@@ -267,7 +267,12 @@ the port band, and the new global routes of their nets down the AXI gap ran up t
 (``eco-03``). Each net that gains, loses or moves a pin gets a new global route in
 place of its wire, with five congestion iterations and the remaining overflow left to the detailed router.
 The incremental global route still doubles the length of some nets in the congested spot of the channel
-(19 nets in ``eco-03``), which the second round's repair then reads from the extraction.
+(19 nets in ``eco-03``), which the second round's repair then reads from the extraction. A net whose new
+global route runs more than half as long again as before, and both nets of each split that the slew repair
+makes, get in place of their guides one box over their pins, widened by one global-route cell, on each of
+met1 to met4 (``reports/eco1_detours.txt``). The box leaves out the cells that lie more than one cell inside
+an SRAM, which blocks met1 to met3 and carries its supply pins on met4; boxes that covered an SRAM ended the
+first round's route with 275 shorts against it (``layout-1.1-05``).
 
 The repair can stop on RSZ-0074, when the incremental global route of a net that one of its moves touches
 does not reach all the net's pins (``signoff-03``); that net is then left without parasitics and reads
