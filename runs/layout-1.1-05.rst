@@ -67,8 +67,8 @@ The report after iteration 10 held 593 violations: 201 over the rotator's sine t
 y = 550 to 600 um; met1 and met2 between small nets there), and 69 against the same macro, all along its
 east edge on met4 (x = 1,036.4 to 1,039.9 um, where its supply ring runs) and its south edge on met3, from
 the AXI nets that run down the gap east of it (``net136``, ``net145``, ``net165``, ``net9009``, ``net14067``,
-``net14109``, ``net14110``, ``net238``). Their guides before the round were 590 to 1,140 um long; the
-incremental global route gave them 2,040 to 6,150 um, so they were boxed, each box a column 62 to 276 um
-wide and 430 to 580 um tall. After iteration 28 one short was left, on met1 between ``_069326_`` and
+``net14109``, ``net14110``, ``net238``). The guides of the first seven were 593 to 1,139 um long before the
+round and 2,036 to 6,148 um after its incremental global route, so they were boxed; ``net238``, a net of a
+split, is boxed as every such net is. Each box is a column 62 to 276 um wide and 428 to 580 um tall. After iteration 28 one short was left, on met1 between ``_069326_`` and
 ``_069446_`` at (740.8, 582.9) um, over the sine table.
 
