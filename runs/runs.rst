@@ -443,3 +443,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - 0 after iteration 28 (2 h 21 min)
      - 761,699 (placement)
      - first routed database of 1.1; fill, extraction, ECO rounds, finishing and sign-off not run yet
+   * - ``layout-1.1-05``
+     - ``70111d4``, ``26551b7``, ``7276b3f``
+     - fill and the first ECO round on the route of ``layout-1.1-04``; ECO route stopped
+     - -0.150 (fill extraction)
+     - -0.464 (fill extraction)
+     - +0.065 (core_clk, fill extraction)
+     - not reported
+     - ECO route: 233 after iteration 54 (boxes whole), 2,154 after 6 (met4 over the SRAMs), 1 from iteration 28 on (boxes clear of the SRAMs)
+     - not reported
+     - box guides leave out the cells inside an SRAM; the ECO route is still over two hours and ended its session with one short over the sine table
