@@ -61,7 +61,26 @@ The repair (``7_eco1``, 313 s) was the same as in the first two tries. The route
 at::
 
     18261 3435 2958 1488 1176 1054 930 779 772 745 593 482 482 470 455 339 307 729 114 30
-    9 4 4 4 4 4 4 1 1 1 1 1
+    9 4 4 4 4 4 4 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 0
+
+It ended with no violation after iteration 43, in 2 h 5 min (3,415,405 um of wire, 792,315 vias); the
+last 16 iterations took about 3.7 minutes each. 60 nets (73 pins) were then over an antenna ratio, and
+the first antenna round put in 101 diodes. Its route went from 4,175 violations after the first iteration to
+none after 28 (about 26 minutes), and left 3 nets over a ratio; the second round put in 13 diodes, and its
+route was stopped at the end of the session, so the stage wrote no database (``7_eco1.odb``) and the
+second ECO round, finishing, the views and the sign-off run did not run.
+
+Open
+----
+
+- The first ECO round's stage (route, antenna rounds, fill, extraction) took over three hours here, and its
+  route cannot be resumed inside the stage, so it has to run from its start (``7_eco1_repaired.odb``, which
+  the build keeps) in a session with room for it. Splitting the stage so that the detailed route writes a
+  database before the antenna rounds would let a lost session keep the route.
+- The second round's repair and route, finishing, the views, the sign-off run and the release run.
+- The AXI nets down the gap east of tap 0 bank 0 are rewired by the round although only one of their cells
+  changed, and the incremental global route lengthens them three to eight times; the route spent most of its
+  iterations there and over the sine table.
 
 The report after iteration 10 held 593 violations: 201 over the rotator's sine table (x = 700 to 750 um,
 y = 550 to 600 um; met1 and met2 between small nets there), and 69 against the same macro, all along its
@@ -69,6 +88,7 @@ east edge on met4 (x = 1,036.4 to 1,039.9 um, where its supply ring runs) and it
 the AXI nets that run down the gap east of it (``net136``, ``net145``, ``net165``, ``net9009``, ``net14067``,
 ``net14109``, ``net14110``, ``net238``). The guides of the first seven were 593 to 1,139 um long before the
 round and 2,036 to 6,148 um after its incremental global route, so they were boxed; ``net238``, a net of a
-split, is boxed as every such net is. Each box is a column 62 to 276 um wide and 428 to 580 um tall. After iteration 28 one short was left, on met1 between ``_069326_`` and
-``_069446_`` at (740.8, 582.9) um, over the sine table.
+split, is boxed as every such net is. Each box is a column 62 to 276 um wide and 428 to 580 um tall. From iteration 28 to 42 one short was left, on met1 between ``_069326_`` and
+``_069446_`` at (740.8, 582.9) um, over the sine table, among small cells of the table's logic that abut
+each other.
 

@@ -450,6 +450,6 @@ from ``route-02``. Area is the standard-cell area without macros.
      - -0.464 (fill extraction)
      - +0.065 (core_clk, fill extraction)
      - not reported
-     - ECO route: 233 after iteration 54 (boxes whole), 2,154 after 6 (met4 over the SRAMs), 1 from iteration 28 on (boxes clear of the SRAMs)
+     - ECO route: 233 after iteration 54 (boxes whole), 2,154 after 6 (met4 over the SRAMs), 0 after 43 (boxes clear of the SRAMs)
      - not reported
-     - box guides leave out the cells inside an SRAM; the ECO route is still over two hours and ended its session with one short over the sine table
+     - box guides leave out the cells inside an SRAM; the ECO route takes over two hours, and its second antenna round was stopped at the end of the session
