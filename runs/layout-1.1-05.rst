@@ -66,16 +66,25 @@ at::
 It ended with no violation after iteration 43, in 2 h 5 min (3,415,405 um of wire, 792,315 vias); the
 last 16 iterations took about 3.7 minutes each. 60 nets (73 pins) were then over an antenna ratio, and
 the first antenna round put in 101 diodes. Its route went from 4,175 violations after the first iteration to
-none after 28 (about 26 minutes), and left 3 nets over a ratio; the second round put in 13 diodes, and its
-route was stopped at the end of the session, so the stage wrote no database (``7_eco1.odb``) and the
-second ECO round, finishing, the views and the sign-off run did not run.
+none after 28 (about 26 minutes), and left 3 nets over a ratio; the second round put in 13 diodes, its route
+ended with none after 4 iterations, and no net was left over a ratio. Fill, extraction and the reports
+followed: on the round's extraction (``reports/eco1_summary.txt``) ``core_clk`` setup +0.045 ns at ss,
+hold +0.064 ns (``core_clk``) and +0.080 ns (``ctrl_clk``) at ff, every other clock positive; 0 router
+violations and 0 antenna violations (``reports/eco1_figures.txt``).
+
+The stage then stopped on a Tcl error (``eco_route.tcl, 161 invalid command name "&&"``) after its last
+command, and make deleted ``7_eco1.odb``. ``flow/eco_route.tcl`` had been changed twice while the stage ran
+(an iteration limit, committed and then taken back before it landed; the file ended as it started), and
+OpenROAD reads its script as it runs, so the session read lines of a file that had changed under it. The
+figures above come from that session and are not from a database that exists. No flow script is to be
+edited while a stage that runs it is in flight; edits go to a separate worktree.
 
 Open
 ----
 
-- The first ECO round's stage (route, antenna rounds, fill, extraction) took over three hours here, and its
-  route cannot be resumed inside the stage, so it has to run from its start (``7_eco1_repaired.odb``, which
-  the build keeps) in a session with room for it. Splitting the stage so that the detailed route writes a
+- The first ECO round's stage (route, antenna rounds, fill, extraction) took 3 h here, and its route cannot
+  be resumed inside the stage, so it has to run again from its start (``7_eco1_repaired.odb``, which the
+  build keeps) in a session with room for it and the second round. Splitting the stage so that the detailed route writes a
   database before the antenna rounds would let a lost session keep the route.
 - The second round's repair and route, finishing, the views, the sign-off run and the release run.
 - The AXI nets down the gap east of tap 0 bank 0 are rewired by the round although only one of their cells

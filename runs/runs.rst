@@ -452,4 +452,4 @@ from ``route-02``. Area is the standard-cell area without macros.
      - not reported
      - ECO route: 233 after iteration 54 (boxes whole), 2,154 after 6 (met4 over the SRAMs), 0 after 43 (boxes clear of the SRAMs)
      - not reported
-     - box guides leave out the cells inside an SRAM; the ECO route takes over two hours, and its second antenna round was stopped at the end of the session
+     - box guides leave out the cells inside an SRAM; after the round +0.045 ns setup, +0.064 ns hold, 0 router and antenna violations, but the stage failed on its script, edited while it ran, and its database was removed

@@ -37,7 +37,7 @@ Release 1.1 is laid out anew from its RTL, in the outline fixed at RTL freeze, r
 `eco/signoff`; `doc/eco_mute.rst`) is outside the build and CI, and runs at `7952889`. The first layout run
 of 1.1 (`runs/layout-1.1-01.rst`) solved the outline from the new cell area and came out 1.5 um narrower
 than the frozen one, so it was stopped in detailed routing; the floorplan stage now sets the frozen outline.
-The second run (`runs/layout-1.1-02.rst`, frozen outline, 48.10%) was stopped in detailed routing at the end of its session with 363 violations, all at the north AXI pins and over the rotator's sine table. The north pins are now met2 rectangles of the minimum width (0.14 um); a trial of routability-driven placement (`runs/layout-1.1-03.rst`) failed legalization after the clock tree and was dropped. The fourth run (`runs/layout-1.1-04.rst`, flow of `4990aa6`) routed 1.1 in detail with no router violation after 29 iterations (2 h 21 min on fourteen threads); its global route had no overflow and core_clk setup of -0.242 ns at ss on 11 endpoints. On its fill and extraction (`runs/layout-1.1-05.rst`, `make finish` at `70111d4`) core_clk setup was -0.150 ns on 5 endpoints at ss, hold +0.065 ns at ff, with 197 pins over the slew limit and 48 nets over an antenna ratio. The first timing ECO round repaired slew and setup (858 cells changed, 1,898 nets rewired, 183 nets given box guides), but its route did not finish: with the box guides over an SRAM it stood at 233 violations after 54 iterations, 275 of the last report's 281 shorts against that macro. The box guides now leave out the cells inside an SRAM (`7276b3f`; `doc/floorplan.rst`, Timing ECO), and the third try of the route ended with no violation after 43 iterations (2 h 5 min); its first antenna round took the nets over a ratio from 60 to 3, and the second was stopped at the end of the session, so no ECO database of 1.1 exists. The views in `views/` are those of 1.0.1.
+The second run (`runs/layout-1.1-02.rst`, frozen outline, 48.10%) was stopped in detailed routing at the end of its session with 363 violations, all at the north AXI pins and over the rotator's sine table. The north pins are now met2 rectangles of the minimum width (0.14 um); a trial of routability-driven placement (`runs/layout-1.1-03.rst`) failed legalization after the clock tree and was dropped. The fourth run (`runs/layout-1.1-04.rst`, flow of `4990aa6`) routed 1.1 in detail with no router violation after 29 iterations (2 h 21 min on fourteen threads); its global route had no overflow and core_clk setup of -0.242 ns at ss on 11 endpoints. On its fill and extraction (`runs/layout-1.1-05.rst`, `make finish` at `70111d4`) core_clk setup was -0.150 ns on 5 endpoints at ss, hold +0.065 ns at ff, with 197 pins over the slew limit and 48 nets over an antenna ratio. The first timing ECO round repaired slew and setup (858 cells changed, 1,898 nets rewired, 183 nets given box guides), but its route did not finish: with the box guides over an SRAM it stood at 233 violations after 54 iterations, 275 of the last report's 281 shorts against that macro. The box guides now leave out the cells inside an SRAM (`7276b3f`; `doc/floorplan.rst`, Timing ECO), and the third try of the route ended with no violation after 43 iterations (2 h 5 min); the antenna rounds took the nets over a ratio from 60 to 3 to 0, and on the round's extraction core_clk setup was +0.045 ns at ss and hold +0.064 ns at ff. The stage then stopped on a script error after its last command, because its script had been edited while it ran, and make removed its database, so no ECO database of 1.1 exists and the round must run again. The views in `views/` are those of 1.0.1.
 
 Open for 1.1: both timing ECO rounds (tuned on the 1.0 netlist) and their routes, finishing, the views
 (`make views-commit`), `make signoff` with `SIGNOFF PASS`, and the release run from a clean checkout; the scan
