@@ -75,6 +75,12 @@ global_route -start_incremental
 # therefore a session of its own (flow/eco_attempts.sh): the nets listed in
 # ECO_NAME_dont_touch.txt and the cells on them are kept out of the repair, and
 # on RSZ-0074 the attempt adds the net and exits with status 3.
+# The hold repair can also pick a port as the driver to buffer. Every cell on
+# a port's net is kept (below), so it finds no load to move behind a buffer
+# and stops with RSZ-3009 (layout-1.1-06, second round: s_axi_wstrb[0] ahead
+# of its port buffer, 0.024 ns of hold at ff against the 0.05 ns margin). On
+# RSZ-3009 at a port the attempt adds the net of every port and exits with
+# status 3; the next attempt buffers such paths behind the port buffers.
 set attempt $::env(ECO_ATTEMPT)
 set dont_touch_file $reports/${eco_name}_dont_touch.txt
 set channel [open $dont_touch_file]
@@ -124,6 +130,34 @@ proc repair_or_list {block repair_log dont_touch_file attempt args} {
     set messages [utl::teeStringEnd]
     if {!$failed} {
         return
+    }
+    if {[regexp {RSZ-3009\] insert_buffer failed on drvr_pin '([^']*)'} $messages -> pin_name]} {
+        set port [$block findBTerm $pin_name]
+        if {$port eq "NULL"} {
+            puts $repair_log "attempt $attempt: $args stopped: RSZ-3009 at $pin_name, which is no port"
+            close $repair_log
+            error "eco: $args stopped: RSZ-3009 at $pin_name, which is no port"
+        }
+        set added {}
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $::dont_touch
+                || [$net getName] in $added} {
+                continue
+            }
+            lappend added [$net getName]
+        }
+        if {[llength $added] == 0} {
+            puts $repair_log "attempt $attempt: $args stopped: RSZ-3009 at port $pin_name, whose net is kept out already"
+            close $repair_log
+            error "eco: $args stopped: RSZ-3009 at port $pin_name, whose net is kept out already"
+        }
+        puts $repair_log "attempt $attempt: $args: RSZ-3009 at port $pin_name, [llength $added] port nets to be kept out"
+        close $repair_log
+        set channel [open $dont_touch_file a]
+        puts $channel [join $added "\n"]
+        close $channel
+        exit 3
     }
     if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '([^']*)' and\s+net '([^']+)'} \
               $messages -> pin_name net_name]} {
