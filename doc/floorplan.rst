@@ -279,7 +279,16 @@ does not reach all the net's pins (``signoff-03``); that net is then left withou
 optimistic for the rest of the session. The stage keeps that net and its cells out of the repair
 (dont_touch) and starts the repair again from the routed database in a new session, up to eight times;
 ``reports/eco1_repair.txt`` lists each attempt and ``reports/eco1_dont_touch.txt`` the nets so kept (``eco2_``
-for the second round).
+for the second round). The hold repair can also stop on RSZ-3009, when it picks a port as the driver to
+buffer: every cell on a port's net is kept, so it finds no load to put behind a buffer (the second round of
+``layout-1.1-06``, at ``s_axi_wstrb[0]``). The next attempt then keeps the ports' own nets out as well, and
+the repair buffers such paths behind the port buffers; on RSZ-3009 at a cell's pin it keeps that pin's net
+out. The port band has no rows below it in the gap, so the legalization can move a cell only within its
+twelve rows. In 1.1 the first round filled it from about 89% to 95% (an OpenROAD query of the cell widths
+in its rows, ``layout-1.1-06``), and the second round's resized and new cells there found no site
+(DPL-0036). When every cell that the legalization fails on stands in the band, the next attempt keeps every
+cell of the band as a port cell: not resized, locked, and split by a buffer halfway to its loads where its
+slew needs it. The two requests are the lines ``=port_nets`` and ``=port_band`` of the list of kept nets.
 
 The detailed router routes the changed nets again. It stopped on pins of nets that the repair did not
 touch (DRT-1231, first seen in ``eco-01``; in ``eco-02`` on a flop's ``RESET_B`` about 500 um from every

@@ -79,13 +79,22 @@ global_route -start_incremental
 # a port's net is kept (below), so it finds no load to move behind a buffer
 # and stops with RSZ-3009 (layout-1.1-06, second round: s_axi_wstrb[0] ahead
 # of its port buffer, 0.024 ns of hold at ff against the 0.05 ns margin). On
-# RSZ-3009 at a port the attempt adds the net of every port and exits with
-# status 3; the next attempt buffers such paths behind the port buffers.
+# RSZ-3009 at a port the attempt adds the line =port_nets and exits with
+# status 3, and the next attempt keeps the ports' own nets out too, so that
+# it buffers such paths behind the port buffers; on RSZ-3009 at a cell's pin
+# it adds that pin's net.
 set attempt $::env(ECO_ATTEMPT)
 set dont_touch_file $reports/${eco_name}_dont_touch.txt
 set channel [open $dont_touch_file]
 set dont_touch [split [string trim [read $channel]] "\n"]
 close $channel
+# Two lines name no net: =port_nets asks for the ports' own nets to be kept
+# out as well (RSZ-3009, below), and =port_band for the cells of the port band
+# to be kept as port cells are (PORT BAND FULL, below).
+set keep_port_nets [expr {"=port_nets" in $dont_touch}]
+set keep_band [expr {"=port_band" in $dont_touch}]
+set dont_touch [lsearch -all -inline -exact -not $dont_touch "=port_nets"]
+set dont_touch [lsearch -all -inline -exact -not $dont_touch "=port_band"]
 foreach name $dont_touch {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -120,8 +129,33 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# PORT BAND FULL
+# The port band is a block of twelve rows with no rows below it in the gap,
+# so the legalization can move a cell only within it. In 1.1 the first round
+# filled it from about 89% to 95%, and the second round's resized and new
+# cells there then found no site (DPL-0036 on input159 and
+# u_axi_regs.read_memory, layout-1.1-06). On DPL-0036 with every failed cell
+# in the band, the next attempt keeps every cell of the band as a port cell:
+# not resized, locked in the legalization, and split by a buffer halfway to
+# its loads where its slew needs it.
+set band_bottom [[odb::dbStringProperty_find $block port_band_bottom] getValue]
+if {$keep_band} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 1] >= $band_bottom} {
+            dict set port_cells [$inst getName] $inst
+        }
+    }
+}
 dict for {port_cell_name inst} $port_cells {
     set_dont_touch [sta::find_instance $port_cell_name]
+}
+if {$keep_port_nets} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set_dont_touch [sta::find_net [$net getName]]
+        }
+    }
 }
 set repair_log [open $reports/${eco_name}_repair.txt [expr {$attempt == 1 ? "w" : "a"}]]
 proc repair_or_list {block repair_log dont_touch_file attempt args} {
@@ -133,26 +167,29 @@ proc repair_or_list {block repair_log dont_touch_file attempt args} {
     }
     if {[regexp {RSZ-3009\] insert_buffer failed on drvr_pin '([^']*)'} $messages -> pin_name]} {
         set port [$block findBTerm $pin_name]
-        if {$port eq "NULL"} {
-            puts $repair_log "attempt $attempt: $args stopped: RSZ-3009 at $pin_name, which is no port"
-            close $repair_log
-            error "eco: $args stopped: RSZ-3009 at $pin_name, which is no port"
-        }
         set added {}
-        foreach bterm [$block getBTerms] {
-            set net [$bterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $::dont_touch
-                || [$net getName] in $added} {
-                continue
+        if {$port ne "NULL"} {
+            if {!$::keep_port_nets} {
+                lappend added "=port_nets"
             }
-            lappend added [$net getName]
+        } else {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                puts $repair_log "attempt $attempt: $args stopped: RSZ-3009 at $pin_name, which the database does not hold"
+                close $repair_log
+                error "eco: $args stopped: RSZ-3009 at $pin_name, which the database does not hold"
+            }
+            set name [[$iterm getNet] getName]
+            if {$name ni $::dont_touch} {
+                lappend added $name
+            }
         }
         if {[llength $added] == 0} {
-            puts $repair_log "attempt $attempt: $args stopped: RSZ-3009 at port $pin_name, whose net is kept out already"
+            puts $repair_log "attempt $attempt: $args stopped: RSZ-3009 at $pin_name, whose net is kept out already"
             close $repair_log
-            error "eco: $args stopped: RSZ-3009 at port $pin_name, whose net is kept out already"
+            error "eco: $args stopped: RSZ-3009 at $pin_name, whose net is kept out already"
         }
-        puts $repair_log "attempt $attempt: $args: RSZ-3009 at port $pin_name, [llength $added] port nets to be kept out"
+        puts $repair_log "attempt $attempt: $args: RSZ-3009 at $pin_name, to be kept out: [join $added {, }]"
         close $repair_log
         set channel [open $dont_touch_file a]
         puts $channel [join $added "\n"]
@@ -257,7 +294,69 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+utl::teeStringBegin
+set failed [catch {detailed_placement} message]
+set messages [utl::teeStringEnd]
+if {$failed} {
+    set failed_cells {}
+    foreach {match name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $messages] {
+        lappend failed_cells $name
+    }
+    set in_band [llength $failed_cells]
+    foreach name $failed_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [lindex [$inst getLocation] 1] < $band_bottom} {
+            set in_band 0
+        }
+    }
+    set repair_log [open $reports/${eco_name}_repair.txt a]
+    if {[string match "*DPL-0036*" $message] && !$keep_band && $in_band} {
+        puts $repair_log "attempt $attempt: legalization stopped (DPL-0036) on [join $failed_cells {, }], all in the port band: its cells to be kept"
+        close $repair_log
+        set channel [open $dont_touch_file a]
+        puts $channel "=port_band"
+        close $channel
+        exit 3
+    }
+    # A buffer that the hold repair put into the band, or into the gap below
+    # it, finds no site within reach (layout-1.1-06: hold15354, with the band
+    # kept). Set at the nearest row outside, it would drive a wire down the
+    # gap and back, so it is taken out again: its endpoint keeps the hold
+    # slack that it had before the repair, which was positive and under the
+    # 0.05 ns margin. Any other cell that fails stops the stage.
+    set moved {}
+    if {[string match "*DPL-0036*" $message] && [llength $failed_cells]} {
+        foreach name $failed_cells {
+            set inst [$block findInst $name]
+            if {[dict exists $before $name] || ![string match "hold*" $name]
+                || ![regexp {__(dlygate|buf|clkbuf|dlymetal)} [[$inst getMaster] getName]]} {
+                set moved {}
+                break
+            }
+            lappend moved $name
+        }
+    }
+    if {[llength $moved]} {
+        puts $repair_log "attempt $attempt: legalization stopped (DPL-0036) on [join $failed_cells {, }]; hold buffers taken out: [join $moved {, }]"
+        remove_buffers {*}$moved
+        foreach name $moved {
+            if {[$block findInst $name] ne "NULL"} {
+                close $repair_log
+                error "eco: remove_buffers left $name in place"
+            }
+        }
+        if {[catch {detailed_placement} message]} {
+            puts $repair_log "attempt $attempt: legalization stopped again: $message"
+            close $repair_log
+            error "eco: legalization stopped again: $message"
+        }
+        close $repair_log
+    } else {
+        puts $repair_log "attempt $attempt: legalization stopped: $message ([join $failed_cells {, }])"
+        close $repair_log
+        error "eco: legalization stopped: $message"
+    }
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
