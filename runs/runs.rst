@@ -453,3 +453,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - ECO route: 233 after iteration 54 (boxes whole), 2,154 after 6 (met4 over the SRAMs), 0 after 43 (boxes clear of the SRAMs)
      - not reported
      - box guides leave out the cells inside an SRAM; after the round +0.045 ns setup, +0.064 ns hold, 0 router and antenna violations, but the stage failed on its script, edited while it ran, and its database was removed
+   * - ``layout-1.1-06``
+     - ``60242c7``, ``5206858``, ``f7e8f27``
+     - both ECO rounds from the first round's repair of ``layout-1.1-05``; second round's route stopped
+     - +0.045 (round 1 extraction)
+     - 0.000 (round 1 extraction)
+     - +0.064 (core_clk, round 1 extraction)
+     - not reported
+     - round 1: 0 after iteration 43, antennas 60, 3, 0; round 2: 91 after iteration 11, stopped
+     - not reported
+     - round 1 ended and wrote its database (53 slew and 2 capacitance pins at ss, the worst slew 4.86 ns, down the AXI gap); the second round's repair stopped on RSZ-3009 at a port and on DPL-0036 in the full port band, both now mended in ``flow/eco.tcl``; its route then spent its iterations on box guides against the east edge of tap 0 bank 0

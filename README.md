@@ -23,7 +23,7 @@ The placement and the global-route congestion of 1.1 (`layout-1.1-02`; `layout-1
 
 ## Status
 
-Version 1.1 is **routed in detail but not finished and not signed off**. Its RTL adds the DAC mute (`CONTROL[1]`,
+Version 1.1 is **routed in detail and through the first timing ECO round, but not finished and not signed off**. Its RTL adds the DAC mute (`CONTROL[1]`,
 `doc/interface.rst`, DAC mute) to 1.0.1 and repairs four faults seen at the ports: an `UNDERFLOW` write lost
 an empty pop at its handshake edge or one cycle later, `STATUS` showed `BUSY` low without the outcome's event
 for one `ctrl_clk` cycle, a capture that filled just after `fb_rst_n` fell held a cleared feedback word with
@@ -37,11 +37,13 @@ Release 1.1 is laid out anew from its RTL, in the outline fixed at RTL freeze, r
 `eco/signoff`; `doc/eco_mute.rst`) is outside the build and CI, and runs at `7952889`. The first layout run
 of 1.1 (`runs/layout-1.1-01.rst`) solved the outline from the new cell area and came out 1.5 um narrower
 than the frozen one, so it was stopped in detailed routing; the floorplan stage now sets the frozen outline.
-The second run (`runs/layout-1.1-02.rst`, frozen outline, 48.10%) was stopped in detailed routing at the end of its session with 363 violations, all at the north AXI pins and over the rotator's sine table. The north pins are now met2 rectangles of the minimum width (0.14 um); a trial of routability-driven placement (`runs/layout-1.1-03.rst`) failed legalization after the clock tree and was dropped. The fourth run (`runs/layout-1.1-04.rst`, flow of `4990aa6`) routed 1.1 in detail with no router violation after 29 iterations (2 h 21 min on fourteen threads); its global route had no overflow and core_clk setup of -0.242 ns at ss on 11 endpoints. On its fill and extraction (`runs/layout-1.1-05.rst`, `make finish` at `70111d4`) core_clk setup was -0.150 ns on 5 endpoints at ss, hold +0.065 ns at ff, with 197 pins over the slew limit and 48 nets over an antenna ratio. The first timing ECO round repaired slew and setup (858 cells changed, 1,898 nets rewired, 183 nets given box guides), but its route did not finish: with the box guides over an SRAM it stood at 233 violations after 54 iterations, 275 of the last report's 281 shorts against that macro. The box guides now leave out the cells inside an SRAM (`7276b3f`; `doc/floorplan.rst`, Timing ECO), and the third try of the route ended with no violation after 43 iterations (2 h 5 min); the antenna rounds took the nets over a ratio from 60 to 3 to 0, and on the round's extraction core_clk setup was +0.045 ns at ss and hold +0.064 ns at ff. The stage then stopped on a script error after its last command, because its script had been edited while it ran, and make removed its database, so no ECO database of 1.1 exists and the round must run again. The views in `views/` are those of 1.0.1.
+The second run (`runs/layout-1.1-02.rst`, frozen outline, 48.10%) was stopped in detailed routing at the end of its session with 363 violations, all at the north AXI pins and over the rotator's sine table. The north pins are now met2 rectangles of the minimum width (0.14 um); a trial of routability-driven placement (`runs/layout-1.1-03.rst`) failed legalization after the clock tree and was dropped. The fourth run (`runs/layout-1.1-04.rst`, flow of `4990aa6`) routed 1.1 in detail with no router violation after 29 iterations (2 h 21 min on fourteen threads); its global route had no overflow and core_clk setup of -0.242 ns at ss on 11 endpoints. On its fill and extraction (`runs/layout-1.1-05.rst`, `make finish` at `70111d4`) core_clk setup was -0.150 ns on 5 endpoints at ss, hold +0.065 ns at ff, with 197 pins over the slew limit and 48 nets over an antenna ratio. The first timing ECO round repaired slew and setup (858 cells changed, 1,898 nets rewired, 183 nets given box guides), but its route did not finish: with the box guides over an SRAM it stood at 233 violations after 54 iterations, 275 of the last report's 281 shorts against that macro. The box guides now leave out the cells inside an SRAM (`7276b3f`; `doc/floorplan.rst`, Timing ECO), and the third try of the route ended with no violation after 43 iterations (2 h 5 min); the antenna rounds took the nets over a ratio from 60 to 3 to 0, and on the round's extraction core_clk setup was +0.045 ns at ss and hold +0.064 ns at ff. That stage stopped on a script error after its last command, because its script had been edited while it ran, and make removed its database. It ran again in `layout-1.1-06` (`runs/layout-1.1-06.rst`) with the same figures and wrote its database; its extraction still has 53 pins over the slew limit at ss (the worst 4.86 ns, on AXI nets down the gap) and 2 over capacitance, which the second round is there to mend. The second round's repair stopped three times: on RSZ-3009 when the hold repair tried to buffer at a port, and twice in the legalization (DPL-0036), because the port band, twelve rows with none below them, is 95% full after the first round. `flow/eco.tcl` now keeps the ports' own nets out after RSZ-3009, keeps the band's cells as port cells after DPL-0036 in the band, and takes out a hold buffer that finds no site (`f7e8f27`; `doc/floorplan.rst`, Timing ECO); the repair then changed 98 cells. Its route stood at 91 violations after 11 iterations, most on met4 along the east edge of tap 0 bank 0 against the macro's supply ring, when it was stopped at the end of the session; its repaired database is kept. The first round's databases were built by the script of `60242c7` and were taken as built after the change, which acts only on RSZ-3009 and DPL-0036, neither of which that round met (the record says how). The views in `views/` are those of 1.0.1.
 
-Open for 1.1: both timing ECO rounds (tuned on the 1.0 netlist) and their routes, finishing, the views
+Open for 1.1: the second timing ECO round's route (the rounds are tuned on the 1.0 netlist), finishing, the views
 (`make views-commit`), `make signoff` with `SIGNOFF PASS`, and the release run from a clean checkout; the scan
-simulation of the final netlist and the planted faults have not run on 1.1. The detailed route and each ECO
+simulation of the final netlist and the planted faults have not run on 1.1. Box guides along a macro's edge
+still reach its supply ring on met4; the port band is full; the first round has not run with the script as
+changed (a build from empty would run it). The detailed route and each ECO
 route are stages that cannot be resumed, and on this machine each takes over two hours, so a session that
 ends during one loses it.
 
