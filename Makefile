@@ -47,7 +47,7 @@ endef
 # check-no-512-built), a rule that runs a stage not in it stops, and make
 # preflight fails when it names a stage that no rule runs, so a renamed stage
 # cannot leave a check reading an older run's log.
-ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 6_cts_shift 7_global_route 7_route 7_fill 7_eco1 7_eco1_route 7_eco2 7_eco2_route 8_finish
+ALL_STAGES := 1_synth 2_scan 3_floorplan 4_pdn 5_place 6_cts 6_cts_shift 7_global_route 7_route 7_fill 7_eco1 7_eco1_route 7_eco2 7_eco2_route 7_eco3 7_eco3_route 8_finish
 
 # A stage writes its log and its time afresh: each stage's time is a file of
 # its own in reports/stage_times, so no line of an older run is read with it.
@@ -181,11 +181,15 @@ $(STAMPS)/eco_repair.md5: FORCE
 $(STAMPS)/eco_route.md5: FORCE
 	$(call update_stamp,$(ECO_ROUTE_INPUTS))
 
-# Two rounds, each the repair and then the detailed route, each in a new
+# Three rounds, each the repair and then the detailed route, each in a new
 # session for each attempt. The first repairs on the detailed route's
 # extraction, the second on the extraction of the first round's route
 # (signoff-04, one round: -0.242 ns of setup and 114 slew pins at ss on nets
-# that the round's route detoured or gave diodes).
+# that the round's route detoured or gave diodes). The third, in the
+# electrical mode of flow/eco.tcl, mends only the pins that the second
+# round's extraction reads over the slew or capacitance limit (layout-1.1-07:
+# 8 slew pins and 1 capacitance pin on two nets, one a detour of 2,069 um)
+# and routes their nets again inside their pins' boxes.
 ECO_ATTEMPTS = bash flow/eco_attempts.sh $(1) $(2) $(OPENROAD_BACKEND)
 ECO_ROUTE_ATTEMPTS = bash flow/eco_attempts.sh $(1) $(2) $(OPENROAD_ROUTE)
 
@@ -195,11 +199,17 @@ $(DESIGN_DIR)/7_eco1_repaired.odb: $(STAMPS)/eco_repair.md5 $(DESIGN_DIR)/7_rout
 $(DESIGN_DIR)/7_eco1.odb: $(STAMPS)/eco_route.md5 $(DESIGN_DIR)/7_eco1_repaired.odb
 	$(call run_stage,ECO_TO=7_eco1 ECO_NAME=eco1 $(call ECO_ROUTE_ATTEMPTS,flow/eco_route.tcl,eco1_rewire.txt),7_eco1_route)
 
-$(DESIGN_DIR)/7_eco_repaired.odb: $(STAMPS)/eco_repair.md5 $(DESIGN_DIR)/7_eco1.odb
-	$(call run_stage,ECO_FROM=7_eco1 ECO_TO=7_eco ECO_NAME=eco2 $(call ECO_ATTEMPTS,flow/eco.tcl,eco2_dont_touch.txt),7_eco2)
+$(DESIGN_DIR)/7_eco2_repaired.odb: $(STAMPS)/eco_repair.md5 $(DESIGN_DIR)/7_eco1.odb
+	$(call run_stage,ECO_FROM=7_eco1 ECO_TO=7_eco2 ECO_NAME=eco2 $(call ECO_ATTEMPTS,flow/eco.tcl,eco2_dont_touch.txt),7_eco2)
+
+$(DESIGN_DIR)/7_eco2.odb: $(STAMPS)/eco_route.md5 $(DESIGN_DIR)/7_eco2_repaired.odb
+	$(call run_stage,ECO_TO=7_eco2 ECO_NAME=eco2 $(call ECO_ROUTE_ATTEMPTS,flow/eco_route.tcl,eco2_rewire.txt),7_eco2_route)
+
+$(DESIGN_DIR)/7_eco_repaired.odb: $(STAMPS)/eco_repair.md5 $(DESIGN_DIR)/7_eco2.odb
+	$(call run_stage,ECO_MODE=electrical ECO_FROM=7_eco2 ECO_TO=7_eco ECO_NAME=eco3 $(call ECO_ATTEMPTS,flow/eco.tcl,eco3_dont_touch.txt),7_eco3)
 
 $(DESIGN_DIR)/7_eco.odb: $(STAMPS)/eco_route.md5 $(DESIGN_DIR)/7_eco_repaired.odb
-	$(call run_stage,ECO_TO=7_eco ECO_NAME=eco2 $(call ECO_ROUTE_ATTEMPTS,flow/eco_route.tcl,eco2_rewire.txt),7_eco2_route)
+	$(call run_stage,ECO_TO=7_eco ECO_NAME=eco3 $(call ECO_ROUTE_ATTEMPTS,flow/eco_route.tcl,eco3_rewire.txt),7_eco3_route)
 
 # FINAL DATABASE, NETLIST AND GDS
 finish: $(DESIGN_DIR)/8_final.gds

@@ -251,10 +251,11 @@ listed in the stage's report.
 Timing ECO
 ~~~~~~~~~~
 
-The routed and extracted database goes through two rounds of repair before the final database is written
+The routed and extracted database goes through three rounds of repair before the final database is written
 (``flow/eco.tcl``, ``flow/eco_route.tcl``, run by ``flow/eco_attempts.sh``): the first from ``7_route.odb``
-to ``7_eco1.odb``, the second from ``7_eco1.odb`` and its extraction to ``7_eco.odb``; the reports of each
-round begin with ``eco1_`` or ``eco2_``. One round repaired on the global-route estimates of the nets that it
+to ``7_eco1.odb``, the second from ``7_eco1.odb`` and its extraction to ``7_eco2.odb``, and the third, an
+electrical round (below), from ``7_eco2.odb`` to ``7_eco.odb``; the reports of each round begin with
+``eco1_``, ``eco2_`` or ``eco3_``. One round repaired on the global-route estimates of the nets that it
 routed again, and the extraction of its route read the worst path 0.26 ns worse (``signoff-04``); a second
 round on that extraction ended at +0.042 ns (``eco-03``). Each round reads the SPEF of each
 corner, repairs slew and capacitance (``repair_design``, the margins of the global-route stage), setup at
@@ -300,8 +301,20 @@ and starts the route again, up to eight times; ``reports/eco1_route.txt`` lists 
 ``reports/eco1_rewire.txt`` the nets so treated. The same session then runs up to three antenna rounds on the
 routed wires: check, diodes (``flow/antennas.tcl``), incremental detailed route, check, until no net is over
 a ratio or a round leaves as many as it found; each round's reports are ``reports/eco1_antennas_round*.rpt``.
-Fill, the antenna check and the extraction follow, and the second round's ``7_eco.odb`` with its SPEF is the
+Fill, the antenna check and the extraction follow, and the third round's ``7_eco.odb`` with its SPEF is the
 routed result that the finishing stage and the hand-off views read.
+
+The third round runs ``flow/eco.tcl`` with ``ECO_MODE=electrical``. In 1.1 the second round's extraction
+still read 8 pins over the slew limit and 1 over the capacitance limit at ss, on two nets that the second
+round's ``repair_design`` had given new buffers (``layout-1.1-07``): ``wire15341``, a ``clkbuf_2``, drove
+2,069 um of wire to pins 245 um apart (0.39 pF, 3.30 ns), because the incremental global route had sent the
+new net 550 um south and back, and the guard above judges only nets that had a route before the repair.
+The electrical round reads the pins over 90% of the slew limit and over the capacitance limit on the
+extraction (``reports/eco3_over_limits.txt``), sizes each one's driver up by one step or splits its net as
+the slew repair does, and routes every net with such a pin again inside the box of its pins, whatever its
+length. It runs neither ``repair_design`` nor the setup and hold repairs. Its route, antenna rounds, fill and
+extraction are those of the other rounds. Without ``ECO_MODE`` the script runs the commands of the two full
+rounds as before.
 
 Checks
 ~~~~~~

@@ -10,12 +10,30 @@ set sdc constraints/maroon_dpd_func.sdc
 # every net whose pins changed or moved. This script reads ECO_FROM.odb with
 # its SPEF and writes ECO_TO_repaired.odb; flow/eco_route.tcl then routes it
 # in detail, fills it and writes ECO_TO.odb with its SPEF. The Makefile runs
-# two rounds: 7_route to 7_eco1, then 7_eco1 to 7_eco, which the finishing
-# stage and the hand-off views take as the routed result. ECO_NAME (eco1,
-# eco2) names the round's reports.
+# three rounds: 7_route to 7_eco1, 7_eco1 to 7_eco2, and 7_eco2 to 7_eco,
+# which the finishing stage and the hand-off views take as the routed result.
+# ECO_NAME (eco1, eco2, eco3) names the round's reports.
+# ECO_MODE is "full" (the default; the first two rounds) or "electrical"
+# (the third round). The electrical round mends only the pins that the
+# previous round's extraction reads over the slew limit less 10% or over
+# the capacitance limit: it sizes each one's driver up by one step, or
+# splits its net where the driver has no larger size or is a port cell, and
+# routes each such net again inside the box of its pins. It runs neither
+# repair_design, whose buffers get new nets that the detour guard cannot
+# judge (layout-1.1-07: wire15341, a clkbuf_2 that repair_design put in in
+# the second round, got 2,069 um of wire for pins 245 um apart, 0.39 pF and
+# 3.30 ns of slew at ss), nor the setup and hold repairs. In the full mode
+# the script runs as it did before the electrical mode was added.
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 set eco_name $::env(ECO_NAME)
+set mode full
+if {[info exists ::env(ECO_MODE)]} {
+    set mode $::env(ECO_MODE)
+}
+if {$mode ni {full electrical}} {
+    error "eco: ECO_MODE is $mode, not full or electrical"
+}
 read_db $out/$from.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -220,7 +238,9 @@ proc repair_or_list {block repair_log dont_touch_file attempt args} {
 # drivers or a buffer (flow/eco_fixes.tcl); after the setup and hold repairs,
 # which may size cells down or take buffers out, a second call mends what
 # those undid. The cells of the nets kept out stay out of both.
-repair_or_list $block $repair_log $dont_touch_file $attempt repair_design -slew_margin 10 -cap_margin 10
+if {$mode eq "full"} {
+    repair_or_list $block $repair_log $dont_touch_file $attempt repair_design -slew_margin 10 -cap_margin 10
+}
 set keep_cells [dict create]
 foreach name $dont_touch {
     foreach iterm [[$block findNet $name] getITerms] {
@@ -229,12 +249,24 @@ foreach name $dont_touch {
 }
 set slew_report $reports/${eco_name}_slew_extracted.txt
 file delete $slew_report
-set slew_changes [eco_repair_slew_extracted $block $sdc 15 3 $keep_cells $port_cells {} $slew_report]
-puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split on the extracted slew"
-repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
-repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-set slew_changes [eco_repair_slew_extracted $block $sdc 15 2 $keep_cells $port_cells {} $slew_report]
-puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split after the timing repairs"
+# The nets that the electrical round routes again inside their pins' box
+# (flow/eco_fixes.tcl, eco_nets_over_limits), read before any change.
+set over_limit_nets [dict create]
+if {$mode eq "full"} {
+    set slew_changes [eco_repair_slew_extracted $block $sdc 15 3 $keep_cells $port_cells {} $slew_report]
+    puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split on the extracted slew"
+    repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
+    repair_or_list $block $repair_log $dont_touch_file $attempt repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    set slew_changes [eco_repair_slew_extracted $block $sdc 15 2 $keep_cells $port_cells {} $slew_report]
+    puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split after the timing repairs"
+} else {
+    set over_limit_nets [eco_nets_over_limits $block $sdc 10 $reports/${eco_name}_over_limits.txt]
+    puts $repair_log "attempt $attempt: [dict size $over_limit_nets] nets with a pin over a limit on the extraction"
+    set slew_changes [eco_repair_slew_extracted $block $sdc 10 1 $keep_cells $port_cells {} $slew_report]
+    puts $repair_log "attempt $attempt: $slew_changes drivers sized up or split on the extracted slew"
+    set cap_changes [eco_repair_cap_extracted $block $before $keep_cells $port_cells {} $reports/${eco_name}_cap_extracted.txt]
+    puts $repair_log "attempt $attempt: $cap_changes drivers sized up or split on the extracted capacitance"
+}
 puts $repair_log "attempt $attempt: repaired, [llength $dont_touch] nets kept out"
 close $repair_log
 
@@ -391,6 +423,9 @@ dict for {name pins} [net_pins $block] {
         dict set changed_nets $name [$block findNet $name]
     }
 }
+dict for {name unused} $over_limit_nets {
+    dict set changed_nets $name [$block findNet $name]
+}
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -408,13 +443,17 @@ dict for {name net} $changed_nets {
     dict set guides_before $name [eco_guide_length $net]
 }
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
-set boxed [eco_guard_detours $block [dict values $changed_nets] $guides_before $::eco_new_nets $reports/${eco_name}_detours.txt]
+set boxed [eco_guard_detours $block [dict values $changed_nets] $guides_before [dict merge $::eco_new_nets $over_limit_nets] \
+    $reports/${eco_name}_detours.txt]
 set channel [open $reports/${eco_name}_changes.txt w]
 puts $channel "cells_changed $changed_cells"
 puts $channel "cells_free_to_move $freed"
 puts $channel "nets_rewired [dict size $changed_nets]"
 puts $channel "nets_split_on_extracted_slew $::eco_split_count"
 puts $channel "nets_given_box_guides [llength $boxed]"
+if {$mode eq "electrical"} {
+    puts $channel "nets_over_a_limit [dict size $over_limit_nets]"
+}
 close $channel
 
 # The dont_touch marks served the repair and the legalization only; they

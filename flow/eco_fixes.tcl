@@ -222,6 +222,139 @@ proc eco_repair_slew_extracted {block sdc margin passes keep_cells port_cells do
     return $total
 }
 
+# NETS OVER A LIMIT, FOR THE ELECTRICAL ROUND
+# The pins over the capacitance limit on the extracted parasitics, parsed
+# from report_check_types; a line that names a violation and does not parse
+# stops the round.
+proc eco_cap_violators {file} {
+    report_check_types -max_capacitance -violators > $file
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match "*VIOLATED*" $line]} {
+            close $channel
+            error "eco: unparsed line in $file: $line"
+        }
+    }
+    close $channel
+    return $pins
+}
+
+# The database name of the net on a pin or port named as the timer names it.
+proc eco_net_of_pin {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set port [get_ports -quiet $pin_name]
+        if {$port eq ""} {
+            error "eco: $pin_name is neither a pin nor a port"
+        }
+        set net [get_nets -quiet -of_objects $port]
+    }
+    if {$net eq ""} {
+        return ""
+    }
+    return [[sta::sta_to_db_net $net] getName]
+}
+
+# The signal nets with a pin over the slew limit less 'margin' percent or
+# over the capacitance limit on the extracted parasitics, as a dict by
+# database name, each written to 'report' with its pins. The electrical round
+# routes each of them again inside the box of its pins, since on such a net
+# the extracted wire may be a detour that a larger driver alone does not
+# mend (layout-1.1-07: net15340, 2,069 um of wire for pins 245 um apart).
+# Clock nets are listed and left to the clock tree.
+proc eco_nets_over_limits {block sdc margin report} {
+    set limit [eco_slew_limit $sdc]
+    set slew_pins [eco_slew_violators $limit $margin $report.slew]
+    set cap_pins [eco_cap_violators $report.cap]
+    set nets [dict create]
+    set channel [open $report w]
+    puts $channel "# net kind pin"
+    foreach kind {slew cap} pins [list $slew_pins $cap_pins] {
+        foreach pin_name $pins {
+            set name [eco_net_of_pin $pin_name]
+            if {$name eq ""} {
+                puts $channel "- $kind $pin_name (no net)"
+                continue
+            }
+            if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+                puts $channel "$name $kind $pin_name (clock net, left as it is)"
+                continue
+            }
+            dict set nets $name 1
+            puts $channel "$name $kind $pin_name"
+        }
+    }
+    puts $channel "nets [dict size $nets]"
+    close $channel
+    return $nets
+}
+
+# The driver of each pin over the capacitance limit on the extracted
+# parasitics is sized up by one step of its family unless it was sized
+# already in this session ('before' holds each cell's master and place before
+# the repair); a port cell, a cell without a larger size and a cell of a net
+# kept out are treated as eco_repair_slew_extracted treats them. Returns the
+# number of drivers sized up or split.
+proc eco_repair_cap_extracted {block before keep_cells port_cells dont_use report} {
+    set channel [open $report w]
+    set pins [eco_cap_violators $report.pins]
+    set changed 0
+    foreach pin_name $pins {
+        set name [eco_net_of_pin $pin_name]
+        if {$name eq ""} {
+            puts $channel "$pin_name: no net"
+            continue
+        }
+        set db_net [$block findNet $name]
+        set driver_iterm {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend driver_iterm $iterm
+            }
+        }
+        if {[llength $driver_iterm] != 1} {
+            puts $channel "$pin_name: net $name has [llength $driver_iterm] driving cell pins, left as it is"
+            continue
+        }
+        set db_inst [$driver_iterm getInst]
+        set inst_name [$db_inst getName]
+        set master [[$db_inst getMaster] getName]
+        if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] ne $master} {
+            puts $channel "$pin_name: $inst_name sized already ($master)"
+            continue
+        }
+        if {[dict exists $keep_cells $inst_name] || [$db_net getSigType] eq "CLOCK"
+            || [dict exists $::eco_split_nets $name] || [[$db_inst getMaster] isBlock]} {
+            puts $channel "$pin_name: $inst_name ($master) left as it is"
+            continue
+        }
+        set sta_net [sta::find_net $name]
+        set sta_inst [get_cells -of_objects [get_pins -of_objects $sta_net -filter "direction==output"]]
+        set bigger ""
+        if {![dict exists $port_cells $inst_name]} {
+            set bigger [eco_next_size $master $dont_use]
+        }
+        if {$bigger ne ""} {
+            replace_cell $sta_inst [lindex [get_lib_cells */$bigger] 0]
+            puts $channel "$pin_name: $inst_name $master -> $bigger"
+            incr changed
+        } elseif {[eco_split_net $block [get_full_name $sta_net] $db_net $driver_iterm $sta_inst $master \
+                       [dict exists $port_cells $inst_name] $channel 1] ne ""} {
+            incr changed
+        } else {
+            puts $channel "$pin_name: $inst_name $master: no larger size and no load to split at"
+        }
+    }
+    puts $channel "changed $changed"
+    close $channel
+    return $changed
+}
+
 # GLOBAL ROUTES THAT RUN FAR LONGER THAN BEFORE
 # The incremental global route gives some nets in the congested spot of the
 # channel routes of several times their length (eco-03: _071947_, guides of

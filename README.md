@@ -123,7 +123,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | command | what it does |
 |---|---|
 | `make place` | kit set-up, synthesis, scan replacement, floorplan, power grid, placement and scan stitching |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees and timing repair (function, then hold in shift), global routing and antennas, detailed routing with fill and extraction, the ECO on the routed database in two rounds (slew, capacitance, setup and hold repair, route, antenna rounds; the second on the first one's extraction), the final database and GDS |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | clock trees and timing repair (function, then hold in shift), global routing and antennas, detailed routing with fill and extraction, the ECO on the routed database in three rounds (slew, capacitance, setup and hold repair, route, antenna rounds; the second on the first one's extraction; the third, electrical, mends only the pins over the slew or capacitance limit on the second one's extraction), the final database and GDS |
 | `make port-distance` | the distance from each port's pin to the cells of its net, largest per edge, `build/maroon_dpd/reports/port_distance.txt` (`PORT_DB=` another database) |
 | `make congestion` | the congestion picture of the global route, `build/maroon_dpd/reports/congestion.png` |
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, each checked before it is copied there |
