@@ -463,3 +463,13 @@ from ``route-02``. Area is the standard-cell area without macros.
      - round 1: 0 after iteration 43, antennas 60, 3, 0; round 2: 91 after iteration 11, stopped
      - not reported
      - round 1 ended and wrote its database (53 slew and 2 capacitance pins at ss, the worst slew 4.86 ns, down the AXI gap); the second round's repair stopped on RSZ-3009 at a port and on DPL-0036 in the full port band, both now mended in ``flow/eco.tcl``; its route then spent its iterations on box guides against the east edge of tap 0 bank 0
+   * - ``layout-1.1-07``
+     - ``d524c95``, ``4c6e899``
+     - the second ECO round's route, a third (electrical) round, finish
+     - +0.053 (round 3 extraction)
+     - 0.000 (round 3 extraction)
+     - +0.059 (core_clk, round 3 extraction)
+     - not reported
+     - round 2: 0 after iteration 11, antennas 3, 1, 0; round 3: 0 after iteration 4, no antenna
+     - not reported
+     - round 2's route ended clean but left 8 slew and 1 capacitance pins on two nets that its ``repair_design`` had created, one a 2,069 um detour; the electrical round sized their drivers and routed them in their pins' boxes (339 and 367 um), leaving no pin over a limit
