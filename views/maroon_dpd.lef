@@ -22,7 +22,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1089.37 1451 1089.65 1452 ;
+        RECT  1089.44 1451 1089.58 1452 ;
     END
   END ctrl_clk
   PIN dac_i[0]
@@ -1094,7 +1094,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1090.29 1451 1090.57 1452 ;
+        RECT  1090.36 1451 1090.5 1452 ;
     END
   END irq
   PIN rst_n
@@ -1110,7 +1110,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1090.75 1451 1091.03 1452 ;
+        RECT  1090.82 1451 1090.96 1452 ;
     END
   END s_axi_araddr[0]
   PIN s_axi_araddr[10]
@@ -1118,7 +1118,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1095.35 1451 1095.63 1452 ;
+        RECT  1095.42 1451 1095.56 1452 ;
     END
   END s_axi_araddr[10]
   PIN s_axi_araddr[11]
@@ -1126,7 +1126,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1095.81 1451 1096.09 1452 ;
+        RECT  1095.88 1451 1096.02 1452 ;
     END
   END s_axi_araddr[11]
   PIN s_axi_araddr[12]
@@ -1134,7 +1134,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1096.27 1451 1096.55 1452 ;
+        RECT  1096.34 1451 1096.48 1452 ;
     END
   END s_axi_araddr[12]
   PIN s_axi_araddr[13]
@@ -1142,7 +1142,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1096.73 1451 1097.01 1452 ;
+        RECT  1096.8 1451 1096.94 1452 ;
     END
   END s_axi_araddr[13]
   PIN s_axi_araddr[14]
@@ -1150,7 +1150,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1097.19 1451 1097.47 1452 ;
+        RECT  1097.26 1451 1097.4 1452 ;
     END
   END s_axi_araddr[14]
   PIN s_axi_araddr[15]
@@ -1158,7 +1158,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1097.65 1451 1097.93 1452 ;
+        RECT  1097.72 1451 1097.86 1452 ;
     END
   END s_axi_araddr[15]
   PIN s_axi_araddr[1]
@@ -1166,7 +1166,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1091.21 1451 1091.49 1452 ;
+        RECT  1091.28 1451 1091.42 1452 ;
     END
   END s_axi_araddr[1]
   PIN s_axi_araddr[2]
@@ -1174,7 +1174,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1091.67 1451 1091.95 1452 ;
+        RECT  1091.74 1451 1091.88 1452 ;
     END
   END s_axi_araddr[2]
   PIN s_axi_araddr[3]
@@ -1182,7 +1182,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1092.13 1451 1092.41 1452 ;
+        RECT  1092.2 1451 1092.34 1452 ;
     END
   END s_axi_araddr[3]
   PIN s_axi_araddr[4]
@@ -1190,7 +1190,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1092.59 1451 1092.87 1452 ;
+        RECT  1092.66 1451 1092.8 1452 ;
     END
   END s_axi_araddr[4]
   PIN s_axi_araddr[5]
@@ -1198,7 +1198,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1093.05 1451 1093.33 1452 ;
+        RECT  1093.12 1451 1093.26 1452 ;
     END
   END s_axi_araddr[5]
   PIN s_axi_araddr[6]
@@ -1206,7 +1206,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1093.51 1451 1093.79 1452 ;
+        RECT  1093.58 1451 1093.72 1452 ;
     END
   END s_axi_araddr[6]
   PIN s_axi_araddr[7]
@@ -1214,7 +1214,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1093.97 1451 1094.25 1452 ;
+        RECT  1094.04 1451 1094.18 1452 ;
     END
   END s_axi_araddr[7]
   PIN s_axi_araddr[8]
@@ -1222,7 +1222,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1094.43 1451 1094.71 1452 ;
+        RECT  1094.5 1451 1094.64 1452 ;
     END
   END s_axi_araddr[8]
   PIN s_axi_araddr[9]
@@ -1230,7 +1230,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1094.89 1451 1095.17 1452 ;
+        RECT  1094.96 1451 1095.1 1452 ;
     END
   END s_axi_araddr[9]
   PIN s_axi_arready
@@ -1238,7 +1238,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1098.11 1451 1098.39 1452 ;
+        RECT  1098.18 1451 1098.32 1452 ;
     END
   END s_axi_arready
   PIN s_axi_arvalid
@@ -1246,7 +1246,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1098.57 1451 1098.85 1452 ;
+        RECT  1098.64 1451 1098.78 1452 ;
     END
   END s_axi_arvalid
   PIN s_axi_awaddr[0]
@@ -1254,7 +1254,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1061.31 1451 1061.59 1452 ;
+        RECT  1061.38 1451 1061.52 1452 ;
     END
   END s_axi_awaddr[0]
   PIN s_axi_awaddr[10]
@@ -1262,7 +1262,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1065.91 1451 1066.19 1452 ;
+        RECT  1065.98 1451 1066.12 1452 ;
     END
   END s_axi_awaddr[10]
   PIN s_axi_awaddr[11]
@@ -1270,7 +1270,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1066.37 1451 1066.65 1452 ;
+        RECT  1066.44 1451 1066.58 1452 ;
     END
   END s_axi_awaddr[11]
   PIN s_axi_awaddr[12]
@@ -1278,7 +1278,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1066.83 1451 1067.11 1452 ;
+        RECT  1066.9 1451 1067.04 1452 ;
     END
   END s_axi_awaddr[12]
   PIN s_axi_awaddr[13]
@@ -1286,7 +1286,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1067.29 1451 1067.57 1452 ;
+        RECT  1067.36 1451 1067.5 1452 ;
     END
   END s_axi_awaddr[13]
   PIN s_axi_awaddr[14]
@@ -1294,7 +1294,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1067.75 1451 1068.03 1452 ;
+        RECT  1067.82 1451 1067.96 1452 ;
     END
   END s_axi_awaddr[14]
   PIN s_axi_awaddr[15]
@@ -1302,7 +1302,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1068.21 1451 1068.49 1452 ;
+        RECT  1068.28 1451 1068.42 1452 ;
     END
   END s_axi_awaddr[15]
   PIN s_axi_awaddr[1]
@@ -1310,7 +1310,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1061.77 1451 1062.05 1452 ;
+        RECT  1061.84 1451 1061.98 1452 ;
     END
   END s_axi_awaddr[1]
   PIN s_axi_awaddr[2]
@@ -1318,7 +1318,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1062.23 1451 1062.51 1452 ;
+        RECT  1062.3 1451 1062.44 1452 ;
     END
   END s_axi_awaddr[2]
   PIN s_axi_awaddr[3]
@@ -1326,7 +1326,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1062.69 1451 1062.97 1452 ;
+        RECT  1062.76 1451 1062.9 1452 ;
     END
   END s_axi_awaddr[3]
   PIN s_axi_awaddr[4]
@@ -1334,7 +1334,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1063.15 1451 1063.43 1452 ;
+        RECT  1063.22 1451 1063.36 1452 ;
     END
   END s_axi_awaddr[4]
   PIN s_axi_awaddr[5]
@@ -1342,7 +1342,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1063.61 1451 1063.89 1452 ;
+        RECT  1063.68 1451 1063.82 1452 ;
     END
   END s_axi_awaddr[5]
   PIN s_axi_awaddr[6]
@@ -1350,7 +1350,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1064.07 1451 1064.35 1452 ;
+        RECT  1064.14 1451 1064.28 1452 ;
     END
   END s_axi_awaddr[6]
   PIN s_axi_awaddr[7]
@@ -1358,7 +1358,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1064.53 1451 1064.81 1452 ;
+        RECT  1064.6 1451 1064.74 1452 ;
     END
   END s_axi_awaddr[7]
   PIN s_axi_awaddr[8]
@@ -1366,7 +1366,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1064.99 1451 1065.27 1452 ;
+        RECT  1065.06 1451 1065.2 1452 ;
     END
   END s_axi_awaddr[8]
   PIN s_axi_awaddr[9]
@@ -1374,7 +1374,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1065.45 1451 1065.73 1452 ;
+        RECT  1065.52 1451 1065.66 1452 ;
     END
   END s_axi_awaddr[9]
   PIN s_axi_awready
@@ -1382,7 +1382,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1068.67 1451 1068.95 1452 ;
+        RECT  1068.74 1451 1068.88 1452 ;
     END
   END s_axi_awready
   PIN s_axi_awvalid
@@ -1390,7 +1390,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1069.13 1451 1069.41 1452 ;
+        RECT  1069.2 1451 1069.34 1452 ;
     END
   END s_axi_awvalid
   PIN s_axi_bready
@@ -1398,7 +1398,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1087.07 1451 1087.35 1452 ;
+        RECT  1087.14 1451 1087.28 1452 ;
     END
   END s_axi_bready
   PIN s_axi_bresp[0]
@@ -1406,7 +1406,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1087.53 1451 1087.81 1452 ;
+        RECT  1087.6 1451 1087.74 1452 ;
     END
   END s_axi_bresp[0]
   PIN s_axi_bresp[1]
@@ -1414,7 +1414,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1087.99 1451 1088.27 1452 ;
+        RECT  1088.06 1451 1088.2 1452 ;
     END
   END s_axi_bresp[1]
   PIN s_axi_bvalid
@@ -1422,7 +1422,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1088.45 1451 1088.73 1452 ;
+        RECT  1088.52 1451 1088.66 1452 ;
     END
   END s_axi_bvalid
   PIN s_axi_rdata[0]
@@ -1430,7 +1430,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1099.03 1451 1099.31 1452 ;
+        RECT  1099.1 1451 1099.24 1452 ;
     END
   END s_axi_rdata[0]
   PIN s_axi_rdata[10]
@@ -1438,7 +1438,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1103.63 1451 1103.91 1452 ;
+        RECT  1103.7 1451 1103.84 1452 ;
     END
   END s_axi_rdata[10]
   PIN s_axi_rdata[11]
@@ -1446,7 +1446,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1104.09 1451 1104.37 1452 ;
+        RECT  1104.16 1451 1104.3 1452 ;
     END
   END s_axi_rdata[11]
   PIN s_axi_rdata[12]
@@ -1454,7 +1454,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1104.55 1451 1104.83 1452 ;
+        RECT  1104.62 1451 1104.76 1452 ;
     END
   END s_axi_rdata[12]
   PIN s_axi_rdata[13]
@@ -1462,7 +1462,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1105.01 1451 1105.29 1452 ;
+        RECT  1105.08 1451 1105.22 1452 ;
     END
   END s_axi_rdata[13]
   PIN s_axi_rdata[14]
@@ -1470,7 +1470,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1105.47 1451 1105.75 1452 ;
+        RECT  1105.54 1451 1105.68 1452 ;
     END
   END s_axi_rdata[14]
   PIN s_axi_rdata[15]
@@ -1478,7 +1478,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1105.93 1451 1106.21 1452 ;
+        RECT  1106 1451 1106.14 1452 ;
     END
   END s_axi_rdata[15]
   PIN s_axi_rdata[16]
@@ -1486,7 +1486,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1106.39 1451 1106.67 1452 ;
+        RECT  1106.46 1451 1106.6 1452 ;
     END
   END s_axi_rdata[16]
   PIN s_axi_rdata[17]
@@ -1494,7 +1494,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1106.85 1451 1107.13 1452 ;
+        RECT  1106.92 1451 1107.06 1452 ;
     END
   END s_axi_rdata[17]
   PIN s_axi_rdata[18]
@@ -1502,7 +1502,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1107.31 1451 1107.59 1452 ;
+        RECT  1107.38 1451 1107.52 1452 ;
     END
   END s_axi_rdata[18]
   PIN s_axi_rdata[19]
@@ -1510,7 +1510,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1107.77 1451 1108.05 1452 ;
+        RECT  1107.84 1451 1107.98 1452 ;
     END
   END s_axi_rdata[19]
   PIN s_axi_rdata[1]
@@ -1518,7 +1518,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1099.49 1451 1099.77 1452 ;
+        RECT  1099.56 1451 1099.7 1452 ;
     END
   END s_axi_rdata[1]
   PIN s_axi_rdata[20]
@@ -1526,7 +1526,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1108.23 1451 1108.51 1452 ;
+        RECT  1108.3 1451 1108.44 1452 ;
     END
   END s_axi_rdata[20]
   PIN s_axi_rdata[21]
@@ -1534,7 +1534,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1108.69 1451 1108.97 1452 ;
+        RECT  1108.76 1451 1108.9 1452 ;
     END
   END s_axi_rdata[21]
   PIN s_axi_rdata[22]
@@ -1542,7 +1542,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1109.15 1451 1109.43 1452 ;
+        RECT  1109.22 1451 1109.36 1452 ;
     END
   END s_axi_rdata[22]
   PIN s_axi_rdata[23]
@@ -1550,7 +1550,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1109.61 1451 1109.89 1452 ;
+        RECT  1109.68 1451 1109.82 1452 ;
     END
   END s_axi_rdata[23]
   PIN s_axi_rdata[24]
@@ -1558,7 +1558,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1110.07 1451 1110.35 1452 ;
+        RECT  1110.14 1451 1110.28 1452 ;
     END
   END s_axi_rdata[24]
   PIN s_axi_rdata[25]
@@ -1566,7 +1566,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1110.53 1451 1110.81 1452 ;
+        RECT  1110.6 1451 1110.74 1452 ;
     END
   END s_axi_rdata[25]
   PIN s_axi_rdata[26]
@@ -1574,7 +1574,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1110.99 1451 1111.27 1452 ;
+        RECT  1111.06 1451 1111.2 1452 ;
     END
   END s_axi_rdata[26]
   PIN s_axi_rdata[27]
@@ -1582,7 +1582,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1111.45 1451 1111.73 1452 ;
+        RECT  1111.52 1451 1111.66 1452 ;
     END
   END s_axi_rdata[27]
   PIN s_axi_rdata[28]
@@ -1590,7 +1590,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1111.91 1451 1112.19 1452 ;
+        RECT  1111.98 1451 1112.12 1452 ;
     END
   END s_axi_rdata[28]
   PIN s_axi_rdata[29]
@@ -1598,7 +1598,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1112.37 1451 1112.65 1452 ;
+        RECT  1112.44 1451 1112.58 1452 ;
     END
   END s_axi_rdata[29]
   PIN s_axi_rdata[2]
@@ -1606,7 +1606,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1099.95 1451 1100.23 1452 ;
+        RECT  1100.02 1451 1100.16 1452 ;
     END
   END s_axi_rdata[2]
   PIN s_axi_rdata[30]
@@ -1614,7 +1614,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1112.83 1451 1113.11 1452 ;
+        RECT  1112.9 1451 1113.04 1452 ;
     END
   END s_axi_rdata[30]
   PIN s_axi_rdata[31]
@@ -1622,7 +1622,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1113.29 1451 1113.57 1452 ;
+        RECT  1113.36 1451 1113.5 1452 ;
     END
   END s_axi_rdata[31]
   PIN s_axi_rdata[3]
@@ -1630,7 +1630,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1100.41 1451 1100.69 1452 ;
+        RECT  1100.48 1451 1100.62 1452 ;
     END
   END s_axi_rdata[3]
   PIN s_axi_rdata[4]
@@ -1638,7 +1638,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1100.87 1451 1101.15 1452 ;
+        RECT  1100.94 1451 1101.08 1452 ;
     END
   END s_axi_rdata[4]
   PIN s_axi_rdata[5]
@@ -1646,7 +1646,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1101.33 1451 1101.61 1452 ;
+        RECT  1101.4 1451 1101.54 1452 ;
     END
   END s_axi_rdata[5]
   PIN s_axi_rdata[6]
@@ -1654,7 +1654,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1101.79 1451 1102.07 1452 ;
+        RECT  1101.86 1451 1102 1452 ;
     END
   END s_axi_rdata[6]
   PIN s_axi_rdata[7]
@@ -1662,7 +1662,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1102.25 1451 1102.53 1452 ;
+        RECT  1102.32 1451 1102.46 1452 ;
     END
   END s_axi_rdata[7]
   PIN s_axi_rdata[8]
@@ -1670,7 +1670,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1102.71 1451 1102.99 1452 ;
+        RECT  1102.78 1451 1102.92 1452 ;
     END
   END s_axi_rdata[8]
   PIN s_axi_rdata[9]
@@ -1678,7 +1678,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1103.17 1451 1103.45 1452 ;
+        RECT  1103.24 1451 1103.38 1452 ;
     END
   END s_axi_rdata[9]
   PIN s_axi_rready
@@ -1686,7 +1686,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1113.75 1451 1114.03 1452 ;
+        RECT  1113.82 1451 1113.96 1452 ;
     END
   END s_axi_rready
   PIN s_axi_rresp[0]
@@ -1694,7 +1694,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1114.21 1451 1114.49 1452 ;
+        RECT  1114.28 1451 1114.42 1452 ;
     END
   END s_axi_rresp[0]
   PIN s_axi_rresp[1]
@@ -1702,7 +1702,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1114.67 1451 1114.95 1452 ;
+        RECT  1114.74 1451 1114.88 1452 ;
     END
   END s_axi_rresp[1]
   PIN s_axi_rvalid
@@ -1710,7 +1710,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1115.13 1451 1115.41 1452 ;
+        RECT  1115.2 1451 1115.34 1452 ;
     END
   END s_axi_rvalid
   PIN s_axi_wdata[0]
@@ -1718,7 +1718,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1069.59 1451 1069.87 1452 ;
+        RECT  1069.66 1451 1069.8 1452 ;
     END
   END s_axi_wdata[0]
   PIN s_axi_wdata[10]
@@ -1726,7 +1726,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1074.19 1451 1074.47 1452 ;
+        RECT  1074.26 1451 1074.4 1452 ;
     END
   END s_axi_wdata[10]
   PIN s_axi_wdata[11]
@@ -1734,7 +1734,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1074.65 1451 1074.93 1452 ;
+        RECT  1074.72 1451 1074.86 1452 ;
     END
   END s_axi_wdata[11]
   PIN s_axi_wdata[12]
@@ -1742,7 +1742,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1075.11 1451 1075.39 1452 ;
+        RECT  1075.18 1451 1075.32 1452 ;
     END
   END s_axi_wdata[12]
   PIN s_axi_wdata[13]
@@ -1750,7 +1750,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1075.57 1451 1075.85 1452 ;
+        RECT  1075.64 1451 1075.78 1452 ;
     END
   END s_axi_wdata[13]
   PIN s_axi_wdata[14]
@@ -1758,7 +1758,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1076.03 1451 1076.31 1452 ;
+        RECT  1076.1 1451 1076.24 1452 ;
     END
   END s_axi_wdata[14]
   PIN s_axi_wdata[15]
@@ -1766,7 +1766,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1076.49 1451 1076.77 1452 ;
+        RECT  1076.56 1451 1076.7 1452 ;
     END
   END s_axi_wdata[15]
   PIN s_axi_wdata[16]
@@ -1774,7 +1774,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1076.95 1451 1077.23 1452 ;
+        RECT  1077.02 1451 1077.16 1452 ;
     END
   END s_axi_wdata[16]
   PIN s_axi_wdata[17]
@@ -1782,7 +1782,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1077.41 1451 1077.69 1452 ;
+        RECT  1077.48 1451 1077.62 1452 ;
     END
   END s_axi_wdata[17]
   PIN s_axi_wdata[18]
@@ -1790,7 +1790,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1077.87 1451 1078.15 1452 ;
+        RECT  1077.94 1451 1078.08 1452 ;
     END
   END s_axi_wdata[18]
   PIN s_axi_wdata[19]
@@ -1798,7 +1798,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1078.33 1451 1078.61 1452 ;
+        RECT  1078.4 1451 1078.54 1452 ;
     END
   END s_axi_wdata[19]
   PIN s_axi_wdata[1]
@@ -1806,7 +1806,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1070.05 1451 1070.33 1452 ;
+        RECT  1070.12 1451 1070.26 1452 ;
     END
   END s_axi_wdata[1]
   PIN s_axi_wdata[20]
@@ -1814,7 +1814,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1078.79 1451 1079.07 1452 ;
+        RECT  1078.86 1451 1079 1452 ;
     END
   END s_axi_wdata[20]
   PIN s_axi_wdata[21]
@@ -1822,7 +1822,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1079.25 1451 1079.53 1452 ;
+        RECT  1079.32 1451 1079.46 1452 ;
     END
   END s_axi_wdata[21]
   PIN s_axi_wdata[22]
@@ -1830,7 +1830,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1079.71 1451 1079.99 1452 ;
+        RECT  1079.78 1451 1079.92 1452 ;
     END
   END s_axi_wdata[22]
   PIN s_axi_wdata[23]
@@ -1838,7 +1838,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1080.17 1451 1080.45 1452 ;
+        RECT  1080.24 1451 1080.38 1452 ;
     END
   END s_axi_wdata[23]
   PIN s_axi_wdata[24]
@@ -1846,7 +1846,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1080.63 1451 1080.91 1452 ;
+        RECT  1080.7 1451 1080.84 1452 ;
     END
   END s_axi_wdata[24]
   PIN s_axi_wdata[25]
@@ -1854,7 +1854,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1081.09 1451 1081.37 1452 ;
+        RECT  1081.16 1451 1081.3 1452 ;
     END
   END s_axi_wdata[25]
   PIN s_axi_wdata[26]
@@ -1862,7 +1862,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1081.55 1451 1081.83 1452 ;
+        RECT  1081.62 1451 1081.76 1452 ;
     END
   END s_axi_wdata[26]
   PIN s_axi_wdata[27]
@@ -1870,7 +1870,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1082.01 1451 1082.29 1452 ;
+        RECT  1082.08 1451 1082.22 1452 ;
     END
   END s_axi_wdata[27]
   PIN s_axi_wdata[28]
@@ -1878,7 +1878,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1082.47 1451 1082.75 1452 ;
+        RECT  1082.54 1451 1082.68 1452 ;
     END
   END s_axi_wdata[28]
   PIN s_axi_wdata[29]
@@ -1886,7 +1886,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1082.93 1451 1083.21 1452 ;
+        RECT  1083 1451 1083.14 1452 ;
     END
   END s_axi_wdata[29]
   PIN s_axi_wdata[2]
@@ -1894,7 +1894,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1070.51 1451 1070.79 1452 ;
+        RECT  1070.58 1451 1070.72 1452 ;
     END
   END s_axi_wdata[2]
   PIN s_axi_wdata[30]
@@ -1902,7 +1902,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1083.39 1451 1083.67 1452 ;
+        RECT  1083.46 1451 1083.6 1452 ;
     END
   END s_axi_wdata[30]
   PIN s_axi_wdata[31]
@@ -1910,7 +1910,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1083.85 1451 1084.13 1452 ;
+        RECT  1083.92 1451 1084.06 1452 ;
     END
   END s_axi_wdata[31]
   PIN s_axi_wdata[3]
@@ -1918,7 +1918,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1070.97 1451 1071.25 1452 ;
+        RECT  1071.04 1451 1071.18 1452 ;
     END
   END s_axi_wdata[3]
   PIN s_axi_wdata[4]
@@ -1926,7 +1926,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1071.43 1451 1071.71 1452 ;
+        RECT  1071.5 1451 1071.64 1452 ;
     END
   END s_axi_wdata[4]
   PIN s_axi_wdata[5]
@@ -1934,7 +1934,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1071.89 1451 1072.17 1452 ;
+        RECT  1071.96 1451 1072.1 1452 ;
     END
   END s_axi_wdata[5]
   PIN s_axi_wdata[6]
@@ -1942,7 +1942,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1072.35 1451 1072.63 1452 ;
+        RECT  1072.42 1451 1072.56 1452 ;
     END
   END s_axi_wdata[6]
   PIN s_axi_wdata[7]
@@ -1950,7 +1950,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1072.81 1451 1073.09 1452 ;
+        RECT  1072.88 1451 1073.02 1452 ;
     END
   END s_axi_wdata[7]
   PIN s_axi_wdata[8]
@@ -1958,7 +1958,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1073.27 1451 1073.55 1452 ;
+        RECT  1073.34 1451 1073.48 1452 ;
     END
   END s_axi_wdata[8]
   PIN s_axi_wdata[9]
@@ -1966,7 +1966,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1073.73 1451 1074.01 1452 ;
+        RECT  1073.8 1451 1073.94 1452 ;
     END
   END s_axi_wdata[9]
   PIN s_axi_wready
@@ -1974,7 +1974,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1084.31 1451 1084.59 1452 ;
+        RECT  1084.38 1451 1084.52 1452 ;
     END
   END s_axi_wready
   PIN s_axi_wstrb[0]
@@ -1982,7 +1982,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1084.77 1451 1085.05 1452 ;
+        RECT  1084.84 1451 1084.98 1452 ;
     END
   END s_axi_wstrb[0]
   PIN s_axi_wstrb[1]
@@ -1990,7 +1990,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1085.23 1451 1085.51 1452 ;
+        RECT  1085.3 1451 1085.44 1452 ;
     END
   END s_axi_wstrb[1]
   PIN s_axi_wstrb[2]
@@ -1998,7 +1998,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1085.69 1451 1085.97 1452 ;
+        RECT  1085.76 1451 1085.9 1452 ;
     END
   END s_axi_wstrb[2]
   PIN s_axi_wstrb[3]
@@ -2006,7 +2006,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1086.15 1451 1086.43 1452 ;
+        RECT  1086.22 1451 1086.36 1452 ;
     END
   END s_axi_wstrb[3]
   PIN s_axi_wvalid
@@ -2014,7 +2014,7 @@ MACRO maroon_dpd
     USE SIGNAL ;
     PORT
       LAYER met2 ;
-        RECT  1086.61 1451 1086.89 1452 ;
+        RECT  1086.68 1451 1086.82 1452 ;
     END
   END s_axi_wvalid
   PIN scan_en
