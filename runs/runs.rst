@@ -473,3 +473,23 @@ from ``route-02``. Area is the standard-cell area without macros.
      - round 2: 0 after iteration 11, antennas 3, 1, 0; round 3: 0 after iteration 4, no antenna
      - not reported
      - round 2's route ended clean but left 8 slew and 1 capacitance pins on two nets that its ``repair_design`` had created, one a 2,069 um detour; the electrical round sized their drivers and routed them in their pins' boxes (339 and 367 um), leaving no pin over a limit
+   * - ``signoff-10``
+     - ``a86980a`` on the build of ``layout-1.1-07``
+     - ``make signoff SIGNOFF_ARGS=--record``; its report was lost with the machine
+     - +0.047 (sign-off)
+     - 0.000 (sign-off)
+     - +0.046 (sign-off)
+     - not reported
+     - ``drc`` passed
+     - 7.9302e+05 (sign-off)
+     - ``SIGNOFF PASS`` (31 passed) on a build whose first two ECO rounds came from earlier scripts; the release run from empty is still to run
+   * - ``release-1.1-empty``
+     - ``a86980a``
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty ``build/`` on a new machine; not finished
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - synthesis and floorplan as before (105,421 cells, 48.10%)

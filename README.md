@@ -9,51 +9,60 @@ updates the tables by LMS while the forward path keeps reading them. Control is 
 built flat on sky130 (sky130_fd_sc_hd) at 81.92 MHz with eight 256x32 SRAM macros (three taps), after the
 512x32 macro was withdrawn.
 
-Routed layout of `release-1.0.1`, the same as that of `signoff-09` (`runs/layout_routed.png`):
+Routed layout of 1.1 (`layout-1.1-07`, `runs/layout_routed_1.1.png`):
 
-![routed layout](runs/layout_routed.png)
+![routed layout of 1.1](runs/layout_routed_1.1.png)
 
-Routing demand over capacity at global route (`runs/congestion_global.png`; the global route of `signoff-06`,
-which `signoff-08` and `signoff-09` took as built; black none, green three quarters, red full, macros grey):
+Routing demand over capacity at the global route of 1.1 (`runs/congestion_global_1.1.png`; `layout-1.1-02`,
+whose placement and global route `layout-1.1-04` gave again; black none, green three quarters, red full,
+macros grey):
 
-![global-route congestion](runs/congestion_global.png)
+![global-route congestion of 1.1](runs/congestion_global_1.1.png)
 
-The placement and the global-route congestion of 1.1 (`layout-1.1-02`; `layout-1.1-04` has the same placement and global route) are
-`runs/layout_placed_1.1.png` and `runs/congestion_global_1.1.png`.
+The placement of 1.1 is `runs/layout_placed_1.1.png`; the pictures of 1.0.1 are `runs/layout_placed.png`,
+`runs/layout_routed.png` and `runs/congestion_global.png`.
 
 ## Status
 
-Version 1.1 is **routed in detail and through the first timing ECO round, but not finished and not signed off**. Its RTL adds the DAC mute (`CONTROL[1]`,
-`doc/interface.rst`, DAC mute) to 1.0.1 and repairs four faults seen at the ports: an `UNDERFLOW` write lost
-an empty pop at its handshake edge or one cycle later, `STATUS` showed `BUSY` low without the outcome's event
-for one `ctrl_clk` cycle, a capture that filled just after `fb_rst_n` fell held a cleared feedback word with
-`SNAPSHOT_VALID` set, and a table write with strobes low wrote zeros into the unstrobed bytes. Each has a
-bench run that failed before the repair and passes after it (`underflow`, `status`, `fbword`, `strobes`;
-`doc/verification.rst`). On the 1.1 RTL the bench, coverage (99.9% lines, 98.5% branches), mutants (96.7%
-and 90.0%), `reset-x` and `latency` (12 cycles) pass.
+Version 1.1 adds the DAC mute (`CONTROL[1]`, `doc/interface.rst`, DAC mute) to 1.0.1 and repairs four
+faults seen at the ports (`doc/release-1.1.rst`). It is **laid out, and passed the sign-off command on a
+build that no longer exists, but it is not signed off from a clean checkout**:
 
-Release 1.1 is laid out anew from its RTL, in the outline fixed at RTL freeze, rather than patched onto the
-1.0.1 database. The DAC mute ECO (`eco/`, with its make files in `eco/mk` and its sign-off configuration in
-`eco/signoff`; `doc/eco_mute.rst`) is outside the build and CI, and runs at `7952889`. The first layout run
-of 1.1 (`runs/layout-1.1-01.rst`) solved the outline from the new cell area and came out 1.5 um narrower
-than the frozen one, so it was stopped in detailed routing; the floorplan stage now sets the frozen outline.
-The second run (`runs/layout-1.1-02.rst`, frozen outline, 48.10%) was stopped in detailed routing at the end of its session with 363 violations, all at the north AXI pins and over the rotator's sine table. The north pins are now met2 rectangles of the minimum width (0.14 um); a trial of routability-driven placement (`runs/layout-1.1-03.rst`) failed legalization after the clock tree and was dropped. The fourth run (`runs/layout-1.1-04.rst`, flow of `4990aa6`) routed 1.1 in detail with no router violation after 29 iterations (2 h 21 min on fourteen threads); its global route had no overflow and core_clk setup of -0.242 ns at ss on 11 endpoints. On its fill and extraction (`runs/layout-1.1-05.rst`, `make finish` at `70111d4`) core_clk setup was -0.150 ns on 5 endpoints at ss, hold +0.065 ns at ff, with 197 pins over the slew limit and 48 nets over an antenna ratio. The first timing ECO round repaired slew and setup (858 cells changed, 1,898 nets rewired, 183 nets given box guides), but its route did not finish: with the box guides over an SRAM it stood at 233 violations after 54 iterations, 275 of the last report's 281 shorts against that macro. The box guides now leave out the cells inside an SRAM (`7276b3f`; `doc/floorplan.rst`, Timing ECO), and the third try of the route ended with no violation after 43 iterations (2 h 5 min); the antenna rounds took the nets over a ratio from 60 to 3 to 0, and on the round's extraction core_clk setup was +0.045 ns at ss and hold +0.064 ns at ff. That stage stopped on a script error after its last command, because its script had been edited while it ran, and make removed its database. It ran again in `layout-1.1-06` (`runs/layout-1.1-06.rst`) with the same figures and wrote its database; its extraction still has 53 pins over the slew limit at ss (the worst 4.86 ns, on AXI nets down the gap) and 2 over capacitance, which the second round is there to mend. The second round's repair stopped three times: on RSZ-3009 when the hold repair tried to buffer at a port, and twice in the legalization (DPL-0036), because the port band, twelve rows with none below them, is 95% full after the first round. `flow/eco.tcl` now keeps the ports' own nets out after RSZ-3009, keeps the band's cells as port cells after DPL-0036 in the band, and takes out a hold buffer that finds no site (`f7e8f27`; `doc/floorplan.rst`, Timing ECO); the repair then changed 98 cells. Its route stood at 91 violations after 11 iterations, most on met4 along the east edge of tap 0 bank 0 against the macro's supply ring, when it was stopped at the end of the session; its repaired database is kept. The first round's databases were built by the script of `60242c7` and were taken as built after the change, which acts only on RSZ-3009 and DPL-0036, neither of which that round met (the record says how). The views in `views/` are those of 1.0.1.
+- The layout of `layout-1.1-07` (`runs/layout-1.1-07.rst`, flow of `4c6e899`) finished with 0 router and
+  0 antenna violations and no pin over the slew, capacitance or fanout limits on the flow's extraction;
+  core_clk setup +0.053 ns at ss, hold +0.059 ns at ff. `views/` holds the LEF, Liberty and SDC views of
+  that database (`a86980a`). Its first two ECO rounds were built by earlier scripts than the current ones
+  (the record's Stamps).
+- `make signoff SIGNOFF_ARGS=--record` at `a86980a` on that build (`runs/signoff-10.rst`) ended in
+  `SIGNOFF PASS` (31 passed; not applicable: frozen, levels, record), setup +0.047 ns at ss and hold
+  +0.046 ns at ff. The machine that held the build was then replaced; the run's report, its renewed
+  `runs/signoff.csv` and four of its own checks' results went with it, and the record gives what was read
+  off the run's output.
+- The release run started from an empty `build/` in a clean checkout of `a86980a` on the new machine
+  (`runs/release-1.1-empty.rst`), and has not finished.
 
-Open for 1.1: the second timing ECO round's route (the rounds are tuned on the 1.0 netlist), finishing, the views
-(`make views-commit`), `make signoff` with `SIGNOFF PASS`, and the release run from a clean checkout; the scan
-simulation of the final netlist and the planted faults have not run on 1.1. Box guides along a macro's edge
-still reach its supply ring on met4; the port band is full; the first round has not run with the script as
-changed (a build from empty would run it). The detailed route and each ECO
-route are stages that cannot be resumed, and on this machine each takes over two hours, so a session that
-ends during one loses it.
+Until 1.1's release run passes, version 1.0.1 (`8167ade`) is the last layout that finished and was signed
+off from a clean checkout (`runs/release-1.0.1.rst`, `doc/release-1.0.1.rst`), and it carries the four
+faults that 1.1 repairs: a capture that completes just after `fb_rst_n` falls holds a cleared feedback word
+with `SNAPSHOT_VALID` set; an `UNDERFLOW` write loses an empty pop at its handshake edge or one core cycle
+later; a `STATUS` read shows `BUSY` low without the outcome's event for one `ctrl_clk` cycle; a table write
+with some strobes low writes zeros into the unstrobed bytes. The DAC mute ECO on the 1.0.1 database (`eco/`,
+its make files in `eco/mk`, its sign-off configuration in `eco/signoff`; `doc/eco_mute.rst`) is outside
+the build and CI, and runs at `7952889`.
 
-Version 1.0.1 (`8167ade`) is **signed off from a clean checkout**. `make signoff SIGNOFF_ARGS=--release` in
-a clean clone with an empty `build/` built every stage and the views, and ended in `SIGNOFF PASS` (32 passed;
-not applicable: frozen, levels; 15 of 15 planted faults caught, `record` 17 of 17, `rebuilt` 6 of 6) with
-the own checks 11 passed, 0 failed, in 4 h 4 min on ten threads (`runs/release-1.0.1.rst`,
-`doc/release-1.0.1.rst`); `signoff run signoff/maroon_dpd.toml --release` on its build passed again. The
-figures in the table below come from that run and describe 1.0.1, whose RTL lacks the mute and the four
-repairs. Every class of misses that `signoff-02` listed is closed for 1.0.1.
+Open for 1.1:
+- The release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout with an empty `build/`, after
+  which `runs/signoff.csv` and the first table below take 1.1's figures. On this machine the stages before
+  the sign-off command take about nine hours (placement 40 minutes, detailed route 2 h 21 min, first ECO
+  route 2 h 48 min, second 1 h 19 min in `layout-1.1-04` to `layout-1.1-07`), longer than a session. make
+  starts again at the first stage that is not built, but a stage that a session's end cuts off is lost.
+- The first two ECO rounds have not run with the current scripts; the build from empty runs them.
+- A net that `repair_design` creates in a full ECO round is not judged by the detour guard; the electrical
+  round mends such a net only once it is over a limit on the extraction.
+- The port band is full (95% after the first ECO round).
+
+The first table gives the figures of 1.0.1's release run (`release-1.0.1` at `8167ade`); 1.0.1's RTL lacks
+the mute and the four repairs. Every class of misses that `signoff-02` listed is closed for 1.0.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -82,22 +91,34 @@ repairs. Every class of misses that `signoff-02` listed is closed for 1.0.1.
 | coverage | 90% lines and branches | 99.9% lines (1,251 of 1,252), 98.5% branches (585 of 594) | `release-1.0.1` |
 | mutants | 26 of 30 and 14 of 20 caught | 96.7% and 85.0%; survivors that the ports cannot show, listed in `doc/verification.rst` | `release-1.0.1` |
 
-Measured on 1.1 so far (the RTL checks on the RTL and bench of `5c4c0e7`, which later commits leave
-unchanged; the layout in `layout-1.1-02` at `52e63ea`, stopped in detailed routing):
+Measured on 1.1 so far, in `layout-1.1-07` (flow extraction, `runs/layout-1.1-07.rst`) and in `signoff-10`
+at `a86980a` on its build (`runs/signoff-10.rst`; figures read off the run's output, the report lost). None
+of these comes from a release run:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | fixed at RTL freeze | 2,178.0 x 1,452.0 um, as 1.0.1 | `layout-1.1-02` |
-| starting utilization | 48% | 48.10% of the free area | `layout-1.1-02` (floorplan report) |
-| cells | at most 1.5 times 105,000 | 105,421 synthesized, 128,017 placed | `layout-1.1-02` |
-| core clock | 81.92 MHz at ss_100C_1v60 | setup -0.242 ns on 11 endpoints at global route; the route, the ECO rounds and sign-off have not run | `layout-1.1-02` |
-| hold at ff_n40C_1v95 | no violation | +0.086 ns at global route | `layout-1.1-02` |
-| routing | met1 to met4 | global-route overflow 0 (`runs/congestion_global_1.1.png`); detailed route not finished | `layout-1.1-02` |
-| DAC and ensemble throughput | 2 and 40 cycles a sample | 2 and 40 | bench |
-| predistorter latency | at most 14 core cycles | 12 | `make latency` |
-| coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `make mutants` |
-| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 90.0% | `make mutants` |
-| no unknown control output after reset | four-state simulation | none in 1,400 samples, 82 output bits | `make reset-x` |
+| core clock | 81.92 MHz (12.207 ns) at ss_100C_1v60 | setup +0.047 ns at sign-off; +0.053 ns on the flow's extraction | `signoff-10`, `layout-1.1-07` |
+| hold at ff_n40C_1v95 | no violation | +0.046 ns at sign-off; +0.059 ns (core_clk) and +0.078 ns (ctrl_clk) on the flow's extraction | `signoff-10`, `layout-1.1-07` |
+| routing | met1 to met4 | `routing`, `drc` and `lvs` pass at sign-off; 0 router violations, 3,407,324 um of wire, 792,892 vias | `signoff-10`, `layout-1.1-07` |
+| antennas | no violation | `antenna` passes at sign-off; none in the router's count | `signoff-10`, `layout-1.1-07` |
+| slew and capacitance | Liberty and SDC limits | `electrical` passes at sign-off; no pin over the slew, capacitance or fanout limits on the flow's extraction | `signoff-10`, `layout-1.1-07` |
+| clock slew at tt | at most 150 ps at every clock pin | 127 ps at most (`ctrl_clk`), 104 ps (`core_clk`); `check-clocks` in the functional mode passes at every corner, the shift mode not read | `signoff-10` |
+| outline | fixed at RTL freeze | 2,178.0 x 1,452.0 um, as 1.0.1 | `layout-1.1-02` to `-07` |
+| starting utilization | 48% | 48.10% of the free area; 56.34% with the final cell area | `check-utilization` in `signoff-10` |
+| cells | at most 1.5 times 105,000 | 105,421 synthesized (105,410 in sign-off's count), 128,017 placed | `layout-1.1-04`, `signoff-10` |
+| power | on the workload | 146.65 mW | `signoff-10` |
+| scan | eight chains, full scan | 7,520 flops in chains of 1,177/1,178 (core), 232 (ctrl), 224 (fb); all eight flush on the final netlist (214 s) | `make scan-sim` in `signoff-10` |
+| gate-level runs, equivalence | sign-off | gatesim 24 of 24, `rtl` passes (1,245 of 23,752 compare points on random cycles), `lvs` passes | `signoff-10` |
+| planted faults | each caught | 11 of 11 (the release-only faults are planted only in a release run) | `signoff-10` |
+| DAC and ensemble throughput | 2 and 40 cycles a sample | 2 and 40 | bench at `5c4c0e7` (RTL unchanged since) |
+| predistorter latency | at most 14 core cycles | 12 | `make latency` in `signoff-10` |
+| coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `signoff-10` |
+| mutants | 26 of 30 and 14 of 20 caught | 96.7% and 90.0% | `signoff-10` |
+| no unknown control output after reset | four-state simulation | passes | `make reset-x` in `signoff-10` |
+
+Not read in `signoff-10` before its build was lost: the static IR drop, the SRAMs' share of the power, the
+port register skew figures (the `ir` and `clocks` checks passed), `check-clocks` in the shift mode,
+`check-floorplan`, `check-no-512-all` and the port-distance report.
 
 Not failing in 1.0.1, but noted:
 - After routing the `ctrl_clk` tree arrives 0.419 ns after `core_clk`'s mean at ss and 0.027 ns after it at
@@ -111,8 +132,7 @@ Not failing in 1.0.1, but noted:
 - The rtl check's comparison is not a full proof: 1,246 of 23,713 compare points rest on 20,000 random
   cycles (sign-off's note), and equivalence is compared with `scan_en` and `test_mode` low.
 - CI is over its aim of 20 minutes, most of it in timing-driven placement: the last CI that ran, at
-  `7952889`, took 2,818 s. On this machine placement alone took 2,451 s in `layout-1.1-02`, and the early
-  sign-off run 363 s and the mutants 316 s in separate runs, so CI is expected to take about an hour.
+  `a86980a`, took 2,931 s.
 
 ## Use
 
@@ -129,7 +149,7 @@ run on the placed database, and the floorplan and 512x32 checks, and ends with a
 | `make views` | hand-off views in `build/maroon_dpd/views/`: GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, each checked before it is copied there |
 | `make views-commit`, `make check-views` | copy the LEF, the Liberty files and the SDCs to `views/` for integration; check a finished set again (`VIEWS_DIR=views` for the committed one) |
 | `make preflight` | every tool and Python module of `flow/tools.txt` present, and `ALL_STAGES` naming exactly the stages that the rules run; the first step of `make signoff` and `make ci` |
-| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, one after another; 4 h 4 min from an empty `build/` in `release-1.0.1` on an earlier machine (placement 29 minutes, detailed routing 57, the two ECO rounds with their routes and antenna rounds 89, the views 13, the sign-off command 30), longer on this one (`runs/layout-1.1-02.rst`) |
+| `make signoff` | `make preflight`, then every stage to GDS, the views, `signoff run signoff/maroon_dpd.toml` (on 10 cores; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars), the own checks `scan-sim`, `reset-x`, `latency`, `check-utilization`, `check-clocks`, `check-floorplan`, `check-no-512-all`, and the port-distance report, one after another; 4 h 4 min from an empty `build/` in `release-1.0.1` on an earlier machine, about nine hours before the sign-off command for 1.1 on this one (placement 40 minutes, detailed routing 2 h 21 min, the three ECO rounds with their routes about 5 h in `layout-1.1-04` to `layout-1.1-07`) |
 | `make bench` | `signoff run signoff/maroon_dpd.toml --only lock,design,bench` |
 | `make mutants` | coverage and mutants under the sign-off command |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -155,4 +175,4 @@ OpenROAD, KLayout, Verilator, Icarus, Python 3 with numpy and pytest, and the sk
 | `doc/` | specification, interface, integration notes, review, verification plan |
 | `runs/` | run table and run records |
 | `eco/` | the DAC mute ECO on the 1.0.1 database, its make files and sign-off configuration; outside the build and CI, run at `7952889` |
-| `views/` | hand-off LEF, Liberty and SDC (those of 1.0.1) |
+| `views/` | hand-off LEF, Liberty and SDC of 1.1, from the final database of `layout-1.1-07` |
