@@ -485,11 +485,11 @@ from ``route-02``. Area is the standard-cell area without macros.
      - ``SIGNOFF PASS`` (31 passed) on a build whose first two ECO rounds came from earlier scripts; the release run from empty is still to run
    * - ``release-1.1-empty``
      - ``a86980a``
-     - ``make signoff SIGNOFF_ARGS=--release`` from an empty ``build/`` on a new machine; not finished
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - synthesis and floorplan as before (105,421 cells, 48.10%)
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty ``build/`` on a new machine; stopped in the first ECO round's route (iteration 14)
+     - -0.150 (fill extraction)
+     - -0.464 (fill extraction)
+     - +0.065 (core_clk, fill extraction)
+     - 0
+     - route: 0 after iteration 28; ECO route: 470 after iteration 13, stopped
+     - 761,699 (placement)
+     - every stage through the first round's repair gives the figures of ``layout-1.1-04`` to ``-06`` with the current scripts; the run from empty needs over nine and a half hours before its own checks, more than a session
